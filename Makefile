@@ -1,0 +1,17 @@
+# Tetouan-Xbar build
+
+BUILD ?= build
+THREADS ?= 8
+
+.PHONY: all test clean
+
+all: test
+
+-include tb/bench.mk
+-include model/model.mk
+-include tools/tools.mk
+-include flow/flow.mk
+-include scripts/checks.mk
+
+clean:
+	rm -rf $(BUILD)/*
