@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+readers who had no part in it. Each finding below gives its failing case,
+the fix taken into the plan and the specification, and the test or run that
+covers it. Bench runs are named by their ``+test`` plusarg. The status of
+each test or run stands in the run table and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - Input 3 is disabled at beat 4 of a cell. Beats 4 to 7 and the next 15
+       cells are dropped without credits, so after re-enable the neighbor has
+       none left. Framing errors, a core reset with cells queued, and a beat
+       sent during reset lose credits the same way.
+     - Every cell that starts with ``sop`` is either queued, with its credit
+       returned when it leaves, or dropped with its credit returned at once.
+       The enable is read at beat 0 only. A core reset restarts all sixteen
+       links, and each port's first accepting edge is specified.
+     - ``disable``, ``malformed``, ``reset_core``
+   * - R2
+     - high
+     - The egress credit counter is loaded with the limit, so a limit write
+       with 3 cells outstanding either does nothing or overruns the neighbor
+       by 3 cells. After the neighbor alone is reset, the output never sends
+       again.
+     - The egress counts outstanding cells against the limit, which is read
+       at each cell start. The count clears at core reset and by a write to
+       ``OUT_CREDIT_CLEAR``, which software issues after restarting the
+       neighbor.
+     - ``egress_credit``
+   * - R3
+     - high
+     - ``hresetn`` passes a two-register synchronizer, so the slave is still
+       in reset when the first transfer arrives, and the write is lost with
+       an OKAY response.
+     - Both resets are released synchronously at the pin and used in their
+       own domain; only the copies that cross domains are synchronized.
+     - ``reset_core``, ``reset_min``
+   * - R4
+     - medium
+     - A stopped divider leaves one phase high, so switching between shift
+       and capture gives that tile pair an extra edge and its chains shift
+       one bit more.
+     - Each phase is a ring bit gating ``test_clk`` (ring on the falling
+       edge, reset while ``test_mode`` is low), so all phases are low
+       whenever ``test_clk`` stops low.
+     - scan shift simulation on the netlists: shift, capture, shift again
+       through every chain (not run yet)
+   * - R5
+     - high
+     - 38,000 cells with 8,900 scan flops need about 5,900 um\ :sup:`2`,
+       88% of an 82 um tile, and the die left no rows for the ``out_*``
+       buffers.
+     - Tile of about 93 um at 68%, sized from the first scan netlist; bands
+       of standard-cell rows along the north and south die edges; die of
+       about 420 x 280 um.
+     - first synthesis counts in the run table; floorplan check script;
+       sign-off ``electrical`` at the top (not run yet)
+   * - R6
+     - high
+     - With VDD and VSS alternating on the 50 um bump pitch, the spine at
+       1.8 W/mm\ :sup:`2` drops about 2.9% in the top against a 1.6% share.
+     - IR limit split as 1.9% top and 0.5% tile; wide M8 and M9 straps on
+       every bump row and column, fed only at the bump sites; SRAM columns at
+       least 50 um apart.
+     - early IR run on the floorplan grid; sign-off ``ir`` at both levels;
+       shift-mode IR run (not run yet)
+   * - R7
+     - medium
+     - The SRAM view is typical only. Its 50 ps hold on every input costs
+       about five buffers each and adds about 150 ps to the read enable
+       inside the one-cycle issue decision.
+     - The view is derated at SS by the kit's SS-to-TT ratio (1.47); SRAM
+       clock pins on their own branch about 50 ps early; read address from
+       the head pointer and beat counter.
+     - placed timing at SS and FF with the derate in the SDC; hold-buffer
+       area script at the top (not run yet)
+   * - R8
+     - medium
+     - One ICGx1 driving 64 beat flops gives about 300 ps of clock slew,
+       against 60 ps.
+     - ICGx4 in the gate wrapper and the tree builder's buffers below it;
+       ungated port registers balanced to within 30 ps of the mean.
+     - sign-off ``clocks`` at the tile; own skew script (not run yet)
+
+Second reading
+--------------
+
+A second reading of the plan raised four cases. Each is settled in the
+specification and has its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 33 22
+
+   * - case
+     - failing case
+     - outcome
+     - test or run
+   * - S1
+     - Re-enabling an output cleared its outstanding count while the
+       neighbor still held cells, so the tile could overrun it.
+     - The count is kept through disable and enable, and credits are still
+       taken while disabled. Only a core reset or ``OUT_CREDIT_CLEAR``
+       clears it.
+     - ``egress_credit``
+   * - S2
+     - Cells already issued to an output that is then disabled had no
+       defined fate.
+     - A disabled tile discards each unstarted cell when its arbiter reaches
+       it, returning the crosspoint credit once; a started cell is sent
+       whole. A cell whose output is disabled and enabled again while it
+       waits may be sent or discarded.
+     - ``disable``, ``random``
+   * - S3
+     - The scan ports shift on divided clocks, but no shift clock reached
+       the boundary, so the tester could not align ``scan_in`` with the
+       later phases.
+     - The four phases are forwarded on ``test_phase``, and each chain's
+       ports are timed against its own phase. ``test_clk`` is stopped only
+       after phase 3.
+     - shift-mode constraints; scan shift simulation (not run yet)
+   * - S4
+     - Sustained broadcast from all inputs keeps only one row bus busy at a
+       time, so its average activity understates the functional IR peak.
+     - Power is taken over the opening burst of the broadcast load, when
+       all eight row buses stream into empty crosspoints. Sustained
+       permutation unicast is checked against the same limit.
+     - ``workload`` window; unicast IR run (not run yet)
