@@ -1,0 +1,47 @@
+#!/bin/bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one step, count it, and go on
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Check the function at both levels
+step signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --only lock,design,bench --out build/signoff/ci_xbar_tile_function
+step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only lock,design,bench,mutants --out build/signoff/ci_xbar_function
+
+# Run the flow at full size as far as it goes
+step flow make ci-flow THREADS="${threads}"
+
+# Check constraints and taps on each placed level
+step early-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --early build/xbar_tile/results/3_place.def --out build/signoff/ci_xbar_tile_early
+step early-xbar signoff run signoff/xbar.toml -j "${threads}" --early build/xbar/results/3_place.def --out build/signoff/ci_xbar_early
+
+# Hold the placed layouts to the floorplan and scan targets
+step floorplan-targets make check-floorplan
+
+echo
+if [ ${failed} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ ${failed} -eq 0 ]
