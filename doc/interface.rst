@@ -223,7 +223,8 @@ stops the output until enough credits return. A limit of 0 stops the output.
    * - credit on ``out_credit[j]``
      - minus 1, but never below 0 (an extra credit is ignored)
    * - start and credit together
-     - unchanged
+     - unchanged (at a count of 0 too, since the count is the largest of 0
+       and the count plus starts less credits)
    * - write of 1 to bit *j* of ``OUT_CREDIT_CLEAR``
      - 0 plus a start in that cycle; a credit in that cycle is ignored
    * - core reset
@@ -381,8 +382,10 @@ being edge 1.
        rises is served
      - an earlier one gets ERROR or is served; an ERROR has no effect
 
-``in_credit``, ``out_valid`` and ``stat`` outputs are low during and after a
-core reset until traffic causes them.
+The core reset is retimed inside the design, so it acts from the fourth
+rising ``clk`` edge at which ``rst_n`` is sampled low. From then on
+``in_credit``, ``out_valid``, ``out_sop`` and ``out_eop`` are low until
+traffic after the reset causes them.
 
 Test
 ----
