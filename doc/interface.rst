@@ -400,7 +400,11 @@ The divider turns ``test_clk`` into four 200 MHz shift clocks whose rising
 edges are 1.25 ns apart, and forwards them on ``test_phase``. Phase 0 shifts
 tiles 0 and 1 and every register of the top, phase 1 tiles 2 and 3, phase 2
 tiles 4 and 5, phase 3 tiles 6 and 7. One shift takes four ``test_clk``
-cycles, starting with phase 0, so stop ``test_clk`` only after phase 3.
+cycles, starting with phase 0, so stop ``test_clk`` only after phase 3. The
+divider is cleared while ``test_mode`` is low. After ``test_mode`` rises, the
+first falling edge of ``test_clk`` starts it, and phase 0 pulses at the next
+rising edge; phases then follow in order 0, 1, 2, 3 on successive rising
+edges.
 
 .. list-table:: Scan chains
    :header-rows: 1
