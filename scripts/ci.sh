@@ -38,6 +38,7 @@ step early-xbar signoff run signoff/xbar.toml -j "${threads}" --early build/xbar
 
 # Hold the placed layouts to the floorplan and scan targets
 step floorplan-targets make check-floorplan
+step floorplan-check-bad-input make check-floorplan-bad
 
 echo
 if [ ${failed} -gt 0 ]; then
