@@ -1,0 +1,47 @@
+# Crossbar top flow settings
+
+include $(PROJECT_ROOT)/flow/common/config.mk
+include $(PROJECT_ROOT)/flow/xbar/level.mk
+
+export DESIGN_NAME = $(LEVEL_TOP)
+export DESIGN_NICKNAME = $(LEVEL_TOP)
+export SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
+
+# Macros
+export ADDITIONAL_LEFS = $(LEVEL_LEFS)
+export ADDITIONAL_LIBS = $(LEVEL_LIBS)
+
+# Floorplan
+# Four 81 um tiles with 12 um channels and 6 um side margins give 372 um. Two tile rows, the 86 um spine
+# and two 4 um edge bands give 256 um. The core keeps 0.54 um for the pins.
+export DIE_AREA = 0 0 372.0 256.0
+export CORE_AREA = 0.54 0.54 371.46 255.46
+export XBAR_EDGE_BAND = 4.0
+export XBAR_SIDE_MARGIN = 6.0
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/xbar/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar/pins.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/xbar/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.0
+# Keep the placement halo as small as the row halo, because the edge bands are only 4 um deep and carry the out_* buffers.
+export MACRO_PLACE_HALO = 2 1
+
+# Power grid
+export PDN_TCL = $(PROJECT_ROOT)/flow/xbar/grid.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/xbar/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
+
+# Clock tree
+# The constraints are read again after the tree, and timing is repaired there, so the tree stage skips its own repair.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export XBAR_SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/xbar/final_report.tcl

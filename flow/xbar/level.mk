@@ -1,0 +1,42 @@
+# Crossbar top
+
+LEVEL_TOP := xbar
+LEVEL_FILES := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_clock_mux.sv rtl/xbar_sync.sv \
+               rtl/xbar_sram_128x64.sv $(sort $(wildcard rtl/top/*.sv))
+LEVEL_SDC := constraints/xbar.func.sdc
+LEVEL_MODES := func shift
+LEVEL_BLACKBOXES := xbar_tile fakeregfile_128x64
+LEVEL_IMAGE_GROUPS := $(foreach input,0 1 2 3 4 5 6 7,^gen_input.$(input).)
+LEVEL_IMAGE_RESOLUTION := 0.4
+
+# Take the tile views from the tile flow, or a stand-in of the planned 81 um tile until that has run
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/$(if $(wildcard $(PROJECT_ROOT)/build/xbar_tile/views/xbar_tile.lef),xbar_tile/views,xbar/standin)
+MEMORY_VIEWS := $(FLOW_HOME)/platforms/asap7
+LEVEL_LEFS := $(MEMORY_VIEWS)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/xbar_tile.lef
+LEVEL_LIBS := $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/xbar_tile_SS.lib
+
+$(PROJECT_ROOT)/build/xbar/standin/xbar_tile.lef $(PROJECT_ROOT)/build/xbar/standin/xbar_tile_SS.lib: \
+  $(PROJECT_ROOT)/flow/xbar/standin_tile.py
+	python3 $< --size 81 --output $(PROJECT_ROOT)/build/xbar/standin/xbar_tile.lef \
+	  --liberty $(PROJECT_ROOT)/build/xbar/standin/xbar_tile_SS.lib
+
+# Make the stand-in before synthesis reads it
+$(BUILD)/xbar/stamps/synth.sha: $(LEVEL_LIBS) $(LEVEL_LEFS)
+
+# Early IR drop on the floorplan grid
+# The spine is planned at 1.8 W/mm2 with its memories at 3 mW each, and each tile at the same density until its own
+# run gives a figure. The drop is judged at TT (0.7 V), fed at the bumps alone.
+XBAR_SPINE_MW_PER_MM2 ?= 1800
+XBAR_MEMORY_MW ?= 3.0
+XBAR_TILE_MW ?= 11.8
+XBAR_IR_LIMIT_PCT ?= 1.9
+
+.PHONY: early-ir
+early-ir: $(BUILD)/xbar/results/2_floorplan.odb
+	@echo "early IR: xbar floorplan"
+	@mkdir -p $(BUILD)/xbar/ir
+	XBAR_FLOORPLAN_DB=$(abspath $<) XBAR_BUMP_DIR=$(abspath $(BUILD)/xbar/bumps) XBAR_IR_DIR=$(abspath $(BUILD)/xbar/ir) \
+	XBAR_SUPPLY_VOLTS=0.7 XBAR_SPINE_MW_PER_MM2=$(XBAR_SPINE_MW_PER_MM2) XBAR_MEMORY_MW=$(XBAR_MEMORY_MW) \
+	XBAR_TILE_MW=$(XBAR_TILE_MW) XBAR_IR_LIMIT_PCT=$(XBAR_IR_LIMIT_PCT) PROJECT_ROOT=$(PROJECT_ROOT) \
+	$(PNR_COMMAND) flow/xbar/early_ir.tcl > $(BUILD)/xbar/ir/early_ir.log 2>&1 || { tail -20 $(BUILD)/xbar/ir/early_ir.log; exit 1; }
+	@grep '^early_ir:' $(BUILD)/xbar/ir/early_ir.log
