@@ -44,6 +44,7 @@ module xbar_ingress
   logic [1:0]              drops;
   logic [PENDING_BITS-1:0] pending;
   logic                    pending_any;
+  logic                    release_credit;
 
   // Register the pins
   always_ff @(posedge clk) begin
@@ -102,6 +103,16 @@ module xbar_ingress
     write_dest <= beat_dest;
   end
 
+  // Register the departure beside the credit count
+  // It comes from the scheduler across half the spine, which leaves no time for the count in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_credit <= 1'b0;
+    end else begin
+      release_credit <= release_slot;
+    end
+  end
+
   // Count credits owed to the neighbor
   assign drops = {1'b0, bad_end} + {1'b0, refuse} + {1'b0, abort};
   assign pending_any = |pending;
@@ -111,7 +122,7 @@ module xbar_ingress
       pending <= '0;
       in_credit <= 1'b0;
     end else begin
-      pending <= pending + PENDING_BITS'(drops) + PENDING_BITS'(release_slot) - PENDING_BITS'(pending_any);
+      pending <= pending + PENDING_BITS'(drops) + PENDING_BITS'(release_credit) - PENDING_BITS'(pending_any);
       in_credit <= pending_any;
     end
   end
