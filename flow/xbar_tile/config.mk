@@ -1,0 +1,29 @@
+# Column tile flow settings
+
+include $(PROJECT_ROOT)/flow/common/config.mk
+include $(PROJECT_ROOT)/flow/xbar_tile/level.mk
+
+export DESIGN_NAME = $(LEVEL_TOP)
+export DESIGN_NICKNAME = $(LEVEL_TOP)
+export SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
+
+# Corners
+# Setup is repaired at the slow corner and hold, from the clock tree on, at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# Square core for 4,220 um2 of scan netlist at 68%, on whole rows and sites, with 1.08 um of margin for the pins.
+export DIE_AREA = 0 0 81.0 81.0
+export CORE_AREA = 1.08 1.08 79.92 79.92
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/xbar_tile/floorplan.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/xbar_tile/grid.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/post_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.72
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_tile/place.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl

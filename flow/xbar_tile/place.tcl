@@ -1,0 +1,16 @@
+# Column tile scan chains
+
+# Stitch the chains in placement order
+source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
+
+# Buffer the scan enable
+# It is held by case analysis, so repair leaves its 9,500 loads alone unless asked for case ports.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Buffer every bare port, the scan ports among them
+source $::env(PROJECT_ROOT)/scripts/port_buffers.tcl
+
+# Record the stage
+source $::env(RECORD_STAGE_TCL)
+record_stage global_place 3_3_place_gp.def
