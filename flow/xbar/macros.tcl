@@ -45,10 +45,9 @@ puts [format "Tiles %.2f x %.2f um, channels %.2f um, spine %.2f to %.2f um" \
 # Place tiles 0 to 3 north facing down, 4 to 7 south mirrored to face up
 foreach tile $tiles {
   set index [name_index $tile]
-  set x [expr {$margin + ($index % 4) * ($tile_width + $channel)}]
-
-  # Snap down to the 48 nm grid that place_macro rounds to, so no channel grows past 12 um
-  set x [expr {0.048 * floor($x / 0.048 + 1e-6)}]
+  # Step by a pitch snapped down to the 48 nm grid that place_macro rounds to, so no channel grows past 12 um
+  set pitch [expr {0.048 * floor(($tile_width + $channel) / 0.048 + 1e-6)}]
+  set x [expr {0.048 * floor($margin / 0.048 + 1e-6) + ($index % 4) * $pitch}]
   if {$index < 4} {
     place_macro -macro_name [$tile getName] -location [list $x $spine_top] -orientation R0
   } else {
