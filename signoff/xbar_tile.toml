@@ -16,6 +16,38 @@ sdc = ["constraints/xbar_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/xbar_tile.shift.sdc"]
 
+# Port budgets of the tile, derived in the implementation plan
+[[timing.port]]
+name = ["row_*", "cfg_*", "rst_n"]
+input_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["xp_credit*", "stat_cell_sent"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["out_*"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Every pin is driven by a buffer of the top and loads one
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
