@@ -12,6 +12,9 @@ all: test
 -include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/own.mk
+-include tools/sim.mk
+-include tools/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
