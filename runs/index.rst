@@ -1,0 +1,67 @@
+Run table
+=========
+
+Each row is one run that decided something. Slack is the worst setup slack
+(WNS) and its total (TNS) at SS with 5% derates and 20 ps uncertainty, from
+the flow's own timing at the stage reached, with ideal clocks before the
+clock tree. Hold, overflow and DRC are given once the run reaches the stage
+that measures them. Area is standard-cell area without fill or taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - 1
+     - ``xbar_tile``
+     - placement
+     - +20.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 17,581
+     - 4,379
+     - ``001_first_synthesis``
+   * - 2
+     - ``xbar``
+     - placement
+     - -123.5
+     - -1,083
+     - n/a
+     - n/a
+     - n/a
+     - 25,916
+     - 3,172
+     - ``002_top_credit_return``
+   * - 3
+     - ``xbar``
+     - placement
+     - -22.1
+     - -23.5
+     - n/a
+     - n/a
+     - n/a
+     - 26,083
+     - 3,180
+     - ``002_top_credit_return``
+   * - 4
+     - ``xbar``
+     - placement
+     - +3.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 25,660
+     - 3,161
+     - ``002_top_credit_return``
