@@ -145,16 +145,18 @@ size is set by its flops.
    * - total
      - about 9,400
 
-With scan flops at 0.36 um\ :sup:`2` and about 28,000 other cells at 0.09
-um\ :sup:`2`, the tile needs about 5,900 um\ :sup:`2` of cells, which at 68%
-starting utilization is a square of about 93 um. The first scan netlist sets
-the final figure, which is recorded in the run table.
+The first synthesis at depth 2 gave 15,943 cells with 9,467 registers in the
+tile, and 14,697 cells with 4,211 registers in the top's own logic, about half
+of the earlier estimates of 38,000 and 25,000 (the register counts match). The
+planned sizes are therefore 16,000 cells for a tile and 15,000 for the top.
+With its scan flops the tile holds 4,220 um\ :sup:`2` of cells, which at 68%
+starting utilization is an 81 um square.
 
-The top is two rows of four tiles with 12 um channels (4 x 93 + 3 x 12 = 408
-um, about 420 um with its edges) and a spine of about 86 um between the rows
-for the ingress, the SRAMs and the schedulers, plus a band of standard-cell
-rows along the north and south edges for the egress port buffers. This gives
-a die of about 420 x 280 um.
+The top is two rows of four tiles with 11.98 um channels and 6 um side
+margins (372 um), and a spine of 86 um between the rows for the ingress, the
+SRAMs and the schedulers, plus a band of 4 um of standard-cell rows along the
+north and south edges for the egress port buffers (256 um). The die is 372 x
+256 um, close to 3:2.
 
 Floorplan
 ---------
@@ -177,8 +179,8 @@ Floorplan
    * - layers
      - tiles M1 to M6, top signals up to M7, M8 and M9 power only
 
-Row bus *i* is launched from the spine's centre, so the farthest tile pin is
-about 210 um away, which fits one cycle with repeaters on M4 and M6 along the
+Row bus *i* is launched beside its SRAM, so the farthest tile pin is up to about
+280 um away, which fits one cycle with repeaters on M4 and M6 along the
 spine.
 
 Port budgets
@@ -197,7 +199,7 @@ top's paths to and from its pins.
      - reason
    * - ``row_*``, ``cfg_*``, ``rst_n`` in
      - 420 ps
-     - the top's launch register and up to 210 um of repeated wire; the tile captures at its pin
+     - the top's launch register and up to 280 um of repeated wire; the tile captures at its pin
    * - ``xp_credit``, ``stat_cell_sent`` out
      - 420 ps
      - the same wire back to the top's credit register
