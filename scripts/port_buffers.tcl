@@ -32,8 +32,11 @@ foreach port [$block getBTerms] {
   if {[has_lone_buffer $net]} {
     continue
   }
-  set inst [odb::dbInst_create $block $buffer_master "${name}_port_buffer"]
-  set inner_net [odb::dbNet_create $block "${name}_port_inner"]
+
+  # Name the buffer without brackets, which the parasitics writer escapes and its readers do not match
+  set plain [string map {[ _ ] {}} $name]
+  set inst [odb::dbInst_create $block $buffer_master "${plain}_port_buffer"]
+  set inner_net [odb::dbNet_create $block "${plain}_port_inner"]
   if {[$port getIoType] eq "INPUT"} {
     foreach pin [$net getITerms] {
       $pin disconnect
