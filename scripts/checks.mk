@@ -1,9 +1,12 @@
 # Project checks
 
-.PHONY: test check-floorplan check-floorplan-bad
+.PHONY: test signoff check-floorplan check-floorplan-bad
 
 test:
 	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
 
 # Views that the layout check reads
 check_platform := $(FLOW_HOME)/platforms/asap7

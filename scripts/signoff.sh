@@ -1,0 +1,46 @@
+#!/bin/bash
+# Full sign-off from a clean build
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+# Run one step, count it, and go on
+step() {
+  local name=$1
+  shift
+  echo "=== ${name}: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== ${name}: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Build the tile, its views, then the top
+step tile-layout make final LEVEL=xbar_tile THREADS="${threads}"
+step tile-views make views LEVEL=xbar_tile THREADS="${threads}"
+step top-layout make final LEVEL=xbar THREADS="${threads}"
+
+# Sign off the tile first, since the top's check of its levels reads that run
+step signoff-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}"
+step signoff-xbar signoff run signoff/xbar.toml -j "${threads}"
+
+# Run the project's own checks
+step own-checks make own-checks THREADS="${threads}"
+step floorplan-targets make check-floorplan
+
+echo
+if [ ${failed} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ ${failed} -eq 0 ]
