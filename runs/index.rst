@@ -65,3 +65,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - 25,660
      - 3,161
      - ``002_top_credit_return``
+   * - 5
+     - ``xbar_tile``
+     - routed, sign-off without function
+     - +8.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 21,000
+     - 4,766
+     - ``003_tile_first_signoff``
