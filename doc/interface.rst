@@ -191,6 +191,9 @@ therefore reach its outputs at different times, but never twice.
   enabled from its arrival until it has left, exactly once and unchanged. It
   never leaves on an output outside its bitmap, and never on an output that
   was disabled from its arrival until the end of the test.
+- A cell arrives at its beat 0. A write to ``OUT_ENABLE`` reaches the
+  output within 3 cycles after its AHB response, so an output can still
+  start a cell in those cycles.
 - An output disabled in ``OUT_ENABLE`` is removed from the residue of every
   head cell at each issue decision, so no input waits for it. A cell already
   issued to that output but not yet started on its egress link is discarded
@@ -204,14 +207,16 @@ Egress links
 ~~~~~~~~~~~~
 
 A cell leaves as 8 beats in 8 consecutive cycles, ``out_sop`` on the first and
-``out_eop`` on the last, ``out_valid`` high on all 8. The next cell can follow
+``out_eop`` on the last, ``out_valid`` high on all 8. ``out_sop`` and
+``out_eop`` are low whenever ``out_valid`` is low. The next cell can follow
 with no idle cycle. A started cell never stalls.
 
 Output *j* keeps an outstanding count of cells that it has started and whose
 credit has not come back on ``out_credit[j]``. It starts a cell only while
-this count is below ``OUT_CREDIT_LIMIT[j]``. The limit is read at each cell
-start, so a write acts at the next start; a limit lowered below the count
-stops the output until enough credits return. A limit of 0 stops the output.
+this count is below ``OUT_CREDIT_LIMIT[j]``. The check at a start uses the
+count before that cycle's credit. The limit is read at each cell start, so a
+write acts at the next start; a limit lowered below the count stops the
+output until enough credits return. A limit of 0 stops the output.
 
 .. list-table:: Outstanding count of an output
    :header-rows: 1
@@ -294,7 +299,7 @@ not used, and each beat of a burst is served as a single access.
      - ``OUT_CREDIT_LIMIT[j]``
      - RW
      - 8
-     - bits 3..0: egress credit limit of output *j* (0 to 15)
+     - bits 3..0: egress credit limit of output *j* (0 to 15); bits 31..4 read 0
    * - 0x040 + 4i
      - ``IN_CELLS[i]``
      - RO
@@ -351,7 +356,9 @@ synchronously to their own clock.
        outstanding counts, counters and every register of the map. Cells in
        the design are lost, and all sixteen links restart, so the link
        neighbors must reset their credit state with it. An AHB access in
-       progress ends with ERROR.
+       progress ends with ERROR, unless the core served it before the reset
+       reached the AHB side: an access that completes within 4 ``hclk``
+       edges after ``rst_n`` falls may end OKAY.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - the AHB-Lite side and the handshake into the core. Registers, traffic
@@ -376,7 +383,8 @@ being edge 1.
      - ignored
    * - AHB-Lite (``hresetn``)
      - edge 1 of ``hclk``: the address phase sampled there is served
-     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY during reset
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY from the first
+       ``hclk`` edge at which ``hresetn`` is sampled low
    * - AHB-Lite (``rst_n``)
      - an address phase sampled 4 or more ``hclk`` edges after ``rst_n``
        rises is served
