@@ -28,7 +28,8 @@ To reset one egress neighbor while the crossbar runs:
 
 1. Clear bit *j* of ``OUT_ENABLE``. Cells that have started are sent whole,
    and cells that wait for output *j* are discarded.
-2. Wait until ``OUT_CELLS[j]`` stops counting, then reset the neighbor.
+2. Wait until ``OUT_CELLS[j]`` stops counting, then reset the neighbor, and
+   make sure that no credit it sent before the reset is still on its way.
 3. Write bit *j* of ``OUT_CREDIT_CLEAR`` so that the outstanding count
    matches the neighbor's empty buffer.
 4. Set bit *j* of ``OUT_ENABLE`` again.

@@ -198,7 +198,8 @@ therefore reach its outputs at different times, but never twice.
   head cell at each issue decision, so no input waits for it. A cell already
   issued to that output but not yet started on its egress link is discarded
   when the tile reaches it: it is read out of its crosspoint buffer without
-  being sent, and its crosspoint credit is returned as usual. A cell that
+  being sent, and its crosspoint credit is returned as usual. A discard takes
+  the egress link for 8 cycles with ``out_valid`` low, as a sent cell would. A cell that
   started before the disable is sent whole. A cell whose output is disabled
   and enabled again while it waits may be sent or discarded.
 - A cell whose residue holds only disabled outputs leaves the queue unsent.
@@ -238,7 +239,10 @@ output until enough credits return. A limit of 0 stops the output.
 Disabling and enabling an output keeps its count, and credits are still taken
 while it is disabled, because the neighbor may still hold cells. After
 software restarts the egress neighbor alone, it writes ``OUT_CREDIT_CLEAR``
-so that both ends agree again. Discarded cells are not sent and take no
+so that both ends agree again. The clear must come after the last credit that
+the neighbor sent before its restart has arrived; a credit that arrives after
+the clear would be counted against the new cells and let the output overrun
+the neighbor. Discarded cells are not sent and take no
 egress credit.
 
 Throughput
