@@ -203,6 +203,11 @@ therefore reach its outputs at different times, but never twice.
   started before the disable is sent whole. A cell whose output is disabled
   and enabled again while it waits may be sent or discarded.
 - A cell whose residue holds only disabled outputs leaves the queue unsent.
+- Each output serves the inputs round robin. After a cell from input *i*, it
+  starts the next cell from the first input after *i* (in the order *i+1*,
+  *i+2* and so on, wrapping after 7) whose crosspoint buffer holds a cell. So
+  when every input keeps cells waiting for one output, that output sends
+  exactly one cell of each input in every 8 consecutive cells.
 
 Egress links
 ~~~~~~~~~~~~
