@@ -26,8 +26,8 @@ step() {
 }
 
 # Check the function at both levels
-step signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --only lock,design,bench --out build/signoff/ci_xbar_tile_function
-step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only lock,design,bench,mutants --out build/signoff/ci_xbar_function
+step signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_tile_function
+step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_function
 
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
