@@ -64,6 +64,8 @@ module xbar
   logic [PORTS-1:0]            tile_valid [PORTS];
   logic [PORTS-1:0]            tile_credit [PORTS];
   logic [PORTS-1:0]            scheduler_credit [PORTS];
+  logic [PORTS*TILE_CHAINS-1:0] tile_scan_in;
+  logic [PORTS*TILE_CHAINS-1:0] tile_scan_out;
 
   // Clocks
   xbar_test_clocks u_test_clocks (
@@ -197,6 +199,12 @@ module xbar
   // Top chains are stitched after placement
   assign scan_out[SCAN_CHAINS-1:PORTS*TILE_CHAINS] = '0;
 
+  // Quiet the tile chain ends outside test mode
+  // The tile chains run between the east pins and tiles across the die, so holding their ends at zero in functional
+  // operation keeps those wires out of the 640 ps paths and stops them toggling.
+  assign tile_scan_in = scan_in[PORTS*TILE_CHAINS-1:0] & {PORTS*TILE_CHAINS{test_mode}};
+  assign scan_out[PORTS*TILE_CHAINS-1:0] = tile_scan_out & {PORTS*TILE_CHAINS{test_mode}};
+
   // Column tiles
   xbar_tile u_tile0 (
     .clk              (tile_clk[0]),
@@ -216,8 +224,8 @@ module xbar
     .out_data         (out_data[0*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[0]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[0*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[0*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile1 (
@@ -238,8 +246,8 @@ module xbar
     .out_data         (out_data[1*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[1]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[1*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[1*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile2 (
@@ -260,8 +268,8 @@ module xbar
     .out_data         (out_data[2*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[2]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[2*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[2*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile3 (
@@ -282,8 +290,8 @@ module xbar
     .out_data         (out_data[3*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[3]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[3*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[3*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile4 (
@@ -304,8 +312,8 @@ module xbar
     .out_data         (out_data[4*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[4]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[4*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[4*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile5 (
@@ -326,8 +334,8 @@ module xbar
     .out_data         (out_data[5*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[5]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[5*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[5*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile6 (
@@ -348,8 +356,8 @@ module xbar
     .out_data         (out_data[6*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[6]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[6*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[6*TILE_CHAINS +: TILE_CHAINS])
   );
 
   xbar_tile u_tile7 (
@@ -370,8 +378,8 @@ module xbar
     .out_data         (out_data[7*DATA_WIDTH +: DATA_WIDTH]),
     .out_credit       (out_credit[7]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
-    .scan_out         (scan_out[7*TILE_CHAINS +: TILE_CHAINS])
+    .scan_in          (tile_scan_in[7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (tile_scan_out[7*TILE_CHAINS +: TILE_CHAINS])
   );
 
 endmodule
