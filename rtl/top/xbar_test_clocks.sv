@@ -27,10 +27,16 @@ module xbar_test_clocks (
   end
 
   // Gate each phase onto test_clk
+  // The enable also takes test_mode, because the ring keeps its state while test_clk is stopped, and no phase may
+  // pulse outside test mode. The gate's latch holds the enable while test_clk is high, so the change cannot glitch.
+  logic [3:0] phase_enable;
+
+  assign phase_enable = ring & {4{test_mode}};
+
   for (genvar phase = 0; phase < 4; phase++) begin : gen_phase
     xbar_clock_gate u_gate (
       .clk_in      (test_clk),
-      .enable      (ring[phase]),
+      .enable      (phase_enable[phase]),
       .test_enable (1'b0),
       .clk_out     (test_phase[phase])
     );
