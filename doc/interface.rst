@@ -418,10 +418,12 @@ edges are 1.25 ns apart, and forwards them on ``test_phase``. Phase 0 shifts
 tiles 0 and 1 and every register of the top, phase 1 tiles 2 and 3, phase 2
 tiles 4 and 5, phase 3 tiles 6 and 7. One shift takes four ``test_clk``
 cycles, starting with phase 0, so stop ``test_clk`` only after phase 3. The
-divider is cleared while ``test_mode`` is low. After ``test_mode`` rises, the
-first falling edge of ``test_clk`` starts it, and phase 0 pulses at the next
-rising edge; phases then follow in order 0, 1, 2, 3 on successive rising
-edges.
+divider is cleared at each falling edge of ``test_clk`` while ``test_mode``
+is low, and no phase pulses while ``test_mode`` is low. Before raising
+``test_mode``, run ``test_clk`` for at least one cycle with ``test_mode`` low,
+so that the divider is cleared. After ``test_mode`` rises, the first falling
+edge of ``test_clk`` starts the divider, and phase 0 pulses at the next rising
+edge; phases then follow in order 0, 1, 2, 3 on successive rising edges.
 
 .. list-table:: Scan chains
    :header-rows: 1
