@@ -32,6 +32,10 @@ step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only 
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
 
+# Prove the last netlist of each level equal to its RTL
+step equivalence-xbar_tile make equivalence LEVEL=xbar_tile THREADS="${threads}"
+step equivalence-xbar make equivalence LEVEL=xbar THREADS="${threads}"
+
 # Check constraints and taps on each placed level
 step early-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --early build/xbar_tile/results/3_place.def --out build/signoff/ci_xbar_tile_early
 step early-xbar signoff run signoff/xbar.toml -j "${threads}" --early build/xbar/results/3_place.def --out build/signoff/ci_xbar_early
