@@ -8,3 +8,6 @@ SYNTH_COMMAND = $(SYNTH_EXE) tools/synth.tcl
 
 # Run a layout script in batch
 PNR_COMMAND = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# Hooks of the layout flow that use the router's own commands
+PNR_HOOKS = $(PROJECT_ROOT)/tools

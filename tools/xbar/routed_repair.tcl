@@ -1,0 +1,74 @@
+# Routed timing repair of the top
+
+# Read the functional constraints again on extracted wires
+# The port budgets count from the register nearest the mean clock arrival, and the clock tree stage chose it on
+# estimated wires. Timed from that register, the routed ingress paths missed hold by up to 26 ps.
+set ::clock_tree_built 1
+extract_parasitics -ext_model_file $::env(ROUTED_EXTRACTION_RULES) -for_timing
+read_sdc $::env(XBAR_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Repair the functional timing as every level does, and route once at the end
+# Setup is left where the clock tree stage left it. The ingress and reset paths cannot meet both corners, and
+# rounds that chased them gave up hold and 1,200 slew limits for them.
+set ::route_again_later 1
+set ::routed_setup_margin -1000
+source $::env(PNR_HOOKS)/routed_repair.tcl
+
+# Repair hold in shift
+# The phases reach the registers through the other inputs of the clock multiplexers and through trees of their
+# own, and the top's chains hop between AHB and core registers, so the scan paths have hold checks that the
+# functional constraints never time. Setup has most of the 5 ns shift period in hand, so only hold moves. A larger
+# margin does not pay: with 9 or 20 ps in hand the egress ports, which shift also holds against phase 0, lost up to
+# 30 ps of functional setup.
+read_sdc $::env(XBAR_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(ROUTED_EXTRACTION_RULES)] -route_args $::all_args
+
+# Mend the last hold misses in shift on the full extraction, giving up setup
+# The rounds above time only part of the coupling and took back rounds that traded setup for hold, so on the full
+# extraction the ingress and credit ports still missed hold by up to 16 ps in either mode.
+source $::env(XBAR_TRIM_TCL)
+extract_parasitics -ext_model_file $::env(ROUTED_EXTRACTION_RULES) -for_timing
+read_sdc $::env(XBAR_SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+
+# Measure the hold of the top's scan inputs in shift
+set scan_hold {}
+foreach port {scan_in[32] scan_in[33]} {
+  dict set scan_hold $port shift [scan_input_hold $port 1]
+}
+
+# Go back to the functional constraints, which the later stages take from this one
+# Reading a file over another keeps its exceptions, so the shift one on the scan flops' data pins is removed first.
+set unselected_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
+unset_path_exceptions -hold -from [all_registers] -to $unselected_data
+read_sdc $::env(XBAR_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Mend the last functional hold misses the same way
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+
+# Mend the slew limits that hold repair broke, then hold once more
+# Hold repair slows drivers down, the scan enable tree's among them, which left 41 pins up to 37% over the slew
+# limit at SS. Case analysis holds scan_en, so the repair is asked for the nets of such ports too.
+repair_design -case_ports -slew_margin 20
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+
+# Trim the scan inputs' hold buffers to what both modes need
+foreach port {scan_in[32] scan_in[33]} {
+  dict set scan_hold $port func [scan_input_hold $port 0]
+}
+trim_scan_inputs $scan_hold
+global_route -end_incremental
+
+# Route once more, since extraction drops the router's patches from the database
+detailed_route {*}$::all_args
+
+# Record the stage on the extracted wires
+extract_parasitics -ext_model_file $::env(ROUTED_EXTRACTION_RULES) -for_timing
+source $::env(RECORD_STAGE_TCL)
+record_stage route 5_2_route.def extracted
