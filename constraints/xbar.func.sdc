@@ -50,6 +50,12 @@ set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
+# Bound the AHB reset into the core
+# hresetn enters the core only through its synchronizer and is held for four AHB cycles. Its input delay carries
+# its 1 ns AHB budget and the latency of the AHB tree, which the bound of the handshake has no room for, so its
+# wire into the synchronizer gets one AHB period instead.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
+
 # Model drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -88,16 +94,8 @@ for {set phase 0} {$phase < 4} {incr phase} {
 }
 
 # Budget the scan ports
+# The chain ends are timed as plain register pins here too, across the die to the far tiles, in one cycle.
 set_input_delay {*}$core -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-
-# Relax the scan chain ends in functional timing
-# With test_mode and scan_en low nothing samples scan_out and no flop selects its scan input, so these paths carry
-# no data here. They cross the die from the east edge to the far tiles, so they get two cycles, and hold stays on
-# the launching edge. The shift mode times them in full.
-set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
-set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
-set_multicycle_path -setup 2 -to [get_ports {scan_out[*]}]
-set_multicycle_path -hold 1 -to [get_ports {scan_out[*]}]

@@ -96,3 +96,14 @@ set_input_delay {*}$phase_zero -max 1000 $ahb_inputs
 set_input_delay {*}$phase_zero -min 0 $ahb_inputs
 set_output_delay {*}$phase_zero -max 1000 $ahb_outputs
 set_output_delay {*}$phase_zero -min 0 $ahb_outputs
+
+# Leave out hold between registers at the data pins of the scan flops
+# The case analysis holds scan_en high, so each scan flop loads its scan input and its data pin cannot change what it
+# stores. Only flops whose scan enable the timer sees at 1 are listed, and paths from the ports keep their checks.
+set unselected_data {}
+foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"] {
+  if {[sta::pin_sim_logic_value $enable] eq "1"} {
+    lappend unselected_data [get_pins -of_objects [$enable instance] -filter "name == D"]
+  }
+}
+set_false_path -hold -from [all_registers] -to $unselected_data

@@ -7,8 +7,9 @@ the configuration, the clock and the scan ports, is the south edge in the
 tile's own orientation. The egress link leaves on the north edge. The south
 row of tiles is mirrored about the X axis in the top, so that every tile
 faces the spine. This page derives the tile's size, pins and power grid, and
-gives the results of the first placement. ``flow/README.rst`` tells you how
-to run the flow.
+gives what each stage reaches, up to the routed GDS and the views that the
+top reads. *Implementation flow* tells you how to run the flow, and *Crossbar
+top layout* describes the top.
 
 Size
 ----
@@ -136,66 +137,6 @@ Placement is timing driven at the slow corner (SS, 0.63 V, 100 C) with the
 functional constraints, 5% derates, 20 ps of setup uncertainty and ideal
 clocks. The clock gates stay in the netlist.
 
-.. list-table:: Results by stage
-   :header-rows: 1
-
-   * - stage
-     - cells
-     - cell area (um\ :sup:`2`)
-     - utilization
-     - worst setup slack
-     - total negative slack
-   * - floorplan, scan flops in
-     - 15,942
-     - 4,220
-     - 67.9%
-     - +44.3 ps
-     - 0
-   * - global placement, chains stitched
-     - 17,581
-     - 4,379
-     - 70.4%
-     - +14.1 ps
-     - 0
-   * - repair
-     - 17,581
-     - 4,379
-     - 70.4%
-     - +14.1 ps
-     - 0
-   * - detailed placement
-     - 17,581
-     - 4,379
-     - 70.4%
-     - +20.4 ps
-     - 0
-   * - clock tree, setup and hold repaired
-     - 20,644
-     - 4,725
-     - 76.0%
-     - +1.0 ps
-     - 0
-
-Up to detailed placement the clocks are ideal. From the clock tree on, the
-port budgets count from the mean clock arrival and hold is repaired at the
-fast corner with 3 ps in hand. The whole flow, from the RTL to the routed
-GDS with the views, takes about a minute on 8 threads, and the router
-leaves no DRC marker. On the routed tile, sign-off's slack and electrical
-checks pass in both modes at every corner:
-
-.. list-table:: Sign-off timing of the routed tile
-   :header-rows: 1
-
-   * - check
-     - worst slack
-   * - setup
-     - +8.9 ps
-   * - hold
-     - +3.7 ps
-
-After routing the cells are 99.8% RVT and 0.2% LVT, with no SLVT. Hold
-buffers take 211 um\ :sup:`2`, 4.4% of the cell area.
-
 After placement the worst path (+20.4 ps) runs from the egress select register
 ``u_egress.select[0]`` through a buffer tree of three levels (fan-out 12, 9
 and 20, 188 ps in all), one OA332 and one NAND2 of the 8-to-1 selection to
@@ -214,3 +155,193 @@ They sit between 55 and 79 um up, and the last gate of their selection lies
 29.5 um away on average and up to 63 um. No placement region was added,
 because setup is met, but this spread is the first place to look if the
 egress paths fail after the clock tree.
+
+Clock tree
+----------
+
+The tree is built of LVT buffers, while the registers stay RVT. The top must
+clock its own registers as late as the registers inside the tiles, and the
+derates take about a sixth of that latency from every port path of the top,
+so the tile's insertion delay sets part of the top's timing. With LVT buffers
+the insertion delay at the clock pin falls from 217 to 171 ps (early) and
+from 253 to 203 ps (late) at the slow corner.
+
+After the tree the constraints are read again, so that the port budgets count
+from the mean clock arrival, and setup and hold are repaired at both corners
+with 3 ps of hold in hand.
+
+Routing and views
+-----------------
+
+Signals route on M2 to M6. After detailed routing, setup and hold are
+repaired once more on extracted wires, and each round is routed again. The
+router leaves no violation. The final stage places fillers, streams the GDS
+and copies each port's pin shape from the pin datatype to the drawn metal,
+which the design rule deck and the top's wires read. ``make views`` then
+writes the abstract, the timing models at SS, TT and FF, the netlist, the
+parasitics and the constraints into ``build/xbar_tile/views/``, which the top
+reads.
+
+Results
+-------
+
+.. list-table:: Results by stage (slack on estimated wires up to the clock
+   tree, on extracted wires after routing)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um\ :sup:`2`)
+     - utilization
+     - worst setup slack
+     - worst hold slack
+   * - floorplan, scan flops in
+     - 15,942
+     - 4,220
+     - 67.9%
+     - +44.3 ps
+     - -
+   * - global placement, chains stitched
+     - 17,580
+     - 4,379
+     - 70.4%
+     - +14.1 ps
+     - -
+   * - detailed placement
+     - 17,580
+     - 4,379
+     - 70.4%
+     - +20.7 ps
+     - -
+   * - clock tree, setup and hold repaired
+     - 20,282
+     - 4,693
+     - 75.5%
+     - +9.1 ps
+     - +6.9 ps
+   * - routed and repaired
+     - 20,658
+     - 4,730
+     - 76.1%
+     - +16.8 ps
+     - +3.3 ps
+
+The total negative slack is zero at every stage. Global routing leaves no
+overflow (the fullest area is at 84% of what detailed routing can fill), and
+the router leaves no violation. Hold buffers take 189 um\ :sup:`2`, 4.0% of
+the cell area, and 598 cells (2.9%) are LVT, the clock buffers among them.
+There is no SLVT cell.
+
+The flow check of CI times the routed tile on extracted wires, one corner a
+session:
+
+.. list-table:: Routed tile, flow check
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - ``func``
+     - +17.8 ps
+     - +30.5 ps
+     - +107.9 ps
+     - +2.8 ps
+   * - ``shift``
+     - +2,792 ps
+     - +30.5 ps
+     - +2,889 ps
+     - +2.8 ps
+
+The sign-off command's routing, parasitics, electrical, slack and clock
+checks passed on an earlier routing of the tile, before the scan enable tree
+was given its slew margin:
+
+.. list-table:: Routed tile, sign-off
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup slack (``func``, SS)
+     - +6.8 ps
+   * - worst hold slack (``func`` and ``shift``, FF)
+     - +4.6 ps
+   * - mean clock arrival at SS
+     - 195 ps
+   * - clock skew
+     - 15.4 ps
+   * - port registers from the mean arrival
+     - 6.5 ps (limit 32 ps)
+   * - clock slew at TT
+     - 28.2 ps (limit 60 ps)
+   * - router violations
+     - 0
+
+.. list-table:: Run time on 8 threads
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - floorplan with pins, grid and scan swap
+     - 3 s
+   * - placement with stitching
+     - 10 s
+   * - clock tree and repair
+     - 7 s
+   * - global and detailed routing with the routed repair
+     - 8 s
+   * - final stage and GDS
+     - 7 s
+   * - views, four sessions
+     - 6 s
+
+Both levels
+-----------
+
+The top is described in *Crossbar top layout*. From a clean build, both
+levels reach routed GDS in about three minutes on 8 threads, the tile's views
+included. The slack below is the flow check's, on extracted wires, one corner
+a session.
+
+.. list-table:: What each level reached
+   :header-rows: 1
+
+   * - figure
+     - ``xbar_tile``
+     - ``xbar``
+   * - setup WNS, TNS (``func``, SS)
+     - +17.8 ps, 0
+     - -197.0 ps, -81.7 ns (946 endpoints)
+   * - setup WNS (``func``, FF)
+     - +107.9 ps
+     - +24.5 ps
+   * - hold WNS (``func``, SS and FF)
+     - +30.5 ps, +2.8 ps
+     - +25.6 ps, +7.2 ps
+   * - hold WNS (``shift``, SS and FF)
+     - +30.5 ps, +2.8 ps
+     - +25.6 ps, +8.6 ps
+   * - cells, cell area
+     - 20,658, 4,730 um\ :sup:`2`
+     - 30,081, 3,826 um\ :sup:`2`
+   * - utilization of the rows
+     - 76.1%
+     - 9.6%
+   * - hold buffers, share of cell area
+     - 4.0%
+     - 9.1% (4,693 cells)
+   * - global routing overflow
+     - none
+     - 15 tracks over the reduced capacity, none over the real one
+   * - router violations
+     - 0
+     - 0
+   * - run time to GDS
+     - 40 s
+     - 135 s, after the tile
+
+The top misses setup at SS only on paths from its ports and into the tiles,
+as *Crossbar top layout* explains: ``rst_n`` by 197 ps, the ingress links by
+up to 143 ps, the row buses into the tiles by up to 104 ps and the egress
+links by up to 61 ps.

@@ -4,6 +4,7 @@ LEVEL ?= xbar_tile
 FLOW_LEVELS ?= xbar_tile xbar
 NUM_CORES ?= $(THREADS)
 PROJECT_ROOT := $(CURDIR)
+PROJECT_BUILD := $(abspath $(BUILD))
 
 include flow/common/platform.mk
 include flow/$(LEVEL)/level.mk
@@ -16,12 +17,13 @@ ci_database := $(or $(LEVEL_CI_DATABASE),3_place.odb)
 
 # List the files that every layout stage reads
 layout_inputs := $(sort flow/common/config.mk flow/common/platform.mk flow/common/record_stage.tcl $(wildcard flow/common/post_*.tcl) \
-                   $(wildcard flow/$(LEVEL)/*) scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/port_buffers.tcl)
+                   $(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.mk tools/routed_repair.tcl tools/scan_enable_tree.tcl $(wildcard tools/$(LEVEL)/*.tcl)) scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/port_buffers.tcl)
 
 # Run the flow scripts on the level's configuration
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(LEVEL)/config.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) \
+  PROJECT_BUILD=$(PROJECT_BUILD) \
   OPENROAD_EXE=$(PNR_EXE) \
   NUM_CORES=$(NUM_CORES) \
   WORK_HOME=$(abspath $(level_build)) \
@@ -32,7 +34,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   ASAP7_USE_VT='$(FLOW_VT)'
 
-.PHONY: synth floorplan place cts route final layout-image paths views flow-check ci-flow FORCE
+.PHONY: synth floorplan place cts route final layout-image paths views flow-check flow-check-bad ci-flow FORCE
 
 FORCE:
 
@@ -106,7 +108,8 @@ $(results)/6_final.odb: $(stamps)/final.sha
 	@echo "final: $(LEVEL)"
 	$(orfs) do-finish do-gds
 	cp $(results)/6_final.def $(results)/final.def
-	cp $(results)/6_final.gds $(results)/final.gds
+	cp $(results)/6_final.v $(results)/final.v
+	python3 scripts/gds_pins.py $(results)/6_final.gds --output $(results)/final.gds
 
 # Draw the placed level
 layout-image: $(reports)/$(LEVEL)_place.png
@@ -118,19 +121,38 @@ $(reports)/$(LEVEL)_place.png: $(results)/3_place.odb scripts/layout_image.tcl f
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(reports)/layout_image.log 2>&1 \
 	  || { tail -20 $(reports)/layout_image.log; exit 1; }
 
-# Check the CI stage of one level in every mode
+# Check the CI stage of one level in every mode, one corner at a time
+check_libs_SS = $(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)
+check_libs_FF = $(PLATFORM_FAST_LIBS) $(LEVEL_FAST_LIBS)
+
 flow-check: $(results)/$(ci_database)
 	@status=0; \
 	for mode in $(LEVEL_MODES); do \
-	  echo "flow check: $(LEVEL) at $(ci_database) in $$mode"; \
-	  CHECK_LEVEL=$(LEVEL) CHECK_MODE=$$mode CHECK_DATABASE=$(results)/$(ci_database) \
-	  CHECK_SDC=constraints/$(LEVEL).$$mode.sdc CHECK_LIBS='$(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)' \
-	  CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_$$mode.log 2>&1; \
-	  grep '^flow check:' $(reports)/check_flow_$$mode.log; \
-	  grep -q '^flow check: PASS' $(reports)/check_flow_$$mode.log || status=1; \
+	  for corner in SS FF; do \
+	    echo "flow check: $(LEVEL) at $(ci_database) in $$mode at $$corner"; \
+	    if [ $$corner = SS ]; then libs='$(check_libs_SS)'; else libs='$(check_libs_FF)'; fi; \
+	    CHECK_LEVEL=$(LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DATABASE=$(results)/$(ci_database) \
+	    CHECK_STAGE=$(if $(filter 5_% 6_%,$(ci_database)),route,place) CHECK_DRC_REPORT=$(reports)/5_route_drc.rpt \
+	    CHECK_SPEF=$(level_build)/objects/check_flow.spef \
+	    CHECK_SDC=constraints/$(LEVEL).$$mode.sdc CHECK_LIBS="$$libs" \
+	    CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_$${mode}_$$corner.log 2>&1; \
+	    grep '^flow check:' $(reports)/check_flow_$${mode}_$$corner.log; \
+	    grep -q '^flow check: PASS' $(reports)/check_flow_$${mode}_$$corner.log || status=1; \
+	  done; \
 	done; \
 	exit $$status
+
+# Show the check failing on a router report with one violation
+flow-check-bad: $(results)/$(ci_database)
+	@echo "flow check: $(LEVEL) against tests/cases/router_violation.rpt"
+	CHECK_LEVEL=$(LEVEL) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATABASE=$(results)/$(ci_database) \
+	CHECK_STAGE=route CHECK_DRC_REPORT=tests/cases/router_violation.rpt CHECK_SPEF=$(level_build)/objects/check_flow.spef \
+	CHECK_SDC=$(LEVEL_SDC) CHECK_LIBS='$(check_libs_SS)' CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_bad.log 2>&1; \
+	status=$$?; grep '^flow check:' $(reports)/check_flow_bad.log; \
+	if [ $$status -eq 0 ]; then echo "flow-check-bad: the check passed a report with a violation"; exit 1; fi
+	@echo "flow-check-bad: the check failed on the violation, as it must"
 
 # Check every level as far as its CI stage
 ci-flow:
@@ -141,29 +163,51 @@ ci-flow:
 	done; \
 	exit $$status
 
-# Report the worst paths of the CI stage
-paths: $(reports)/$(basename $(ci_database))_paths.txt
+# Report the worst paths of the placed level
+paths: $(reports)/3_place_paths.txt
 
-$(reports)/$(basename $(ci_database))_paths.txt: $(results)/$(ci_database) flow/common/report_paths.tcl
-	CHECK_DATABASE=$(results)/$(ci_database) CHECK_SDC=$(LEVEL_SDC) CHECK_LIBS='$(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)' \
+$(reports)/3_place_paths.txt: $(results)/3_place.odb flow/common/report_paths.tcl
+	CHECK_DATABASE=$(results)/3_place.odb CHECK_SDC=$(LEVEL_SDC) CHECK_LIBS='$(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)' \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_COMMAND) flow/common/report_paths.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E '^(wns|tns)' $@
 
 # Write the views of a hardened level for the level above, one session a corner
 views_database := $(or $(LEVEL_VIEWS_DATABASE),6_final.odb)
+views_dir := $(level_build)/views
+view_libs_SS = $(PLATFORM_SLOW_LIBS)
+view_libs_TT = $(PLATFORM_TYPICAL_LIBS)
+view_libs_FF = $(PLATFORM_FAST_LIBS)
+view_files := $(LEVEL_TOP).lef $(foreach corner,SS TT FF,$(LEVEL_TOP)_$(corner).lib) \
+              $(if $(filter 6_final.odb,$(views_database)),$(LEVEL_TOP).v $(LEVEL_TOP).spef) $(LEVEL_TOP).sdc
+view_settings = VIEW_DATABASE=$(results)/$(views_database) VIEW_DIR=$(views_dir) VIEW_SDC=$(views_dir)/$(LEVEL).views.sdc \
+  VIEW_TREE_BUILT=$(if $(filter 3_%,$(views_database)),0,1) \
+  VIEW_SPEF=$(if $(filter 6_final.odb,$(views_database)),$(results)/6_final.spef) PLATFORM_DIR=$(PLATFORM_DIR)
 
-views: $(level_build)/views/$(LEVEL_TOP).lef
+views: $(addprefix $(views_dir)/,$(view_files))
 
-$(level_build)/views/$(LEVEL_TOP).lef: $(results)/$(views_database) scripts/write_views.tcl
-	@echo "views: $(LEVEL) from $(views_database)"
-	@mkdir -p $(level_build)/views
-	grep -v set_driving_cell $(LEVEL_SDC) > $(level_build)/views/$(LEVEL).views.sdc
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DATABASE=$(results)/$(views_database) VIEW_DIR=$(level_build)/views \
-	  VIEW_SDC=$(level_build)/views/$(LEVEL).views.sdc VIEW_TREE_BUILT=$(if $(filter 3_%,$(views_database)),0,1) \
-	  VIEW_SPEF=$(if $(filter 6_final.odb,$(views_database)),$(results)/6_final.spef) \
-	  VIEW_LIBS="$$(if [ $$corner = SS ]; then echo '$(PLATFORM_SLOW_LIBS)'; else echo '$(PLATFORM_FAST_LIBS)'; fi)" \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_COMMAND) scripts/write_views.tcl > $(level_build)/views/views_$$corner.log 2>&1 \
-	    || { tail -20 $(level_build)/views/views_$$corner.log; exit 1; }; \
-	  grep '^views:' $(level_build)/views/views_$$corner.log; \
-	done
+# Time the views without the driving cell, which a timing model would count into every arc
+$(views_dir)/$(LEVEL).views.sdc: $(LEVEL_SDC)
+	@mkdir -p $(views_dir)
+	grep -v set_driving_cell $< > $@
+
+$(views_dir)/$(LEVEL_TOP)_%.lib: $(results)/$(views_database) $(views_dir)/$(LEVEL).views.sdc scripts/write_views.tcl
+	@echo "views: $(LEVEL) $* timing from $(views_database)"
+	$(view_settings) VIEW_CORNER=$* VIEW_LIBS='$(view_libs_$*)' \
+	  $(PNR_COMMAND) scripts/write_views.tcl > $(views_dir)/views_$*.log 2>&1 || { tail -20 $(views_dir)/views_$*.log; exit 1; }
+	@grep '^views:' $(views_dir)/views_$*.log
+
+$(views_dir)/$(LEVEL_TOP).lef: $(results)/$(views_database) $(views_dir)/$(LEVEL).views.sdc scripts/write_views.tcl
+	@echo "views: $(LEVEL) abstract from $(views_database)"
+	$(view_settings) VIEW_CORNER=abstract \
+	  $(PNR_COMMAND) scripts/write_views.tcl > $(views_dir)/views_abstract.log 2>&1 || { tail -20 $(views_dir)/views_abstract.log; exit 1; }
+	@grep '^views:' $(views_dir)/views_abstract.log
+
+$(views_dir)/$(LEVEL_TOP).v: $(results)/6_final.odb
+	cp $(results)/6_final.v $@
+
+$(views_dir)/$(LEVEL_TOP).spef: $(results)/6_final.odb
+	cp $(results)/6_final.spef $@
+
+$(views_dir)/$(LEVEL_TOP).sdc: $(LEVEL_SDC)
+	@mkdir -p $(views_dir)
+	cp $< $@

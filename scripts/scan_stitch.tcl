@@ -3,16 +3,38 @@
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# Count the chains from the scan ports
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# Take the chains from the level, or one for each scan_in port
+if {[info exists ::scan_chains]} {
+  set chains $::scan_chains
+} else {
+  set chains {}
+  while {[$block findBTerm "scan_in\[[llength $chains]\]"] ne "NULL"} {
+    lappend chains [llength $chains]
+  }
 }
-if {$chains == 0} {
+if {[llength $chains] == 0} {
   utl::error FLW 911 "scan stitch: the design has no scan_in ports"
 }
+foreach chain $chains {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if {[$block findBTerm $port] eq "NULL"} {
+      utl::error FLW 914 "scan stitch: no port $port"
+    }
+  }
+}
 
-# Collect the scan flops with their centres
+# Choose the strip direction
+# Columns split the flops west to east and run each chain up from the south edge and back. Rows split them south
+# to north and run each chain west from the east edge and back.
+set strips columns
+if {[info exists ::scan_strips]} {
+  set strips $::scan_strips
+}
+if {$strips ni {columns rows}} {
+  utl::error FLW 915 "scan stitch: strips must be columns or rows, not $strips"
+}
+
+# Collect the scan flops as {instance across along}
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -22,26 +44,32 @@ foreach inst [$block getInsts] {
     utl::error FLW 912 "scan stitch: [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$strips eq "columns"} {
+    lappend flops [list $inst $x $y]
+  } else {
+    lappend flops [list $inst $y [expr {-$x}]]
+  }
 }
 set count [llength $flops]
-if {$count < $chains} {
-  utl::error FLW 913 "scan stitch: $count scan flops for $chains chains"
+if {$count < [llength $chains]} {
+  utl::error FLW 913 "scan stitch: $count scan flops for [llength $chains] chains"
 }
 
-# Order one half strip in bands, upwards or downwards
-# Bands of ten rows keep each hop short while the band is crossed only once.
-proc band_order {flops upwards unit} {
+# Order one half strip in bands, outwards or back
+# Bands of 2.7 um (ten rows in a tile) keep each hop short while the band is crossed only once.
+proc band_order {flops outwards unit} {
   set band [expr {round(2.7 * $unit)}]
   set keyed {}
   foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {$y / $band}]
-    if {!$upwards} {
+    lassign $flop inst across along
+    set row [expr {$along / $band}]
+    if {!$outwards} {
       set row [expr {-$row}]
     }
-    set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $row $along $flop]
+    set key [expr {($row % 2) ? -$across : $across}]
+    lappend keyed [list $row $key $flop]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -101,19 +129,41 @@ proc remove_dead_driver {net} {
   odb::dbNet_destroy $net
 }
 
-# Split the flops into strips of equal count, west to east
-set by_x [lsort -integer -index 1 $flops]
+# Move a synchronizer's first stage off the end of a chain
+# A scan output that such a flop drives would be a crossing of its own.
+proc keep_off_end {order} {
+  if {![info exists ::scan_not_last]} {
+    return $order
+  }
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index > 0} {incr index -1} {
+    if {![regexp $::scan_not_last [string map {\\ {}} [[lindex $order $index 0] getName]]]} {
+      break
+    }
+  }
+  if {$index == $last} {
+    return $order
+  }
+  set flop [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $flop]]
+}
+
+# Split the flops into strips of equal count
+set by_across [lsort -integer -index 1 $flops]
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
-  set strip [lrange $by_x $first $last]
+set strip_count [llength $chains]
+for {set strip 0} {$strip < $strip_count} {incr strip} {
+  set chain [lindex $chains $strip]
+  set first [expr {$strip * $count / $strip_count}]
+  set last [expr {($strip + 1) * $count / $strip_count - 1}]
+  set members [lrange $by_across $first $last]
 
-  # Go up the west half and come down the east half
-  set middle [expr {[llength $strip] / 2}]
-  set order [concat [band_order [lrange $strip 0 [expr {$middle - 1}]] 1 $unit] \
-                    [band_order [lrange $strip $middle end] 0 $unit]]
+  # Go out along the first half and come back along the second
+  set middle [expr {[llength $members] / 2}]
+  set order [concat [band_order [lrange $members 0 [expr {$middle - 1}]] 1 $unit] \
+                    [band_order [lrange $members $middle end] 0 $unit]]
+  set order [keep_off_end $order]
 
   # Connect each scan input to the output before it
   set net [port_net $block "scan_in\[$chain\]"]
@@ -137,4 +187,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan stitch: chain $chain holds [llength $order] flops"
 }
 close $report
-puts "scan stitch: $count flops in $chains chains; every flop inverts, since SDFH has only QN"
+puts "scan stitch: $count flops in $strip_count chains; every flop inverts, since SDFH has only QN"

@@ -14,12 +14,26 @@ if {$enable_net eq "NULL"} {
   $enable_port connect $enable_net
 }
 
+# Read the registers that a level keeps out of its chains
+set keep_out {}
+if {[info exists ::scan_keep_out]} {
+  set keep_out $::scan_keep_out
+}
+proc kept_out {inst keep_out} {
+  expr {$keep_out ne {} && [regexp $keep_out [string map {\\ {}} [$inst getName]]]}
+}
+
 # Replace each DFFHQN by the SDFH of its size and flavour
 # The two masters differ in pin count, so swapMaster refuses them and the instance is made anew under its own name.
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> size flavour]} {
+    continue
+  }
+  if {[kept_out $inst $keep_out]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster "SDFHx${size}_ASAP7_75t_$flavour"]
@@ -46,7 +60,8 @@ foreach inst [$block getInsts] {
 set left 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+  if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]
+      && ![kept_out $inst $keep_out]} {
     puts "scan swap: [$inst getName] ([$master getName]) has no scan twin"
     incr left
   }
@@ -54,4 +69,7 @@ foreach inst [$block getInsts] {
 if {$left > 0} {
   utl::error FLW 904 "scan swap: $left registers left without scan"
 }
-puts "scan swap: $swapped registers now scan flops"
+if {$keep_out ne {} && $kept == 0} {
+  utl::error FLW 905 "scan swap: no register matches the keep-out pattern $keep_out"
+}
+puts "scan swap: $swapped registers now scan flops, $kept kept out of the chains"

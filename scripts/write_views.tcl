@@ -1,5 +1,18 @@
 # Block views for the level above
 
+set corner $::env(VIEW_CORNER)
+
+# Write the abstract
+if {$corner eq "abstract"} {
+  read_db $::env(VIEW_DATABASE)
+  set top [[ord::get_db_block] getName]
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
+  puts "views: $top.lef from $::env(VIEW_DATABASE)"
+  exit
+}
+
+# Read this corner alone
+# With several corners in one session, every view would take the slow corner's clock-to-output.
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -18,11 +31,5 @@ if {$::env(VIEW_SPEF) ne ""} {
 }
 
 # Write the timing model of this corner
-write_timing_model -library_name ${top}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${top}_$::env(VIEW_CORNER).lib
-puts "views: ${top}_$::env(VIEW_CORNER).lib from $::env(VIEW_DATABASE)"
-
-# Write the abstract once
-if {$::env(VIEW_CORNER) eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
-  puts "views: $top.lef"
-}
+write_timing_model -library_name ${top}_$corner $::env(VIEW_DIR)/${top}_$corner.lib
+puts "views: ${top}_$corner.lib from $::env(VIEW_DATABASE)"

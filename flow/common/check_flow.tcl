@@ -2,32 +2,18 @@
 
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set routed [expr {$::env(CHECK_STAGE) eq "route"}]
 set failures {}
 
-# Read the libraries and the saved database
+# Read one corner and the saved database
+# Sign-off times one corner a session, since several in one mix the latencies of generated clocks.
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CHECK_DATABASE)
 set block [ord::get_db_block]
 puts "flow check: [llength [$block getInsts]] instances in $::env(CHECK_DATABASE)"
-
-# Read the constraints and catch names that match nothing
-tee -variable sdc_output -quiet [list read_sdc $::env(CHECK_SDC)]
-foreach line [split $sdc_output "\n"] {
-  if {[regexp -nocase {not found|no match|matches nothing} $line]} {
-    lappend failures "constraint matches nothing: $line"
-  }
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Find unconstrained endpoints
-tee -variable setup_output -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock]
-foreach line [split $setup_output "\n"] {
-  if {[regexp -nocase {warning} $line]} {
-    lappend failures "constraints: $line"
-  }
-}
 
 # Check macros against the die and the placement grid
 set die [$block getDieArea]
@@ -67,23 +53,102 @@ foreach net {VDD VSS} {
   }
 }
 
-# Compare setup slack with the pending list
-estimate_parasitics -placement
-set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "flow check: worst setup slack %.1f ps, total %.1f ps" $slack [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-if {$slack < 0} {
-  set listed 0
-  if {[file exists $::env(CHECK_PENDING)]} {
-    set channel [open $::env(CHECK_PENDING)]
-    foreach line [split [read $channel] "\n"] {
-      if {[string match "$level:slack:setup/$mode/SS*" [string trim $line]]} {
-        set listed 1
-      }
-    }
-    close $channel
+# Check the routing: every net joined and the router's report clean
+if {$routed} {
+  if {![design_is_routed -verbose]} {
+    lappend failures "some nets are not routed"
   }
-  if {!$listed} {
-    lappend failures [format "setup slack %.1f ps is negative and not pending" $slack]
+  set report $::env(CHECK_DRC_REPORT)
+  if {![file exists $report]} {
+    lappend failures "no router report $report"
+  } else {
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    puts "flow check: $markers router violations in $report"
+    if {$markers > 0} {
+      lappend failures "$markers router DRC violations"
+    }
+  }
+  # Hand the extracted wires to the timer through a parasitics file
+  set spef $::env(CHECK_SPEF)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# Read the constraints and catch names that match nothing
+# Behind a built tree the port budgets count from the mean clock arrival, as the flow and sign-off take them. The
+# file is read after the wires, because a reference register chosen before them put the ports out by up to 27 ps.
+set ::clock_tree_built $routed
+tee -variable sdc_output -quiet [list read_sdc $::env(CHECK_SDC)]
+foreach line [split $sdc_output "\n"] {
+  if {[regexp -nocase {not found|no match|matches nothing} $line]} {
+    lappend failures "constraint matches nothing: $line"
+  }
+}
+if {$routed} {
+  set_propagated_clock [all_clocks]
+}
+
+# Find unconstrained endpoints
+tee -variable setup_output -quiet [list check_setup -verbose -unconstrained_endpoints -no_clock]
+foreach line [split $setup_output "\n"] {
+  if {[regexp -nocase {warning} $line]} {
+    lappend failures "constraints: $line"
+  }
+}
+
+# Read the pending list of sign-off
+set pending {}
+if {[file exists $::env(CHECK_PENDING)]} {
+  set channel [open $::env(CHECK_PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [string trim $line] 0]
+    if {$key ne "" && ![string match "#*" $key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+
+# Compare setup and hold slack with the pending list
+# Hold is judged only on a routed level, since placement has no clock tree.
+set checks {setup max}
+if {$routed} {
+  lappend checks hold min
+}
+foreach {check delay} $checks {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    lappend failures "no $check paths"
+    continue
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  set slack [get_property $worst slack]
+  puts [format "flow check: worst %s slack %.1f ps, at %s" $check $slack [get_full_name [get_property $worst endpoint]]]
+  if {$slack >= 0} {
+    continue
+  }
+  set item "$level:slack:$check/$mode/$corner"
+  set listed 0
+  foreach key $pending {
+    if {[string match $key $item]} {
+      set listed 1
+    }
+  }
+  if {$listed} {
+    puts "flow check: $item is pending"
+  } else {
+    lappend failures [format "%s slack %.1f ps is negative and not pending" $check $slack]
   }
 }
 
@@ -92,7 +157,7 @@ foreach failure $failures {
   puts "flow check: FAIL $failure"
 }
 if {[llength $failures] > 0} {
-  puts "flow check: $level failed [llength $failures] checks in $mode"
+  puts "flow check: $level failed [llength $failures] checks in $mode at $corner"
   exit 1
 }
-puts "flow check: PASS $level in $mode"
+puts "flow check: PASS $level in $mode at $corner"

@@ -28,6 +28,15 @@ export LEVEL_SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
 export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN = 3
 
+# Routing
+# After detailed routing, timing is repaired on extracted wires by a hook in the tool layer. The routing stage
+# drops the flow's own names for margins and rules, so the hook gets them under names of its own.
+include $(PROJECT_ROOT)/tools/tools.mk
+export PNR_HOOKS
+export POST_DETAIL_ROUTE_TCL = $(PNR_HOOKS)/routed_repair.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_EXTRACTION_RULES = $(RCX_RULES)
+
 # Reports
 # The flow's own metrics are skipped, since each stage writes its row of reports/stages.tsv and a DEF.
 export SKIP_REPORT_METRICS = 1

@@ -16,6 +16,7 @@ slow_libs = $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(PLATFORM_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
 PLATFORM_SLOW_LIBS := $(foreach vt,$(FLOW_VT),$(call slow_libs,$(vt)))
 PLATFORM_FAST_LIBS := $(subst _SS_,_FF_,$(PLATFORM_SLOW_LIBS))
+PLATFORM_TYPICAL_LIBS := $(subst _SS_,_TT_,$(PLATFORM_SLOW_LIBS))
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 

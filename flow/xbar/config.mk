@@ -7,9 +7,18 @@ export DESIGN_NAME = $(LEVEL_TOP)
 export DESIGN_NICKNAME = $(LEVEL_TOP)
 export SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
 
+# Corners
+# Setup is repaired at the slow corner and hold, from the clock tree on, at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LEVEL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LEVEL_FAST_LIBS)
+
 # Macros
 export ADDITIONAL_LEFS = $(LEVEL_LEFS)
 export ADDITIONAL_LIBS = $(LEVEL_LIBS)
+export ADDITIONAL_GDS = $(LEVEL_GDS)
+# The memory has no layout of its own, so the merge keeps it as an empty cell.
+export GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # Floorplan
 # Four 81 um tiles with 12 um channels and 6 um side margins give 372 um. Two tile rows, the 86 um spine
@@ -19,6 +28,7 @@ export CORE_AREA = 0.54 0.54 371.46 255.46
 export XBAR_EDGE_BAND = 4.0
 export XBAR_SIDE_MARGIN = 6.0
 export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/xbar/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/xbar/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar/pins.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/xbar/tapcell.tcl
@@ -33,6 +43,7 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/xbar/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 
@@ -42,6 +53,15 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export XBAR_SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
+
+# Routing
+# Repair after global routing is left to the routed repair, because on global routes it buffered 9,900 nets over
+# and into the tiles against crosstalk that no limit asks for, and grew the top by 12,000 cells.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(PNR_HOOKS)/xbar/routed_repair.tcl
+export XBAR_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/xbar.shift.sdc
+export XBAR_TRIM_TCL = $(PROJECT_ROOT)/flow/xbar/trim_scan_inputs.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/xbar/final_report.tcl

@@ -6,22 +6,25 @@ LEVEL_FILES := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_clock_mux.sv rtl/
 LEVEL_SDC := constraints/xbar.func.sdc
 LEVEL_MODES := func shift
 LEVEL_BLACKBOXES := xbar_tile fakeregfile_128x64
+LEVEL_CI_DATABASE := 5_route.odb
 LEVEL_IMAGE_GROUPS := $(foreach input,0 1 2 3 4 5 6 7,^gen_input.$(input).)
 LEVEL_IMAGE_RESOLUTION := 0.4
 
-# Take the tile views from the tile flow, or a stand-in of the planned 81 um tile until that has run
-TILE_VIEWS ?= $(PROJECT_ROOT)/build/$(if $(wildcard $(PROJECT_ROOT)/build/xbar_tile/views/xbar_tile.lef),xbar_tile/views,xbar/standin)
+# Take the tile views from the routed tile
+# The memory has a typical view only, which serves both corners under the derates of the constraints.
+TILE_VIEWS ?= $(PROJECT_BUILD)/xbar_tile/views
 MEMORY_VIEWS := $(FLOW_HOME)/platforms/asap7
 LEVEL_LEFS := $(MEMORY_VIEWS)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/xbar_tile.lef
 LEVEL_LIBS := $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/xbar_tile_SS.lib
+LEVEL_FAST_LIBS := $(MEMORY_VIEWS)/lib/NLDM/fakeregfile_128x64.lib $(TILE_VIEWS)/xbar_tile_FF.lib
+LEVEL_GDS := $(PROJECT_BUILD)/xbar_tile/results/final.gds
 
-$(PROJECT_ROOT)/build/xbar/standin/xbar_tile.lef $(PROJECT_ROOT)/build/xbar/standin/xbar_tile_SS.lib: \
-  $(PROJECT_ROOT)/flow/xbar/standin_tile.py
-	python3 $< --size 81 --output $(PROJECT_ROOT)/build/xbar/standin/xbar_tile.lef \
-	  --liberty $(PROJECT_ROOT)/build/xbar/standin/xbar_tile_SS.lib
+# Bring the tile and its views up to date first
+.PHONY: tile-views
+tile-views:
+	@$(MAKE) --no-print-directory LEVEL=xbar_tile views
 
-# Make the stand-in before synthesis reads it
-$(BUILD)/xbar/stamps/synth.sha: $(LEVEL_LIBS) $(LEVEL_LEFS)
+$(BUILD)/xbar/stamps/synth.sha: tile-views
 
 # Early IR drop on the floorplan grid
 # The spine is planned at 1.8 W/mm2 with its memories at 3 mW each, and each tile at the same density until its own

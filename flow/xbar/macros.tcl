@@ -62,12 +62,18 @@ foreach tile $tiles {
 set memory_master [[lindex $memories 0] getMaster]
 set memory_width [expr {double([$memory_master getWidth]) / $unit}]
 set memory_height [expr {double([$memory_master getHeight]) / $unit}]
-set column_pitch 60.0
 set memory_gap 6.0
+
+# Step the columns by a whole number of 1.728 um, the period at which the tracks of every layer and the sites meet
+# again, so that each memory's pins meet the tracks as the others' do. At an even 60 um, column 1 came 24 nm off
+# the others and the router left end-of-line faults on most of its pins.
+set track_period 1.728
+set column_pitch [expr {$track_period * round(60.0 / $track_period)}]
+set anchor [expr {$die_width / 2 + 0.5 * 60.0 - $memory_width / 2}]
 foreach memory $memories {
   set index [name_index $memory]
   set column [expr {$index / 2}]
-  set x [expr {$die_width / 2 + ($column - 1.5) * $column_pitch - $memory_width / 2}]
+  set x [expr {$anchor + ($column - 2) * $column_pitch}]
   if {$index % 2 == 0} {
     set y [expr {$spine_top - $memory_gap - $memory_height}]
   } else {

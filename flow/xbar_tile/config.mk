@@ -27,3 +27,8 @@ export PLACE_DENSITY = 0.72
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar_tile/place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
+
+# Clock tree
+# The tree is built of LVT buffers, which take 50 ps off the insertion delay at SS. The top balances its own
+# registers against that delay, and the derates take about 16% of the top's clock latency from every port path.
+export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)

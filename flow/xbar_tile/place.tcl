@@ -4,9 +4,7 @@
 source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
 
 # Buffer the scan enable
-# It is held by case analysis, so repair leaves its 9,500 loads alone unless asked for case ports.
-estimate_parasitics -placement
-repair_design -case_ports
+source $::env(PNR_HOOKS)/scan_enable_tree.tcl
 
 # Buffer every bare port, the scan ports among them
 source $::env(PROJECT_ROOT)/scripts/port_buffers.tcl
