@@ -1,0 +1,355 @@
+Project checks
+==============
+
+Sign-off judges each level of the crossbar on its own, with the tiles seen
+from the top only through their abstract and timing views. The checks on this
+page cover what it leaves out: the scan chains in simulation and in the
+netlist, the state after reset, timing across the hierarchy, the threshold
+and hold-buffer shares, the clock figures, the drop in shift and the
+equivalence proof that CI runs. They read the final layouts in
+``build/xbar_tile/results/`` and ``build/xbar/results/``, and write to
+``build/checks/``. ``tools/README.rst`` names the tools behind them.
+
+Running the checks
+------------------
+
+Run every check on both levels with:
+
+.. code-block:: sh
+
+   make own-checks
+
+Each check is also a target of its own, and ``OWN_LEVELS=xbar_tile`` limits
+it to the tile while the top has no final layout. The checks run on 4
+threads (``OWN_THREADS``). Every check prints its figures and ends with a
+line that holds ``PASS`` or ``FAIL``. It exits non-zero on a failure and on
+any tool, file or report that is missing or cannot be read, so a check that
+could not run never passes.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - target
+     - what it judges
+     - limit
+   * - ``equivalence LEVEL=...``
+     - the last netlist of the level's flow against its RTL
+     - proof found (exit 0); no answer within ``EQ_BUDGET_S`` fails
+   * - ``scan-sim``
+     - shift, capture and shift again through every chain in simulation
+     - every flop and every bit out as expected; one clock edge a shift
+   * - ``four-state``
+     - the control outputs after the resets, from an unknown start
+     - no unknown value once reset has acted
+   * - ``flat-timing``
+     - setup and hold of the top with the tile netlists inside
+     - no negative slack at SS and FF, in ``func`` and ``shift``
+   * - ``slvt-share``
+     - SLVT cells among the standard cells of each level
+     - at most 25%
+   * - ``hold-buffers``
+     - area of the hold buffers among the standard cells of each level
+     - under 7%
+   * - ``chains``
+     - length, order and shift phase of every chain in the final netlists
+     - lengths within 10% of each other
+   * - ``clock-figures``
+     - utilization, clock insertion and skew per level, clock and corner
+     - port registers within 30 ps of the mean arrival
+   * - ``shift-ir``
+     - static drop at the shift peak
+     - 0.5% in the tile, 1.9% in the top
+
+Equivalence
+-----------
+
+``make equivalence LEVEL=xbar_tile`` (or ``LEVEL=xbar``) proves the last netlist
+of the level's flow equal to the level's RTL. The last netlist is the newest
+of ``6_final.v`` and the layout databases of the clock tree, routing and
+placement stages, so in CI it is the one that the flow has just made. A
+netlist from a database is written by the router, with any net that carries
+a port's name without reaching that port renamed, since the Verilog writer
+would otherwise join the two.
+
+The scan enable is held at 0, and the scan outputs are taken off the RTL and
+off a copy of the netlist, because the RTL ties them to zero and the chains
+are stitched only in the layout. Every clock of the level's design
+description is listed, and with more than one clock the check of glitches on
+clocks and resets is off. The tiles and memories are compared at their pins.
+The checker runs in the real folder under ``build/checks/equivalence/``, with its
+inputs one folder below, because it refuses paths through the build link. It
+does not cover the scan paths, test mode with the scan enable high, glitches
+on clocks or resets of the top, and the tile contents from the top's run.
+
+Scan shift
+----------
+
+``make scan-sim`` simulates the final netlists with the kit's cell models,
+in four states from an unknown start. The tile runs alone with its four
+chains, shifted by its ``clk`` at 200 MHz. The top runs with the tile netlist
+in all eight places, and its 34 chains are shifted by the four phases that
+the design makes from ``test_clk``, after the divider has been cleared with
+``test_mode`` low. One run does the following:
+
+#. It shifts a random pattern into every chain, as many shifts as the
+   longest chain has flops, and checks every flop's content. The kit's scan
+   flop has only an inverted output, so the value at position *i* is
+   inverted *i* + 1 times.
+#. It lowers ``scan_en`` with every clock stopped, pulses ``clk`` (and
+   ``hclk`` at the top) once, and checks that each flop whose clock pin rose
+   took its data and that each flop behind a closed clock gate kept its
+   value.
+#. It shifts a second pattern in while the capture comes out, and checks
+   every bit on ``scan_out``.
+
+Every chain's clock must give exactly one edge a shift and one in the
+capture, and every shift clock, ``test_phase`` included, must be low
+whenever ``test_clk`` is stopped and while ``scan_en`` changes. This covers
+the design review's finding that a stopped divider could leave a phase high
+and give a tile pair an extra edge. The flop order comes from
+``scan_chains.tsv``. The run covers neither timing nor the functional
+content of the capture beyond each flop's own data pin. Captured values that
+are unknown, such as read data of an unwritten memory, must come out unknown
+and are counted in the last line.
+
+Reset from an unknown state
+---------------------------
+
+``make four-state`` runs three short simulations in four states: the top RTL
+with the tile RTL, the tile netlist alone, and the top netlist with the tile
+netlists. Every register starts unknown. ``rst_n`` is held for 16 ``clk``
+cycles and ``hresetn`` for 4 ``hclk`` cycles, their minimum lengths, while
+valids, starts and ends of cells and credits are low and every data input,
+address and ``scan_in`` is unknown. From the fourth ``clk`` edge (the second
+for the tile alone, which retimes its reset once) ``in_credit``,
+``out_valid``, ``out_sop``, ``out_eop`` and every tile's ``xp_credit`` and
+``stat_cell_sent`` are checked in every cycle, and ``ahb_hreadyout`` and
+``ahb_hresp`` in every ``hclk`` cycle from the first edge, for 64 cycles after
+the release. The RTL run is optimistic where a condition is unknown, which is
+why the netlists run too. ``FOUR_STATE_RUNS`` selects the runs.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top's final netlist with the tile's final
+netlist in all eight places, reads the top's parasitics and each tile copy's
+under its own instance, and times the top's constraints with the clock tree
+as built. Each mode and corner runs in a session of its own, since one corner
+loaded at a time keeps the latencies of the generated clocks apart. The
+constraints count port budgets from the mean arrival at every register,
+which now includes the tiles' registers. The check fails on negative setup
+or hold slack, and on any net without parasitics. The worst paths are in
+``build/checks/flat/``. It does not cover the typical corner, signal
+integrity or the memories' missing corners beyond their derates.
+
+Cell shares
+-----------
+
+``make slvt-share`` and ``make hold-buffers`` read each level's final
+netlist. Only standard cells count: the top's tiles and memories are left
+out, and each tile is counted once at its own level. The threshold flavour
+is read from the cell name. Hold buffers are the instances that the hold
+repair names ``hold`` followed by a number, and each must be a buffer. Area
+comes from the cells' LEF sizes.
+
+Chains
+------
+
+``make chains`` traces every chain through the final netlists, from
+``scan_in`` through buffers and inverters to each flop's scan input and on to
+``scan_out``, and compares the order with ``scan_chains.tsv``. At the top it
+also checks that ``scan_in[4j+k]`` and ``scan_out[4j+k]`` reach chain *k* of
+tile *j* alone. Each flop's clock is followed back through buffers, clock
+gates and the clock multiplexers on their shift input to a phase gate of the
+divider: the tiles of pair *j* must be on phase *j* and the top's two chains
+on phase 0. Placement order is judged by the mean distance between
+neighbours in a chain, which must stay within twice the mean flop spacing
+(the tile's area, or the top's die, over its flops). All chains of a level
+must lie within 10% of each other's length.
+
+Clock figures
+-------------
+
+``make clock-figures`` reports, for each level, the utilization of the
+final layout and, for every clock at SS and FF in both modes, the number of
+registers, the clock arrival at their clock pins (least, mean and most,
+each pin taken midway between its early and late arrival) and the skew
+between them. The registers that an input port reaches, or that reach an
+output port, must lie within 30 ps of the mean arrival of their clock in
+``func``. At the top the arrival at each tile's clock pin is reported too.
+The tiles' own registers count only in the tile's run.
+
+Drop in shift
+-------------
+
+``make shift-ir`` first simulates a window of 24 shifts on the final netlist
+from a random start state, with every chain shifting random data on its own
+phase, which is the shift peak. It then reads that activity at the typical
+corner (0.7 V), reports the power, and solves both rails with the kit's
+layer resistances. The tile is fed along its M6 supply pins, and the top at
+its own bump sites from ``build/xbar/bumps/``, with each tile given the shift
+power of the tile's run. The drop must be at most 0.5% in the tile and 1.9%
+in the top. Current density is not judged, and the memories draw only what
+their views give for the activity.
+
+Sign-off can compute this drop itself from a second configuration of the
+same design with ``[power] mode = "shift"`` and a workload that shifts. That
+needs a bench run that holds ``test_mode`` and ``scan_en`` high, runs
+``test_clk`` at 1.25 ns and shifts random data into every ``scan_in``, and a
+power window inside it. Until that run exists, this check stands in.
+
+Results
+-------
+
+The figures below were measured on the routed tile and the routed top, with
+their final netlists, layouts and parasitics.
+
+.. list-table:: Tile
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - equivalence
+     - proved in 4 s
+     - pass
+   * - scan shift
+     - 4 chains of 2,366 and 2,367 flops; 1,595 flops captured, the rest
+       held by their clock gates, none unknown
+     - pass
+   * - reset from an unknown state
+     - 78 checks, one a cycle
+     - pass
+   * - SLVT share
+     - 0 of 20,587 cells (RVT 97.5%, LVT 2.5%)
+     - pass
+   * - hold buffers
+     - 2,436 buffers, 190.4 um\ :sup:`2`, 4.06% of 4,692.7 um\ :sup:`2`
+     - pass
+   * - chains
+     - in list order, all on ``clk``, mean hop 1.4 um against a flop
+       spacing of 0.83 um
+     - pass
+   * - utilization
+     - 75.5% of the rows in cells
+     -
+   * - clock at SS
+     - insertion 188.5 to 204.1 ps (mean 195.8), skew 15.6 ps, port
+       registers within 6.3 ps of the mean
+     - pass
+   * - clock at FF
+     - insertion 106.2 to 120.5 ps (mean 113.9), skew 14.3 ps, port
+       registers within 5.2 ps of the mean
+     - pass
+   * - drop in shift
+     - 5.85 mW; VDD 1.15 mV (0.16%), VSS 0.91 mV (0.13%)
+     - pass
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - equivalence
+     - proved in 4 s, tiles and memories at their pins
+     - pass
+   * - scan shift
+     - 34 chains of 2,103 to 2,367 flops; 16,967 flops captured, 64 of them
+       unknown, one edge a shift on every chain
+     - pass
+   * - reset from an unknown state
+     - 96 checks on the top netlist and on the RTL
+     - pass
+   * - flat timing, ``func``
+     - setup -192.3 ps (TNS -78.8 ns) at SS, +26.0 ps at FF; hold +18.5 ps
+       at SS, +2.0 ps at FF
+     - fail
+   * - flat timing, ``shift``
+     - setup +395.5 ps at SS, +506.4 ps at FF; hold +26.7 ps at SS,
+       -13.0 ps at FF (TNS -73.6 ps)
+     - fail
+   * - SLVT share
+     - 0 of 29,028 cells (RVT 63.0%, LVT 37.0%)
+     - pass
+   * - hold buffers
+     - 3,224 buffers, 225.0 um\ :sup:`2`, 6.15% of 3,658.5 um\ :sup:`2`
+     - pass
+   * - chains
+     - all 34 in list order and on their phases; lengths 2,103 to 2,367,
+       12.6% apart
+     - fail
+   * - utilization
+     - 12.5% of the rows in cells, 61.5% of the die in cells, taps and
+       macros
+     -
+   * - clock ``clk`` at SS
+     - insertion 410.2 to 521.6 ps (mean 490.8), skew 111.5 ps, port
+       registers within 29.4 ps of the mean; tile clock pins at 270 to
+       344 ps
+     - pass
+   * - clock ``clk`` at FF
+     - insertion 229.3 to 316.2 ps (mean 287.3), skew 86.8 ps, port
+       registers within 27.2 ps of the mean
+     - pass
+   * - clock ``hclk``
+     - skew 3.9 ps at SS and 3.2 ps at FF, port registers within 2.7 ps
+     - pass
+   * - drop in shift
+     - 62.6 mW with each tile at 5.85 mW; VDD 1.99 mV (0.28%), VSS 1.92 mV
+       (0.27%)
+     - pass
+
+The worst setup path at SS runs from ``rst_n`` to ``reset_first``, whose
+input carries six hold buffers (275 ps). The top timed alone with the tile's
+timing view gives -187.6 ps on the same path, so the miss is the top's own.
+The hold miss in shift at FF is at ``in_credit[4]``, and it comes from the
+flat view: the mean arrival of ``shift_clk0`` now takes in the registers of
+tiles 0 and 1, which arrive about 75 ps after the top's own, and the top
+timed alone holds +8.5 ps there. In ``func`` at FF, hold is 6.5 ps worse
+flat than alone. The top's two chains hold 4,207 flops between them, so they
+can come within 10% of the tile chains (2,152 flops or more each) only with
+more flops or another split.
+
+The checks also reported one loaded net without parasitics in the top, the
+tie net of the phase gates' test enables, which the parasitics name
+``scan_out[32]`` while the netlist calls it ``net_scan_out_32_``.
+
+Bad inputs
+----------
+
+Each check is shown to fail on a faulty input with the target of its name
+followed by ``-bad``, or all at once with ``make own-checks-bad``. The faulty
+netlists are written under ``build/checks/bad/`` by
+``scripts/own/corrupt_netlist.py``, and the other inputs lie in
+``tests/cases/``.
+
+.. list-table:: Faulty inputs
+   :header-rows: 1
+
+   * - target
+     - input
+   * - ``equivalence-bad``
+     - a tile netlist with one AND2 turned into an OR2
+   * - ``scan-sim-bad``, ``chains-bad``
+     - a tile netlist in which one flop's scan input skips its neighbour
+   * - ``scan-sim-phase-bad``
+     - the top's last netlist with tile pair 1 clocked by ``test_clk``
+       itself in shift, which gives that pair four edges a shift
+   * - ``four-state-bad``
+     - a tile netlist whose retimed reset is tied high
+   * - ``flat-timing-bad``
+     - tile netlists without their hold buffers
+   * - ``slvt-share-bad``
+     - a tile netlist with every logic cell in SLVT
+   * - ``hold-buffers-bad``
+     - a tile netlist with every hold buffer at BUFx16f
+   * - ``clock-figures-bad``
+     - a tile netlist whose egress valid register is clocked off the tree
+   * - ``shift-ir-bad``
+     - the tile fed at one corner of one strap
+       (``tests/cases/tile_corner_feed/``)
+
+``tests/cases/chains_unparsed.tsv`` is a chain list with an unreadable line,
+on which ``make chains OWN_TILE_CHAINS=tests/cases/chains_unparsed.tsv``
+stops.

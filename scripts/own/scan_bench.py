@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# Chain map for the scan shift testbench
+
+import argparse
+import sys
+
+TILES = 8
+TILE_CHAINS = 4
+
+
+def read_list(path):
+    chains = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"scan_bench: cannot read {path}: {error}")
+    if not lines or lines[0].split("\t") != ["chain", "position", "instance"]:
+        sys.exit(f"scan_bench: {path} has no header line")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
+            sys.exit(f"scan_bench: {path} line {number} not read: {line!r}")
+        chain, position = int(fields[0]), int(fields[1])
+        names = chains.setdefault(chain, [])
+        if position != len(names):
+            sys.exit(f"scan_bench: {path} line {number} is out of order")
+        names.append(fields[2].replace("\\", ""))
+    return chains
+
+
+def reference(prefix, name, pin):
+    return f"dut.{prefix}\\{name} .{pin}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=["xbar_tile", "xbar"])
+    parser.add_argument("--tile-chains", required=True)
+    parser.add_argument("--top-chains")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    # List every chain as its scan port, shift phase, instance prefix and flops
+    tile = read_list(args.tile_chains)
+    if sorted(tile) != list(range(TILE_CHAINS)):
+        sys.exit(f"scan_bench: {args.tile_chains} lists chains {sorted(tile)}, not 0 to {TILE_CHAINS - 1}")
+    chains = []
+    if args.level == "xbar_tile":
+        for chain in range(TILE_CHAINS):
+            chains.append((chain, 0, "", tile[chain]))
+    else:
+        if not args.top_chains:
+            sys.exit("scan_bench: the top needs its own chain list")
+        for index in range(TILES):
+            for chain in range(TILE_CHAINS):
+                chains.append((TILE_CHAINS * index + chain, index // 2, f"u_tile{index}.", tile[chain]))
+        for chain, names in sorted(read_list(args.top_chains).items()):
+            chains.append((chain, 0, "", names))
+
+    shifts = max(len(names) for _, _, _, names in chains)
+    lines = [
+        f"localparam int CHAINS = {len(chains)};",
+        f"localparam int SHIFTS = {shifts};",
+        "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(names)) for _, _, _, names in chains) + "};",
+        "localparam int PORT [CHAINS] = '{" + ", ".join(str(port) for port, _, _, _ in chains) + "};",
+        "localparam int PHASE [CHAINS] = '{" + ", ".join(str(phase) for _, phase, _, _ in chains) + "};",
+        "wire [SHIFTS-1:0] flop_q [CHAINS];",
+        "wire [SHIFTS-1:0] flop_d [CHAINS];",
+        "wire [SHIFTS-1:0] flop_clock [CHAINS];",
+        "wire chain_clock [CHAINS];",
+    ]
+    for index, (_, _, prefix, names) in enumerate(chains):
+        lines.append(f"assign chain_clock[{index}] = {reference(prefix, names[0], 'CLK')};")
+        for position, name in enumerate(names):
+            lines.append(f"assign flop_q[{index}][{position}] = {reference(prefix, name, 'QN')};")
+            lines.append(f"assign flop_d[{index}][{position}] = {reference(prefix, name, 'D')};")
+            lines.append(f"assign flop_clock[{index}][{position}] = {reference(prefix, name, 'CLK')};")
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"scan_bench: {len(chains)} chains, {sum(len(n) for _, _, _, n in chains)} flops, "
+          f"{shifts} shifts, map in {args.output}")
+
+
+if __name__ == "__main__":
+    main()
