@@ -3,7 +3,7 @@
 BENCH_DIR := $(BUILD)/tb/verilator
 BENCH_PERIOD := 0.64
 BENCH_RUNS := test=unicast test=broadcast test=workload test=random,seed=1 test=random,seed=2 \
-	test=malformed test=ahb test=reset_core test=reset_min test=egress_credit test=disable
+	test=malformed test=ahb test=reset_core test=reset_min test=egress_credit test=disable test=test_clocks
 BENCH_DESIGN := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_clock_mux.sv rtl/xbar_sync.sv \
 	rtl/xbar_sram_128x64.sv $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
 	models/fakeregfile_128x64.sv tb/cells/asap7_cells.sv

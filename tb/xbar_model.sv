@@ -311,8 +311,15 @@ package xbar_model;
     int extra;
     bit credit;
     int starts[$];
+    int sources[$];
     int started;
     int sent_credits;
+    int together;
+    int early;
+    int pounce_offset;
+    int pounce_base;
+    int pounce_edge;
+    bit pounce_armed;
 
     function new(int index);
       this.index = index;
@@ -320,8 +327,10 @@ package xbar_model;
       delay_low = 1;
       delay_high = 1;
       starts.delete();
+      sources.delete();
       started = 0;
       sent_credits = 0;
+      together = 0;
       restart();
     endfunction
 
@@ -336,6 +345,9 @@ package xbar_model;
       held = 0;
       extra = 0;
       credit = 0;
+      early = 0;
+      pounce_armed = 0;
+      pounce_edge = NEVER;
     endfunction
 
     function int low_count();
@@ -717,6 +729,7 @@ package xbar_model;
     bit [15:0] enable;
     link.started++;
     link.starts.push_back(clock_edge);
+    link.sources.push_back(source);
     model.regs.out_cells[j].add(clock_edge, 1);
     enable = model.regs.out_enable[j].at(clock_edge) | model.regs.out_enable[j].at(clock_edge - 3);
     if (enable == 16'b01)
@@ -815,6 +828,8 @@ package xbar_model;
   // Outstanding count of output j, kept as the set of values it can hold
   function automatic void count_cycle(crossbar_model model, int j, bit start, bit credit, int clock_edge);
     egress_link link = model.egress[j];
+    if (start && credit)
+      link.together++;
     if (start) begin
       bit [63:0] allowed = below(highest({48'd0, model_limits_near(model, j, clock_edge)}));
       bit [63:0] done = link.count & allowed;
@@ -847,7 +862,11 @@ package xbar_model;
           place--;
         link.returns.insert(place, due);
       end
-      HOLD: link.held++;
+      HOLD:
+        if (link.early > 0)
+          link.early--;
+        else
+          link.held++;
     endcase
   endfunction
 
@@ -960,9 +979,12 @@ package xbar_model;
                       item.kind == REG_IN_ENABLE ? model.regs.in_enable[k] : model.regs.out_enable[k],
                       item.start_edge, item.end_edge, data[k]);
       end
-      REG_LIMIT:
+      REG_LIMIT: begin
+        if (data[31:4] != 0)
+          fail($sformatf("%s reads 0x%08h, bits 31..4 must be 0", item.name(), data));
         check_field(model, $sformatf("OUT_CREDIT_LIMIT[%0d]", item.index), model.regs.limit[item.index],
                     item.start_edge, item.end_edge, data[3:0]);
+      end
       REG_CREDIT_CLEAR, REG_COUNTER_CLEAR:
         if (data != 0)
           fail($sformatf("%s reads 0x%08h, expected 0", item.name(), data));
@@ -996,6 +1018,39 @@ package xbar_model;
             fail($sformatf("%s never left on output %0d", model.flows[k].entries[e].item.name(), k % PORTS));
           shown++;
         end
+  endfunction
+
+  // Divider state is the phase of the next high pulse of test_clk, PHASE_NONE while cleared, and PHASE_UNKNOWN
+  // from power-up until a falling edge of test_clk with test_mode low clears it
+  localparam int PHASE_NONE = -1;
+  localparam int PHASE_UNKNOWN = -2;
+
+  function automatic int divider_fall(int state, bit mode);
+    if (!mode)
+      return PHASE_NONE;
+    if (state == PHASE_NONE)
+      return 0;
+    if (state == PHASE_UNKNOWN)
+      return PHASE_UNKNOWN;
+    return (state + 1) % 4;
+  endfunction
+
+  function automatic bit phase_known(int state, bit mode);
+    return !mode || state != PHASE_UNKNOWN;
+  endfunction
+
+  function automatic bit [3:0] phase_pulse(int state, bit mode);
+    if (!mode || state < 0)
+      return 4'b0000;
+    return 4'b0001 << state;
+  endfunction
+
+  // Next input after previous, in ring order, among those waiting
+  function automatic int next_in_ring(int previous, bit [7:0] waiting);
+    for (int step = 1; step <= PORTS; step++)
+      if (waiting[(previous + step) % PORTS])
+        return (previous + step) % PORTS;
+    return -1;
   endfunction
 
 endpackage

@@ -117,6 +117,12 @@ module xbar_tb;
   event tick;
   event htick;
 
+  // Test clock state
+  int divider;
+  bit phase_watch;
+  realtime test_clk_edge;
+  int phase_pulses [4];
+
   // AHB master state
   ahb_transfer ahb_queue[$];
   ahb_transfer data_phase;
@@ -171,6 +177,10 @@ module xbar_tb;
     ahb_verbose = verbose;
     watch_first = 0;
     first_complete = 0;
+    divider = PHASE_UNKNOWN;
+    phase_watch = 0;
+    test_clk_edge = 0;
+    phase_pulses = '{0, 0, 0, 0};
     model = new(seed * 7919 + 13);
     rng = new(seed * 104729 + test_name.len() * 31 + test_name.getc(0));
     junk = new(seed + 5);
@@ -260,6 +270,11 @@ module xbar_tb;
         ahb_cycle();
         -> htick;
       end
+      forever begin
+        @(test_phase);
+        if (phase_watch && $realtime != test_clk_edge)
+          fail($sformatf("test_phase changed to %b at %.3f ns, away from any test_clk edge", test_phase, $realtime));
+      end
     join_none
 
     // Run
@@ -275,6 +290,7 @@ module xbar_tb;
       "reset_min": run_reset_min();
       "egress_credit": run_egress_credit();
       "disable": run_disable();
+      "test_clocks": run_test_clocks();
       default: fail({"unknown test ", test_name});
     endcase
     finish_test();
@@ -325,8 +341,10 @@ module xbar_tb;
   endtask
 
   task automatic check_outputs();
-    if (test_phase !== 4'b0000)
+    if (!test_mode && test_phase !== 4'b0000)
       fail($sformatf("test_phase is %b with test_mode low", test_phase));
+    if (!test_clk && test_phase !== 4'b0000)
+      fail($sformatf("test_phase is %b while test_clk is low", test_phase));
     // The retimed reset acts from the fourth low edge
     if (!rst_n) begin
       untouched = 8'hFF;
@@ -355,6 +373,8 @@ module xbar_tb;
       bit credit = out_credit[j] && core_high_edges >= 4;
       if (out_valid[j] && $isunknown({out_sop[j], out_eop[j], out_data[64*j +: 64]}))
         fail($sformatf("output %0d: unknown beat", j));
+      if (!out_valid[j] && {out_sop[j], out_eop[j]} !== 2'b00)
+        fail($sformatf("output %0d: out_sop %b, out_eop %b with out_valid low", j, out_sop[j], out_eop[j]));
       model_egress_cycle(model, j, out_valid[j], out_sop[j], out_eop[j], out_data[64*j +: 64], credit, edge_count);
     end
   endtask
@@ -398,8 +418,17 @@ module xbar_tb;
   task automatic drive_egress_credit(int j);
     egress_link link = model.egress[j];
     bit value = 0;
+    if (link.pounce_armed && link.pounce_edge == NEVER && link.starts.size() > link.pounce_base)
+      link.pounce_edge = link.starts[link.pounce_base] + BEATS + link.pounce_offset;
     if (rst_n && core_high_edges + 1 >= 4) begin
-      if (link.extra > 0) begin
+      if (link.pounce_armed && link.pounce_edge == edge_count + 1) begin
+        value = 1;
+        link.pounce_armed = 0;
+        if (link.held > 0)
+          link.held--;
+        else
+          link.early++;
+      end else if (link.extra > 0) begin
         value = 1;
         link.extra--;
       end else if (link.returns.size() > 0 && link.returns[0] <= edge_count + 1) begin
@@ -954,6 +983,63 @@ module xbar_tb;
       for (int i = 0; i < PORTS; i++)
         permutation[i] = (i + shift) % PORTS;
       unicast_phase(permutation, 28, 4, 20, $sformatf("shift %0d, 28 cells", shift), rate);
+    end
+
+    note("saturated hot spots: round robin over the inputs that hold cells");
+    hot_spot('{0: 8'hFF, default: 8'h00}, 10);
+    hot_spot('{5: 8'hFF, default: 8'h00}, 6);
+    hot_spot('{0: 8'h42, 3: 8'h81, default: 8'h00}, 8);
+    hot_spot('{0: 8'h2C, 6: 8'h11, default: 8'h00}, 8);
+  endtask
+
+  // Inputs named in sources[j] unicast to output j with equal counts, which keeps each of their crosspoint buffers
+  // holding a cell after the first round. Every cell after that round must come from the next input in the ring.
+  task automatic hot_spot(bit [7:0] sources [PORTS], int cells);
+    int base [PORTS];
+    string label;
+    mark_starts(base);
+    for (int j = 0; j < PORTS; j++)
+      for (int c = 0; c < cells; c++)
+        for (int i = 0; i < PORTS; i++)
+          if (sources[j][i])
+            send(i, cell_item(i, 8'd1 << j));
+    drain("hot spot");
+    for (int j = 0; j < PORTS; j++) begin
+      egress_link link = model.egress[j];
+      int ring = $countones(sources[j]);
+      int first = base[j] + ring;
+      int wrong = 0;
+      if (ring == 0)
+        continue;
+      label = $sformatf("output %0d fed by inputs %b", j, sources[j]);
+      if (link.sources.size() != base[j] + ring * cells) begin
+        fail($sformatf("%s: %0d cells sent, expected %0d", label, link.sources.size() - base[j], ring * cells));
+        continue;
+      end
+      for (int k = first; k < link.sources.size(); k++) begin
+        int previous = link.sources[k - 1];
+        int expected = next_in_ring(previous, sources[j]);
+        if (link.sources[k] != expected) begin
+          wrong++;
+          if (wrong <= 3)
+            fail($sformatf("%s: cell %0d came from input %0d after input %0d, expected input %0d", label, k - base[j],
+                           link.sources[k], previous, expected));
+        end
+      end
+
+      // Each window of eight cells holds every input of a full hot spot once
+      if (ring == PORTS) begin
+        for (int k = first; k + PORTS <= link.sources.size(); k++) begin
+          bit [7:0] seen = 0;
+          for (int m = k; m < k + PORTS; m++)
+            seen[link.sources[m]] = 1;
+          if (seen != 8'hFF) begin
+            fail($sformatf("%s: cells %0d to %0d came from inputs %b only", label, k - base[j], k - base[j] + 7, seen));
+            break;
+          end
+        end
+      end
+      note($sformatf("%s: %0d cells, %0d out of round-robin order", label, ring * cells, wrong));
     end
   endtask
 
@@ -1804,6 +1890,39 @@ module xbar_tb;
     set_limits(8);
     drain("clear");
 
+    // Output j returns the first cell's credit offset cycles from the start of the second, so that across the rounds
+    // every output meets the start with a credit in the same cycle at each pipeline alignment from -6 to +1
+    note("one credit near the second start at limit 2: exactly three cells, then the output waits");
+    set_limits(2);
+    for (int round = 0; round < 8; round++) begin
+      int together [PORTS];
+      set_neighbors(HOLD);
+      mark_starts(base);
+      for (int j = 0; j < PORTS; j++) begin
+        egress_link link = model.egress[j];
+        link.pounce_offset = (j + round) % PORTS - 6;
+        link.pounce_base = base[j];
+        link.pounce_edge = NEVER;
+        link.pounce_armed = 1;
+        together[j] = link.together;
+      end
+      feed_outputs(4);
+      wait_all_started(base, 3, "limit 2 with one credit back");
+      wait_cycles(60);
+      expect_all_started(base, 3, $sformatf("limit 2 with one credit back (round %0d)", round));
+      for (int j = 0; j < PORTS; j++) begin
+        if (model.egress[j].pounce_armed)
+          fail($sformatf("bench: output %0d never returned its credit in round %0d", j, round));
+        together[j] = model.egress[j].together - together[j];
+      end
+      note($sformatf("round %0d: starts with a credit in the same cycle on outputs 0 to 7: %p", round, together));
+      set_neighbors(PROMPT, 1, 1);
+      release_all();
+      drain($sformatf("credit at a start, round %0d", round));
+    end
+    set_limits(8);
+    drain("credit at a start");
+
     note("random limits with random credit delays on every output");
     set_neighbors(RANDOM, 0, 16);
     for (int i = 0; i < PORTS; i++)
@@ -1912,6 +2031,8 @@ module xbar_tb;
       end
     end
 
+    discard_timing();
+
     note("output 0 disabled while it streams");
     send_cells(4, 8'h01, 10);
     send_cells(6, 8'h03, 10);
@@ -1920,6 +2041,162 @@ module xbar_tb;
     wait_cycles(60);
     reg_write(ADDR_OUT_ENABLE, 32'hFF);
     wait_senders();
+  endtask
+
+  // Output 0 is stopped by its limit with both slots of every crosspoint buffer full, disabled, and enabled again
+  // soon after. Every buffered cell takes the egress link for 8 cycles, sent or discarded, so the link needs at least
+  // 8 cycles for each cell sent and each buffered cell lost from the start of the disable.
+  task automatic discard_timing();
+    ahb_transfer disable_write;
+    cell_record buffered[$];
+    int base [PORTS];
+    int sent;
+    int lost;
+    int span;
+    int sent_from;
+    note("output 0 disabled with 16 buffered cells and enabled again");
+    set_neighbor(0, HOLD);
+    reg_write(ADDR_LIMIT, 2);
+    mark_starts(base);
+    sent_from = edge_count;
+    for (int i = 0; i < PORTS; i++)
+      send_cells(i, 8'h01, 4);
+    wait_started(0, base[0] + 2, "limit 2");
+    wait_cycles(300);
+    expect_started(0, base[0] + 2, "limit 2 before the disable");
+    for (int i = 0; i < PORTS; i++) begin
+      flow lane = flow_of(model, i, 0);
+      int taken = 0;
+      foreach (lane.entries[k])
+        if (taken < 2 && lane.entries[k].item.sop_edge > sent_from) begin
+          buffered.push_back(lane.entries[k].item);
+          taken++;
+        end
+    end
+    if (buffered.size() != 2 * PORTS)
+      fail($sformatf("bench: %0d cells waiting for output 0 at the crosspoints, expected %0d", buffered.size(), 2 * PORTS));
+    disable_write = new(ADDR_OUT_ENABLE, 1, 32'hFE);
+    ahb_post(disable_write);
+    ahb_wait(disable_write);
+    wait_cycles(4);
+    reg_write(ADDR_OUT_ENABLE, 32'hFF);
+    set_neighbor(0, PROMPT, 1, 1);
+    release_held(0);
+    reg_write(ADDR_LIMIT, 8);
+    for (int i = 0; i < PORTS; i++)
+      send_cells(i, 8'h01, 1);
+    drain("output 0 enabled again");
+    sent = 0;
+    foreach (model.egress[0].starts[k])
+      if (model.egress[0].starts[k] > disable_write.start_edge)
+        sent++;
+    lost = 0;
+    foreach (buffered[k])
+      if (!buffered[k].left[0])
+        lost++;
+    span = model.egress[0].starts[$] + BEATS - disable_write.start_edge;
+    note($sformatf("output 0: %0d cells sent and %0d discarded in %0d cycles from the disable", sent, lost, span));
+    if (span < BEATS * (sent + lost))
+      fail($sformatf("output 0 sent %0d cells and discarded %0d in %0d cycles, so a discard took less than 8 cycles",
+                     sent, lost, span));
+  endtask
+
+  // Test clock and the forwarded shift phases
+
+  // The tester raises test_mode only on a cleared divider
+  task automatic set_test_mode(bit value);
+    if (value && !test_mode && divider != PHASE_NONE)
+      fail("bench: test_mode raised before a test_clk cycle with test_mode low cleared the divider");
+    test_mode = value;
+  endtask
+
+  // One 1.25 ns cycle of test_clk, judged in the middle of each half; test_mode may change in the low half
+  task automatic test_clk_cycle(int mode_after = -1);
+    bit [3:0] expected = phase_pulse(divider, test_mode);
+    bit known = phase_known(divider, test_mode);
+    test_clk = 1;
+    test_clk_edge = $realtime;
+    #(0.312);
+    if (known && test_phase !== expected)
+      fail($sformatf("test_phase is %b at %.3f ns in a high pulse of test_clk (test_mode %b), expected %b", test_phase,
+                     $realtime, test_mode, expected));
+    for (int k = 0; k < 4; k++)
+      if (test_phase[k] === 1'b1)
+        phase_pulses[k]++;
+    #(0.313);
+    test_clk = 0;
+    test_clk_edge = $realtime;
+    divider = divider_fall(divider, test_mode);
+    #(0.312);
+    if (test_phase !== 4'b0000)
+      fail($sformatf("test_phase is %b at %.3f ns while test_clk is low", test_phase, $realtime));
+    if (mode_after >= 0)
+      set_test_mode(mode_after);
+    #(0.313);
+  endtask
+
+  // Cycles numbered from 0; test_mode falls or rises in the low half of the cycle named
+  task automatic run_test_clk(int count, string label, int fall_after = -1, int rise_after = -1);
+    int earlier [4] = phase_pulses;
+    @(tick);
+
+    // Start 162 ps after a clk edge, so that no test_clk edge meets a clk or hclk edge
+    #(0.162);
+    for (int k = 0; k < count; k++)
+      test_clk_cycle(k == fall_after ? 0 : k == rise_after ? 1 : -1);
+    note($sformatf("%s: %0d test_clk cycles, pulses on phases 0 to 3: %0d %0d %0d %0d", label, count,
+                   phase_pulses[0] - earlier[0], phase_pulses[1] - earlier[1], phase_pulses[2] - earlier[2],
+                   phase_pulses[3] - earlier[3]));
+  endtask
+
+  task automatic run_test_clocks();
+    set_neighbors(PROMPT, 2, 2);
+    phase_watch = 1;
+
+    note("test_clk runs with test_mode low");
+    run_test_clk(12, "test_mode low");
+
+    note("test_mode rises with test_clk stopped low, then four shifts");
+    wait_cycles(4);
+    set_test_mode(1);
+    wait_cycles(4);
+    run_test_clk(17, "start and four shifts");
+
+    note("capture on clk with test_clk stopped");
+    cell_through(2, 5, "capture");
+    cell_through(7, 0, "capture");
+    reg_write(ADDR_LIMIT + 12, 6);
+    reg_check(ADDR_LIMIT + 12);
+    reg_check(ADDR_ID);
+    reg_write(ADDR_LIMIT + 12, 8);
+
+    note("capture on clk while test_clk shifts");
+    fork
+      run_test_clk(16, "four shifts beside traffic");
+      begin
+        send_cells(0, 8'hFF, 4);
+        send_cells(5, 8'h22, 4);
+        wait_senders();
+      end
+    join
+    drain("capture while shifting");
+    check_counters("capture while shifting");
+
+    note("test_mode falls after phase 3, then test_clk runs");
+    wait_cycles(4);
+    set_test_mode(0);
+    wait_cycles(4);
+    run_test_clk(8, "test_mode low again");
+
+    // Phase 1 leaves the divider at phase 2, so a divider that missed the clear pulses phase 2 first
+    note("test_mode falls after phase 1, one test_clk cycle with test_mode low, then it rises");
+    set_test_mode(1);
+    run_test_clk(13, "start, half a shift, clearing cycle, start and two shifts", 2, 3);
+    if (divider != 0)
+      fail($sformatf("bench: the divider model stopped at phase %0d, not after phase 3", divider));
+    wait_cycles(4);
+    set_test_mode(0);
+    run_test_clk(4, "test_mode low at the end");
   endtask
 
 endmodule
