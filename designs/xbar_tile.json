@@ -7,9 +7,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.64, "target_ns": 0.64}
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "xbar_tb",
     "instance": "dut.u_tile0",
@@ -37,14 +45,26 @@
       "+test=reset_core",
       "+test=reset_min",
       "+test=egress_credit",
-      "+test=disable"
+      "+test=disable",
+      "+test=test_clocks"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/xbar_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/xbar_tile/config.mk", "sdc": ["constraints/xbar_tile.func.sdc"]},
-  "goal": {"figure": "bench_unicast_cycles_per_cell", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/xbar_tile/config.mk",
+    "sdc": [
+      "constraints/xbar_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unicast_cycles_per_cell",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
