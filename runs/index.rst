@@ -1,7 +1,8 @@
 Run table
 =========
 
-Each row is one run that decided something. Slack is the worst setup slack
+Each row is one run that decided something. The own checks of run 6 are in
+``004_own_checks``. Slack is the worst setup slack
 (WNS) and its total (TNS) at SS with 5% derates and 20 ps uncertainty, from
 the flow's own timing at the stage reached, with ideal clocks before the
 clock tree. Hold, overflow and DRC are given once the run reaches the stage
@@ -76,3 +77,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - 21,000
      - 4,766
      - ``003_tile_first_signoff``
+   * - 6
+     - ``xbar``
+     - routed, first own checks
+     - -4.4
+     - -28.5
+     - -32.2
+     - n/a
+     - n/a
+     - 26,119
+     - 3,551
+     - ``004_own_checks``
