@@ -80,11 +80,11 @@ that measures them. Area is standard-cell area without fill or taps.
    * - 6
      - ``xbar``
      - routed, first own checks
-     - -4.4
-     - -28.5
-     - -32.2
+     - -192.3 (flat)
+     - n/a
+     - -13.0 (flat)
      - n/a
      - n/a
-     - 26,119
-     - 3,551
+     - n/a
+     - n/a
      - ``004_own_checks``
