@@ -1890,8 +1890,8 @@ module xbar_tb;
     set_limits(8);
     drain("clear");
 
-    // Output j returns the first cell's credit offset cycles from the start of the second, so that across the rounds
-    // every output meets the start with a credit in the same cycle at each pipeline alignment from -6 to +1
+    // Return the first cell's credit from 6 cycles before to 1 cycle after the second start. Across the rounds every
+    // output tries each of these alignments, so one of them meets the start in the same cycle behind the port registers.
     note("one credit near the second start at limit 2: exactly three cells, then the output waits");
     set_limits(2);
     for (int round = 0; round < 8; round++) begin
@@ -2110,7 +2110,7 @@ module xbar_tb;
     test_mode = value;
   endtask
 
-  // One 1.25 ns cycle of test_clk, judged in the middle of each half; test_mode may change in the low half
+  // Run one 1.25 ns cycle of test_clk, judged in the middle of each half, with test_mode changed in the low half
   task automatic test_clk_cycle(int mode_after = -1);
     bit [3:0] expected = phase_pulse(divider, test_mode);
     bit known = phase_known(divider, test_mode);
@@ -2135,7 +2135,7 @@ module xbar_tb;
     #(0.313);
   endtask
 
-  // Cycles numbered from 0; test_mode falls or rises in the low half of the cycle named
+  // Count cycles from 0, with test_mode falling or rising in the low half of the cycle named
   task automatic run_test_clk(int count, string label, int fall_after = -1, int rise_after = -1);
     int earlier [4] = phase_pulses;
     @(tick);
