@@ -88,3 +88,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - n/a
      - n/a
      - ``004_own_checks``
+   * - 7
+     - ``xbar_tile``
+     - whole sign-off
+     - +18.3
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 20,658
+     - 4,730
+     - ``005_tile_whole_signoff``
