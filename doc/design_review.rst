@@ -55,7 +55,7 @@ each test or run stands in the run table and in the README.
        edge, reset while ``test_mode`` is low), so all phases are low
        whenever ``test_clk`` stops low.
      - scan shift simulation on the netlists: shift, capture, shift again
-       through every chain (not run yet)
+       through all 34 chains (passes, run 6); ``test_clocks``
    * - R5
      - high
      - 38,000 cells with 8,900 scan flops need about 5,900 um\ :sup:`2`,
@@ -64,7 +64,7 @@ each test or run stands in the run table and in the README.
      - Tile of about 93 um at 68%, sized from the first scan netlist; bands
        of standard-cell rows along the north and south die edges; die of
        about 420 x 280 um.
-     - first synthesis counts in the run table; floorplan check script;
+     - first synthesis counts (run 1); floorplan check script (passes);
        sign-off ``electrical`` at the top (not run yet)
    * - R6
      - high
@@ -73,8 +73,9 @@ each test or run stands in the run table and in the README.
      - IR limit split as 1.9% top and 0.5% tile; wide M8 and M9 straps on
        every bump row and column, fed only at the bump sites; SRAM columns at
        least 50 um apart.
-     - early IR run on the floorplan grid; sign-off ``ir`` at both levels;
-       shift-mode IR run (not run yet)
+     - early IR run on the floorplan grid (0.94%, run 4); sign-off ``ir``
+       at the tile (0.62%, fails, run 7); shift-mode IR check (0.16% tile,
+       0.28% top, run 6); sign-off ``ir`` at the top (not run yet)
    * - R7
      - medium
      - The SRAM view is typical only. Its 50 ps hold on every input costs
@@ -91,7 +92,8 @@ each test or run stands in the run table and in the README.
        against 60 ps.
      - ICGx4 in the gate wrapper and the tree builder's buffers below it;
        ungated port registers balanced to within 30 ps of the mean.
-     - sign-off ``clocks`` at the tile; own skew script (not run yet)
+     - sign-off ``clocks`` at the tile (passes: 27 ps slew, 6.4 ps port
+       skew, run 7); own clock-figure script (run 6)
 
 Second reading
 --------------
@@ -136,4 +138,4 @@ specification and has its test.
      - Power is taken over the opening burst of the broadcast load, when
        all eight row buses stream into empty crosspoints. Sustained
        permutation unicast is checked against the same limit.
-     - ``workload`` window; unicast IR run (not run yet)
+     - ``workload`` window (29.76 to 45.12 ns); unicast IR run (not run yet)
