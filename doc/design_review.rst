@@ -85,7 +85,7 @@ each test or run stands in the run table and in the README.
        clock pins on their own branch about 50 ps early; read address from
        the head pointer and beat counter.
      - placed timing at SS and FF with the derate in the SDC; hold-buffer
-       area script at the top (not run yet)
+       area script at the top (6.15%, run 6)
    * - R8
      - medium
      - One ICGx1 driving 64 beat flops gives about 300 ps of clock slew,
