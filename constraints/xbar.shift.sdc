@@ -106,4 +106,7 @@ foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -fi
     lappend unselected_data [get_pins -of_objects [$enable instance] -filter "name == D"]
   }
 }
+if {![llength $unselected_data]} {
+  error "no scan flop has its scan enable held at 1"
+}
 set_false_path -hold -from [all_registers] -to $unselected_data

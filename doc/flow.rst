@@ -312,25 +312,25 @@ a session.
      - ``xbar``
    * - setup WNS, TNS (``func``, SS)
      - +17.8 ps, 0
-     - -197.0 ps, -81.7 ns (946 endpoints)
+     - -197.1 ps, -82.2 ns
    * - setup WNS (``func``, FF)
      - +107.9 ps
-     - +24.5 ps
+     - +24.3 ps
    * - hold WNS (``func``, SS and FF)
      - +30.5 ps, +2.8 ps
-     - +25.6 ps, +7.2 ps
+     - +25.6 ps, +8.6 ps
    * - hold WNS (``shift``, SS and FF)
      - +30.5 ps, +2.8 ps
      - +25.6 ps, +8.6 ps
    * - cells, cell area
      - 20,658, 4,730 um\ :sup:`2`
-     - 30,081, 3,826 um\ :sup:`2`
+     - 30,420, 3,850 um\ :sup:`2`
    * - utilization of the rows
      - 76.1%
-     - 9.6%
+     - 9.7%
    * - hold buffers, share of cell area
      - 4.0%
-     - 9.1% (4,693 cells)
+     - 9.1% (4,736 cells)
    * - global routing overflow
      - none
      - 15 tracks over the reduced capacity, none over the real one
@@ -339,9 +339,11 @@ a session.
      - 0
    * - run time to GDS
      - 40 s
-     - 135 s, after the tile
+     - 2 to 3 minutes, after the tile
 
 The top misses setup at SS only on paths from its ports and into the tiles,
 as *Crossbar top layout* explains: ``rst_n`` by 197 ps, the ingress links by
 up to 143 ps, the row buses into the tiles by up to 104 ps and the egress
-links by up to 61 ps.
+links by up to 61 ps. The sign-off command agrees (-195 ps at SS, -50 ps at
+TT), and passes the top's hold, clock, electrical, routing, parasitics,
+placement, macro, grid, constraint and exception checks.
