@@ -52,10 +52,13 @@ set_propagated_clock [all_clocks]
 # Mend the last functional hold misses the same way
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
-# Mend the slew limits that hold repair broke, then hold once more
-# Hold repair slows drivers down, the scan enable tree's among them, which left 41 pins up to 37% over the slew
-# limit at SS. Case analysis holds scan_en, so the repair is asked for the nets of such ports too.
-repair_design -case_ports -slew_margin 20
+# Mend the slew limits, the scan enable tree's included, then hold once more
+# Sign-off times the slew of the scan enable tree as if scan_en switched, and found 45 of its pins up to 37% over
+# the limit at SS behind delay cells that hold repair had put in. This timer gives a net held by case analysis no
+# slew, so the case analysis is lifted for the repair.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
 # Trim the scan inputs' hold buffers to what both modes need
