@@ -45,3 +45,29 @@ longest rail run; the M6 straps and pins stay at 5.4 um.
 
 The record check needs a committed ``runs/signoff.csv``, which the next whole
 run writes with ``--record``.
+
+After the change, the power, drop and slack checks were run again on the
+rebuilt tile (``--only power,ir,slack``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M5 at 5.4 um
+     - M5 at 2.7 um
+   * - power over the window
+     - 11.04 mW
+     - 10.93 mW
+   * - static drop, worst rail
+     - 0.62%
+     - 0.29%
+   * - setup slack, func SS
+     - +18.3 ps
+     - -1.2 ps (49 endpoints, 22.7 ps in all)
+   * - hold slack
+     - +2.4 ps
+     - +8.9 ps
+
+The drop now meets its limit with room. The setup miss is on the row-bus
+input registers at the spine edge, whose pins now have fewer M5 tracks
+beside them; it is listed as open and is left for a routed ECO.

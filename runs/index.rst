@@ -99,3 +99,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - 20,658
      - 4,730
      - ``005_tile_whole_signoff``
+   * - 8
+     - ``xbar_tile``
+     - routed, power, drop and slack
+     - -1.2
+     - -22.7
+     - +8.9
+     - 0
+     - n/a
+     - 21,012
+     - 4,721
+     - ``005_tile_whole_signoff``
