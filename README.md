@@ -17,8 +17,9 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
-The design is **not signed off**. The tile passes 25 of the sign-off
-command's checks and misses its static IR-drop limit; the top is routed but
+The design is **not signed off**. The tile passed 25 of the sign-off
+command's checks in its first whole run, and after a denser grid met its IR
+limit it misses setup by 1.2 ps; the top is routed but
 misses setup by up to 197 ps and has not had a whole sign-off run. Each figure
 names its run in the [run table](runs/index.rst); every open item stands in
 `signoff/pending`.
@@ -26,9 +27,9 @@ names its run in the [run table](runs/index.rst); every open item stands in
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
 | setup slack after placement, SS, OCV, with scan | no worse than -32 ps | +20.4 ps | -26.4 ps | 1; CI flow |
-| setup slack, routed | 0 | +18.3 ps (sign-off, all corners) | -196.8 ps (flow, func SS) | 7; CI flow |
-| hold slack, routed | 0 | +2.4 ps (sign-off) | +8.6 ps (flow) | 7; CI flow |
-| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.62% (fails; grid since strengthened) | 0.94% (early, floorplan grid) | 7, 4 |
+| setup slack, routed | 0 | -1.2 ps (sign-off, func SS; +18.3 ps before the grid change) | -196.8 ps (flow, func SS) | 8, 7; CI flow |
+| hold slack, routed | 0 | +8.9 ps (sign-off) | +8.6 ps (flow) | 8; CI flow |
+| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.29% (0.62% before the grid change) | 0.94% (early, floorplan grid) | 8, 4 |
 | static IR drop at the shift peak | 0.5% tile, 1.9% top | 0.16% | 0.28% | 6 (own check) |
 | SLVT share of cells | at most 25% | 0% | 0% | 6 |
 | hold buffers, share of cell area | under 7% | 4.06% | 6.15% | 6 |
