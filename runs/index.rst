@@ -110,3 +110,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - 21,012
      - 4,721
      - ``005_tile_whole_signoff``
+   * - 9
+     - ``xbar``
+     - whole sign-off
+     - -195.6
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``006_top_first_signoff``
