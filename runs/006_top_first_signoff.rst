@@ -21,9 +21,8 @@ record was written; every other check had reported.
    FAIL  ir           fail drop/VSS: 1.905 % (at most 1.9), 13.3 mV at gen_input[1].u_queue.u_sram.u_macro
    FAIL  gatesim      fail final/test=unicast: ... ERROR cycle 1: test_phase is 1110 with test_mode low
 
-The synthesized netlist passes every gate-level run, and the RTL check of the
-synthesized logic raises nothing, so the faults were made by the layout
-steps. Two of them stand out. The scan_out ports of the tile chains, which the
+The synthesized netlist passes every gate-level run, and equivalence finds
+the faults only in the final netlist, so they were made by the layout steps. Two of them stand out. The scan_out ports of the tile chains, which the
 RTL now gates with ``test_mode``, come out of the layout with two drivers and
 with loops through them. The clock gate of shift phase 2 has its scan enable
 tied to a functional reset net instead of ground, so the phase pulses outside
