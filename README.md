@@ -20,7 +20,7 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 The design is **not signed off**. The tile passed 25 of the sign-off
 command's checks in its first whole run, and after a denser grid met its IR
 limit it misses setup by 1.2 ps; the top is routed but
-misses setup by up to 197 ps and has not had a whole sign-off run. Each figure
+misses setup by up to 197 ps, and its first whole sign-off run (run 9) found faults that the layout steps put into its scan and test-clock wiring. Each figure
 names its run in the [run table](runs/index.rst); every open item stands in
 `signoff/pending`.
 
