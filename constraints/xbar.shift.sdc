@@ -100,6 +100,9 @@ set_output_delay {*}$phase_zero -min 0 $ahb_outputs
 # Leave out hold between registers at the data pins of the scan flops
 # The case analysis holds scan_en high, so each scan flop loads its scan input and its data pin cannot change what it
 # stores. Only flops whose scan enable the timer sees at 1 are listed, and paths from the ports keep their checks.
+# Proof: the kit's SDFH stores SE ? SI : D, and the list holds only flops whose SE the timer's own constant
+# propagation evaluates to 1, so D is not in the function of any listed flop in this mode. The scan shift
+# simulation of the netlists checks the same in operation.
 set unselected_data {}
 foreach enable [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"] {
   if {[sta::pin_sim_logic_value $enable] eq "1"} {
