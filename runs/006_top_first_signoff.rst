@@ -3,8 +3,9 @@ First whole sign-off run of the top
 
 The top was built from a clean clone at commit ``6572dd7`` (tile with the
 first grid, top through routing and GDS) and put through a whole ``signoff
-run``. The run was still in its last checks (DRC and mutants) when this
-record was written; every other check had reported.
+run``. It ended ``SIGNOFF FAIL xbar (not signed off): 20 passed; failed:
+gatesim, equiv, rtl, structure, crossings, ir, electrical, levels, record;
+open: slack``. DRC and mutants passed.
 
 .. code-block:: text
 
@@ -45,4 +46,4 @@ need their entries in the configuration.
    * - static drop, worst rail
      - 1.905% (limit 1.9%)
    * - checks passed
-     - 16 of the 26 that had reported
+     - 20, with slack open and 9 failed
