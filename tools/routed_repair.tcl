@@ -4,6 +4,9 @@
 # Timing after global routing estimates the wires, and the routed top still missed hold at the egress ports by up
 # to 12 ps at the fast corner. Rounds that lose are taken back.
 set setup_margin 0
+if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTED_SETUP_MARGIN)
+}
 if {[info exists ::routed_setup_margin]} {
   set setup_margin $::routed_setup_margin
 }
