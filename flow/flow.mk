@@ -143,16 +143,20 @@ flow-check: $(results)/$(ci_database)
 	done; \
 	exit $$status
 
-# Show the check failing on a router report with one violation
+# Show the check failing on a router report with one violation and on a net that carries a port's name
 flow-check-bad: $(results)/$(ci_database)
-	@echo "flow check: $(LEVEL) against tests/cases/router_violation.rpt"
+	@echo "flow check: $(LEVEL) against tests/cases/router_violation.rpt, with a loose net named as a port"
 	CHECK_LEVEL=$(LEVEL) CHECK_MODE=func CHECK_CORNER=SS CHECK_DATABASE=$(results)/$(ci_database) \
 	CHECK_STAGE=route CHECK_DRC_REPORT=tests/cases/router_violation.rpt CHECK_SPEF=$(level_build)/objects/check_flow.spef \
 	CHECK_SDC=$(LEVEL_SDC) CHECK_LIBS='$(check_libs_SS)' CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_bad.log 2>&1; \
+	CHECK_PLANT_PORT_NET=1 $(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_bad.log 2>&1; \
 	status=$$?; grep '^flow check:' $(reports)/check_flow_bad.log; \
-	if [ $$status -eq 0 ]; then echo "flow-check-bad: the check passed a report with a violation"; exit 1; fi
-	@echo "flow-check-bad: the check failed on the violation, as it must"
+	if [ $$status -eq 0 ]; then echo "flow-check-bad: the check passed a bad layout"; exit 1; fi; \
+	for expected in 'router DRC violations' "carry a port's name"; do \
+	  grep -q "^flow check: FAIL .*$$expected" $(reports)/check_flow_bad.log \
+	    || { echo "flow-check-bad: no failure for: $$expected"; exit 1; }; \
+	done
+	@echo "flow-check-bad: the check failed on the violation and on the loose net, as it must"
 
 # Check every level as far as its CI stage
 ci-flow:

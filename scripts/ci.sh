@@ -32,6 +32,9 @@ step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only 
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
 
+# Show the flow check failing on a bad routed top
+step flow-check-bad-input make flow-check-bad LEVEL=xbar THREADS="${threads}"
+
 # Prove the last netlist of each level equal to its RTL
 step equivalence-xbar_tile make equivalence LEVEL=xbar_tile THREADS="${threads}"
 step equivalence-xbar make equivalence LEVEL=xbar THREADS="${threads}"

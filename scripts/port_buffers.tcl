@@ -45,10 +45,14 @@ foreach port [$block getBTerms] {
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $inner_net
   } else {
-    $port disconnect
-    $port connect $inner_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner_net
+    # Keep the port on its own net and move the logic to the inner one
+    # A net that keeps a port's name without the port merges with it when the layout is read back by name.
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $inner_net
+    }
+    [$inst findITerm A] connect $inner_net
+    [$inst findITerm Y] connect $net
   }
   lassign [$port getFirstPinLocation] found x y
   $inst setLocation $x $y

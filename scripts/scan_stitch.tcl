@@ -181,6 +181,10 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
     $port disconnect
+    # A net that kept the port's name without the port would merge with it when the layout is read back by name
+    if {[$old_net getName] eq [$port getName]} {
+      $old_net rename "[string map {[ _ ] {}} [$port getName]]_unstitched"
+    }
     remove_dead_driver $old_net
   }
   $port connect $net

@@ -72,10 +72,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
+# AHB-Lite inputs that the register interface does not use (specification, Register interface)
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells from IDLE and BUSY; every register is a single word, so bursts are served beat by beat and the protection bits change nothing; writes use only the low 16 data bits"
+
+# Clock-domain crossings between hclk and clk (specification, Register interface; plan, Clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-reason = "the AHB reset enters the core domain through a two-register synchronizer"
+to = ["u_regs.u_host_ready_sync.meta"]
+reason = "the AHB reset is released at an hclk edge and timed against hclk; its copy into the core domain passes the two-register host-ready synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_n"]
+to = ["u_regs.u_core_ready_sync.meta"]
+reason = "the retimed core reset reaches the AHB side only through the two-register core-ready synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "request and acknowledge toggle once an access (a two-phase handshake), each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.address_word", "u_regs.access_data", "u_regs.access_write"]
+reason = "the access is held from the request toggle until the acknowledge returns; the core reads it only while the synchronized request differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.serve_data", "u_regs.serve_error"]
+reason = "the core writes the read value and error once per request, before it toggles the acknowledge; the AHB side reads them only when the synchronized acknowledge equals the request"
 
 [power]
 mode = "func"

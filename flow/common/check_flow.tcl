@@ -53,6 +53,27 @@ foreach net {VDD VSS} {
   }
 }
 
+# Check that no net carries a port's name without that port
+# Sign-off reads the layout back by name, and such a net then merges with the port: a loop, or two drivers on it.
+# The bad run plants one on purpose.
+if {[info exists ::env(CHECK_PLANT_PORT_NET)] && $::env(CHECK_PLANT_PORT_NET) ne ""} {
+  set planted_port [lindex [$block getBTerms] 0]
+  set planted [$planted_port getName]
+  [$planted_port getNet] rename "[string map {[ _ ] {}} $planted]_planted"
+  odb::dbNet_create $block $planted
+  puts "flow check: planted a loose net named $planted"
+}
+set stray_nets {}
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    lappend stray_nets [$net getName]
+  }
+}
+if {[llength $stray_nets] > 0} {
+  lappend failures "[llength $stray_nets] nets carry a port's name without the port: [lrange $stray_nets 0 4]"
+}
+
 # Check the routing: every net joined and the router's report clean
 if {$routed} {
   if {![design_is_routed -verbose]} {

@@ -104,10 +104,14 @@ proc port_buffer {port_name} {
   set name "[string map {[ _ ] {}} $port_name]_port_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
   set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $port_name]_port"]
-  $port disconnect
-  $port connect $inner
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  # Keep the port on its own net, since a net that kept the port's name without it merges with the port when
+  # the layout is read back by name
+  foreach pin [$net getITerms] {
+    $pin disconnect
+    $pin connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
   lassign [$port getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -32,3 +32,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 # The tree is built of LVT buffers, which take 50 ps off the insertion delay at SS. The top balances its own
 # registers against that delay, and the derates take about 16% of the top's clock latency from every port path.
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+
+# Routed repair
+# Setup keeps 5 ps in hand after routing, since sign-off read the routed tile's worst setup path 1.8 ps worse than
+# the flow did (-1.2 ps against +0.6 ps, on the row-bus input registers).
+export ROUTED_SETUP_MARGIN = 5
