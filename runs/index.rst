@@ -121,3 +121,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - n/a
      - n/a
      - ``006_top_first_signoff``
+   * - 10
+     - ``xbar_tile``
+     - whole sign-off, SIGNOFF PASS
+     - +3.7
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 21,012
+     - 4,724
+     - ``007_tile_signoff_pass``
