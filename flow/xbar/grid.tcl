@@ -46,7 +46,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch
   -offset [expr {$south_pair - $core_bottom}]
 
 # Add the M7 straps over the whole die, which also land on the tiles
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# A pair every 5.4 um: at 10.8 um the memories, which draw six times the spine's density, dropped 1.91% on VSS
+# against the 1.9% limit; at 5.4 um the worst drop is 1.73% (VDD) and 1.51% (VSS).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # Add the M8 and M9 straps under every bump row and column
 # VDD runs 1.25 um to one side of each bump line and VSS 1.25 um to the other, every 5 um, so each 20 um pad
