@@ -962,6 +962,28 @@ module xbar_tb;
       fail($sformatf("%s runs at %.3f cycles per cell, more than 8", label, rate));
   endtask
 
+  // Wait until every output has started count cells after base
+  task automatic wait_starts(int base [PORTS], int count);
+    bit done;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int j = 0; j < PORTS; j++)
+        if (model.egress[j].starts.size() < base[j] + count)
+          done = 0;
+    end while (!done);
+  endtask
+
+  // Print the window of sustained permutation unicast, in which all eight row buses stream, for a power run
+  task automatic unicast_window(int warm, int measured);
+    int base [PORTS];
+    mark_starts(base);
+    wait_starts(base, warm);
+    $display("FIGURE unicast_power_from_ns %.3f", $realtime);
+    wait_starts(base, warm + measured);
+    $display("FIGURE unicast_power_to_ns %.3f", $realtime);
+  endtask
+
   task automatic run_unicast();
     int permutation [PORTS];
     real rate;
@@ -972,7 +994,13 @@ module xbar_tb;
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < PORTS; i++)
         permutation[i] = p == 0 ? i : PORTS - 1 - i;
-      unicast_phase(permutation, 84, 16, 64, $sformatf("permutation %0d, 84 cells", p), rate);
+      if (p == 0)
+        fork
+          unicast_phase(permutation, 84, 16, 64, $sformatf("permutation %0d, 84 cells", p), rate);
+          unicast_window(16, 64);
+        join
+      else
+        unicast_phase(permutation, 84, 16, 64, $sformatf("permutation %0d, 84 cells", p), rate);
       if (rate > worst)
         worst = rate;
     end
