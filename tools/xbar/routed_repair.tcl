@@ -52,13 +52,14 @@ set_propagated_clock [all_clocks]
 # Mend the last functional hold misses the same way
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
-# Mend the slew limits, the scan enable tree's included, then hold once more
+# Mend the slew limits, the scan enable and test mode nets included, then hold once more
 # Sign-off times the slew of the scan enable tree as if scan_en switched, and found 45 of its pins up to 37% over
-# the limit at SS behind delay cells that hold repair had put in. This timer gives a net held by case analysis no
-# slew, so the case analysis is lifted for the repair.
-unset_case_analysis [get_ports scan_en]
+# the limit at SS behind delay cells that hold repair had put in; the test mode net into the 64 gates of the tile
+# chain ends later read 0.46 ns the same way. This timer gives a net held by case analysis no slew, so the case
+# analysis is lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
 # Trim the scan inputs' hold buffers to what both modes need
