@@ -78,7 +78,28 @@ class Design:
                     found.append(((inst, pin), inverted))
                 elif pin == "A" and (is_buffer(cell) or is_inverter(cell)):
                     pending.append((self.pin_net(inst, "Y"), inverted ^ int(is_inverter(cell))))
+                elif pin in ("A", "B") and cell.startswith("AND2") and \
+                        self.source(self.pin_net(inst, "B" if pin == "A" else "A")) == (("", "test_mode"), 0):
+                    # The tile chain ends pass an AND gate with test_mode, which shift holds high
+                    pending.append((self.pin_net(inst, "Y"), inverted))
         return found
+
+    def source(self, net):
+        """Walk back from a net through buffers and inverters to its driver, with the inversions passed."""
+        inverted = 0
+        for _ in range(200):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return (None, inverted)
+            inst, pin = driver
+            if inst == "":
+                return (("", pin), inverted)
+            cell = self.cell(inst)
+            if not (is_buffer(cell) or is_inverter(cell)):
+                return ((inst, pin), inverted)
+            inverted ^= int(is_inverter(cell))
+            net = self.pin_net(inst, "A")
+        return (None, inverted)
 
     def clock_root(self, net):
         """Walk back from a clock net to a shift phase gate or a port, in shift mode."""
