@@ -12,6 +12,12 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
+# A routed picture shows the signal wires too
+if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 gui::set_display_controls "Misc/Instances/*" visible false
 
 # Colour each group of instances named in IMAGE_GROUPS
