@@ -131,11 +131,58 @@ specification and has its test.
      - The four phases are forwarded on ``test_phase``, and each chain's
        ports are timed against its own phase. ``test_clk`` is stopped only
        after phase 3.
-     - shift-mode constraints; scan shift simulation (not run yet)
+     - shift-mode constraints; scan shift simulation through all 34
+       chains of both netlists (own checks, runs 6 and 14)
    * - S4
      - Sustained broadcast from all inputs keeps only one row bus busy at a
        time, so its average activity understates the functional IR peak.
      - Power is taken over the opening burst of the broadcast load, when
        all eight row buses stream into empty crosspoints. Sustained
        permutation unicast is checked against the same limit.
-     - ``workload`` window (29.76 to 45.12 ns); unicast IR run (not run yet)
+     - ``workload`` window (29.76 to 45.12 ns); unicast power run of the
+       top (run 13: 220.5 mW over 113.6 to 441.3 ns, worst drop 1.81%
+       against 1.9%). The tile's own drop is judged over the broadcast
+       burst only, in which all eight row buses write into it.
+
+Findings of the layout runs
+---------------------------
+
+The sign-off runs on the routed layouts found two faults that no reading of
+the plan had raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 33 22
+
+   * - case
+     - failing case
+     - outcome
+     - test or run
+   * - L1
+     - The scripts that buffer the ports and stitch the chains moved each
+       port onto a new net and left the old net, with the port's name, on
+       the logic. Sign-off reads the layout back by name, so the old net
+       merged with the port: 36 loops and 37 doubly driven nets through the
+       tile chain ends, and the phase-2 test clock gate's scan enable tied
+       to a chain end, which pulsed ``test_phase`` outside test mode.
+     - Ports keep the nets of their own names, and the logic moves to the
+       new inner net. The flow check fails on any net that carries a port's
+       name without being that port's net.
+     - run 9 found it; runs 12 and later pass structure, equiv, rtl,
+       gatesim and crossings; ``make flow-check-bad LEVEL=xbar`` in CI
+   * - L2
+     - The ingress links and ``rst_n`` may arrive 416 ps after the core
+       clock's mean arrival and as early as that arrival. With the top's
+       clock latency of about 455 ps at SS and 260 ps at FF (316 ps in
+       shift), the 5% derates on launch and capture take about 45 ps of
+       setup at SS and about 30 ps of hold at FF, without reconvergence
+       credit, since the budget counts from a reference register. Hold in
+       shift at FF then needs about 80 ps of path, six hold buffers at SS,
+       where setup leaves about 60 ps. The ingress registers miss setup by
+       up to 160 ps, and the hold buffers reach 8.6% of the top's area
+       against 7%.
+     - Open. Moving the ingress leaf buffers to the mean arrival (run 15)
+       made both worse. A fix needs a shorter top clock tree, or a plan
+       change to the ingress budget or to where the ingress registers sit
+       in the tree; it is listed in ``signoff/pending``.
+     - runs 9, 12; flat timing (own checks, run 14)
