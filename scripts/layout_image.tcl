@@ -15,6 +15,7 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 # A routed picture shows the signal wires too
 if {[info exists ::env(IMAGE_ROUTING)] && $::env(IMAGE_ROUTING)} {
   gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
 }
