@@ -55,7 +55,7 @@ each test or run stands in the run table and in the README.
        edge, reset while ``test_mode`` is low), so all phases are low
        whenever ``test_clk`` stops low.
      - scan shift simulation on the netlists: shift, capture, shift again
-       through all 34 chains (passes, run 6); ``test_clocks``
+       through all 34 chains (passes, runs 6 and 14); ``test_clocks``
    * - R5
      - high
      - 38,000 cells with 8,900 scan flops need about 5,900 um\ :sup:`2`,
@@ -65,7 +65,7 @@ each test or run stands in the run table and in the README.
        of standard-cell rows along the north and south die edges; die of
        about 420 x 280 um.
      - first synthesis counts (run 1); floorplan check script (passes);
-       sign-off ``electrical`` at the top (not run yet)
+       sign-off ``electrical`` at the top (passes, run 16)
    * - R6
      - high
      - With VDD and VSS alternating on the 50 um bump pitch, the spine at
@@ -74,8 +74,10 @@ each test or run stands in the run table and in the README.
        every bump row and column, fed only at the bump sites; SRAM columns at
        least 50 um apart.
      - early IR run on the floorplan grid (0.94%, run 4); sign-off ``ir``
-       at the tile (0.62%, fails, run 7); shift-mode IR check (0.16% tile,
-       0.28% top, run 6); sign-off ``ir`` at the top (not run yet)
+       at the tile (0.62%, fails, run 7; 0.29% with M5 at 2.7 um, passes,
+       run 10); shift-mode IR check (0.083% tile, 0.259% top, run 14);
+       sign-off ``ir`` at the top, fed at the bumps (1.91%, fails, run 9;
+       1.78% with M7 at 5.4 um, passes, run 16; 1.81% under unicast, run 13)
    * - R7
      - medium
      - The SRAM view is typical only. Its 50 ps hold on every input costs
@@ -85,15 +87,17 @@ each test or run stands in the run table and in the README.
        clock pins on their own branch about 50 ps early; read address from
        the head pointer and beat counter.
      - placed timing at SS and FF with the derate in the SDC; hold-buffer
-       area script at the top (6.15%, run 6)
+       area script at the top (6.15%, run 6; 8.58%, fails, run 14, most of
+       it on the ingress paths, see L2)
    * - R8
      - medium
      - One ICGx1 driving 64 beat flops gives about 300 ps of clock slew,
        against 60 ps.
      - ICGx4 in the gate wrapper and the tree builder's buffers below it;
        ungated port registers balanced to within 30 ps of the mean.
-     - sign-off ``clocks`` at the tile (passes: 27 ps slew, 6.4 ps port
-       skew, run 7); own clock-figure script (run 6)
+     - sign-off ``clocks`` at the tile (passes: 32.5 ps slew, 8.6 ps port
+       skew, run 10) and at the top (passes, run 16); own clock-figure
+       script (runs 6 and 14)
 
 Second reading
 --------------
@@ -179,7 +183,7 @@ the plan had raised.
        credit, since the budget counts from a reference register. Hold in
        shift at FF then needs about 80 ps of path, six hold buffers at SS,
        where setup leaves about 60 ps. The ingress registers miss setup by
-       up to 160 ps, and the hold buffers reach 8.6% of the top's area
+       up to 167 ps, and the hold buffers reach 8.6% of the top's area
        against 7%.
      - Open. Moving the ingress leaf buffers to the mean arrival (run 15)
        made both worse. A fix needs a shorter top clock tree, or a plan

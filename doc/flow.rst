@@ -73,9 +73,11 @@ edges, two tracks (0.096 um) apart or more.
 Power grid
 ----------
 
-The grid has M1 and M2 rails under every row, M5 straps of 0.12 um and M6
-straps of 0.288 um, both at a pitch of 5.4 um, and its pins are the M6
-straps, so that the top joins them from M7. Signals route on M2 to M6.
+The grid has M1 and M2 rails under every row, M5 straps of 0.12 um at a
+pitch of 2.7 um and M6 straps of 0.288 um at 5.4 um, and its pins are the M6
+straps, so that the top joins them from M7. Signals route on M2 to M6. The
+M5 pitch was 5.4 um until the first whole sign-off run measured 0.62% at the
+functional peak (run 7); at 2.7 um the signed-off tile drops 0.29% (run 10).
 
 The tile may drop 0.5% of the supply, which is 3.5 mV at the typical corner.
 The drop was measured on the placed tile with the vectorless power analysis
@@ -101,10 +103,12 @@ That load clocks all 9,467 flops in every cycle. At the functional peak only
 the 1,275 ungated flops and one beat register in each crosspoint are
 clocked, which gives about 9 mW (an estimate). At that power the 5.4 um grid
 drops about 2.4 mV (0.35%), while the 10.8 um grid would drop about 3.2 mV,
-too near the limit. The worst points lie in the lowest 20 um, among the tile
-input registers, which are clocked in every cycle. The M5 straps take under
-10% of the M5 tracks, which leaves more than 1,500 tracks for the 562 pins
-of the spine edge.
+too near the limit (the estimate was low: sign-off measured 11.0 mW and
+0.62% on this grid, which led to the denser M5 straps above). The worst
+points of the placed estimate lie in the lowest 20 um, among the tile
+input registers, which are clocked in every cycle. The M5 straps take about
+12% of the M5 tracks at 2.7 um, which leaves the rest for the 562 pins of
+the spine edge.
 
 Scan
 ----

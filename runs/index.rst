@@ -132,3 +132,69 @@ that measures them. Area is standard-cell area without fill or taps.
      - 21,012
      - 4,724
      - ``007_tile_signoff_pass``
+   * - 11
+     - ``xbar``
+     - drop, grid and DRC with M7 every 5.4 um
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 30,722
+     - 3,889
+     - ``008_top_second_signoff``
+   * - 12
+     - ``xbar``
+     - whole sign-off (27 pass; electrical, record fail)
+     - -167.3
+     - -67,810
+     - +8.5
+     - 0
+     - 0
+     - 31,238
+     - 3,912
+     - ``008_top_second_signoff``
+   * - 13
+     - ``xbar``
+     - power and drop under sustained unicast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``008_top_second_signoff``
+   * - 14
+     - both
+     - own checks on the current layouts
+     - -161.2 (flat)
+     - -68,637 (flat)
+     - +7.9 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``009_own_checks_final``
+   * - 15
+     - ``xbar``
+     - routed, ingress leaves raised (rejected)
+     - -188.5
+     - -85,134
+     - +7.4
+     - 0
+     - n/a
+     - 31,056
+     - 3,845
+     - ``008_top_second_signoff``
+   * - 16
+     - ``xbar``
+     - whole sign-off, SIGNOFF OPEN (slack)
+     - -167.1
+     - -67,670
+     - +8.5
+     - 0
+     - 0
+     - 31,241
+     - 3,914
+     - ``010_top_signoff_open``

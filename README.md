@@ -9,36 +9,41 @@ eight identical column tiles buffer two cells per input and output and drain
 them round robin. An AHB-Lite port sets the port enables and credit limits and
 reads the cell counters.
 
-![Placed top level, coloured by input](doc/images/xbar_layout.png)
-
 The design is built as two levels: the column tile `xbar_tile`, hardened once
 and placed eight times, and the top `xbar` with the ingress, the eight
 128x64 SRAMs, the schedulers, the registers and the test clocks.
 
 ## Status
 
-The design is **not signed off**. The tile passed 25 of the sign-off
-command's checks in its first whole run, and after a denser grid met its IR
-limit it misses setup by 1.2 ps; the top is routed but
-misses setup by up to 197 ps, and its first whole sign-off run (run 9) found faults that the layout steps put into its scan and test-clock wiring. Each figure
-names its run in the [run table](runs/index.rst); every open item stands in
-`signoff/pending`.
+The tile is **signed off**: its whole sign-off run (run 10) ends `SIGNOFF
+PASS xbar_tile` with 27 checks passed. The top is **not signed off**: its
+last whole run (run 16) passes every check but slack, which stays open in
+`signoff/pending` because the ingress registers and `rst_n` miss setup by up
+to 167 ps at SS (design review L2). The project's own checks fail on the
+top's flat setup, its hold-buffer share and the balance of its two chains
+against the tile chains; each stands in `signoff/pending` with its reason.
+Each figure names its run in the [run table](runs/index.rst).
+
+![Routed top, coloured by input](doc/images/xbar_routed.png)
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-| setup slack after placement, SS, OCV, with scan | no worse than -32 ps | +20.4 ps | -26.4 ps | 1; CI flow |
-| setup slack, routed | 0 | -1.2 ps (sign-off, func SS; +18.3 ps before the grid change) | -196.8 ps (flow, func SS) | 8, 7; CI flow |
-| hold slack, routed | 0 | +8.9 ps (sign-off) | +8.6 ps (flow) | 8; CI flow |
-| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.29% (0.62% before the grid change) | 0.94% (early, floorplan grid) | 8, 4 |
-| static IR drop at the shift peak | 0.5% tile, 1.9% top | 0.16% | 0.28% | 6 (own check) |
-| SLVT share of cells | at most 25% | 0% | 0% | 6 |
-| hold buffers, share of cell area | under 7% | 4.06% | 6.15% | 6 |
-| scan chains within 10% of each other | 10% | 2,366 to 2,367 | 2,103 to 2,367 (12.6%, fails) | 6 |
+| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 28 checks pass, slack open | 10, 16 |
+| setup slack, routed, sign-off (SS / TT) | 0 | +3.7 ps / +70.1 ps | -167.1 ps / -31.6 ps (fails) | 10, 16 |
+| hold slack, routed, sign-off, both modes | 0 | +8.9 ps | +8.5 ps | 10, 16 |
+| flat timing across the hierarchy (own check) | 0 | n/a | setup -161.2 ps at SS (fails); hold +7.9 ps | 14 |
+| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.29% | 1.78% | 10, 16 |
+| static IR drop under sustained unicast | 1.9% top | not run at the tile | 1.81% | 13 |
+| static IR drop at the shift peak (own check) | 0.5% tile, 1.9% top | 0.083% | 0.259% | 14 |
+| SLVT share of cells | at most 25% | 0% | 0% | 14 |
+| hold buffers, share of cell area | under 7% | 4.85% | 8.58% (fails) | 14 |
+| scan chains within 10% of each other | 10% | 2,366 to 2,367 | 2,103 to 2,367 (12.6%, fails) | 14 |
+| port registers within 30 ps of the mean clock arrival | 30 ps | 8.6 ps | 25.4 ps | 10, 14 |
 | unicast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
 | broadcast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
-| coverage, lines and branches | 90% | 100%, 97.9% | 98.1%, 97.2% | 7; bench |
-| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 7; CI |
-| cells (synthesized) | planned 16,000 and 15,000 | 15,943 | 14,697 | 1 |
+| coverage, lines and branches | 90% | 100%, 97.9% | 99.5%, 98.6% | 10, 16 |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 10, 16 |
+| cells (synthesized) | planned 16,000 and 15,000 | 15,943 | 14,652 | 10, 16 |
 | die | tile square, top about 3:2 | 81 x 81 um | 372 x 256 um | 1, 4 |
 
 RTL freeze: the RTL is frozen at commit `e55ba31`. A later RTL change needs a
