@@ -63,7 +63,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make model` | the Murphi models of the credit protocol and the scheduler pipeline |
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | both levels from a clean build, the sign-off command at each level, and the own checks |
+| `make signoff` | both levels from a clean build, the sign-off command at each level, the top's power and drop under sustained unicast (`signoff/xbar_unicast.toml`), and the own checks |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
 The checks that `signoff` does not make (scan shift simulation, four-state
