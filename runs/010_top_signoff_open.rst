@@ -61,3 +61,13 @@ buffer.
      - 0, 0
 
 The layout pictures in doc/images are of this run's layout.
+
+Run 17 repeated the whole run on the same layout without ``--record``, with
+its own ``--out``. Its record check compared the 24 figures with
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF OPEN xbar (not signed off): 29 passed; open: slack; not applicable:
+         frozen, antenna, rebuilt, faults

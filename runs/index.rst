@@ -198,3 +198,14 @@ that measures them. Area is standard-cell area without fill or taps.
      - 31,241
      - 3,914
      - ``010_top_signoff_open``
+   * - 17
+     - ``xbar``
+     - whole sign-off repeated, record compared: SIGNOFF OPEN (slack)
+     - -167.1
+     - -67,670
+     - +8.5
+     - 0
+     - 0
+     - 31,241
+     - 3,914
+     - ``010_top_signoff_open``

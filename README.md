@@ -17,7 +17,7 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 The tile is **signed off**: its whole sign-off run (run 10) ends `SIGNOFF
 PASS xbar_tile` with 27 checks passed. The top is **not signed off**: its
-last whole run (run 16) passes every check but slack, which stays open in
+last whole run (run 17) passes 29 checks, every one but slack, which stays open in
 `signoff/pending` because the ingress registers and `rst_n` miss setup by up
 to 167 ps at SS (design review L2). The project's own checks fail on the
 top's flat setup, its hold-buffer share and the balance of its two chains
@@ -28,7 +28,7 @@ Each figure names its run in the [run table](runs/index.rst).
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 28 checks pass, slack open | 10, 16 |
+| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 29 checks pass, slack open | 10, 17 |
 | setup slack, routed, sign-off (SS / TT) | 0 | +3.7 ps / +70.1 ps | -167.1 ps / -31.6 ps (fails) | 10, 16 |
 | hold slack, routed, sign-off, both modes | 0 | +8.9 ps | +8.5 ps | 10, 16 |
 | flat timing across the hierarchy (own check) | 0 | n/a | setup -161.2 ps at SS (fails); hold +7.9 ps | 14 |
