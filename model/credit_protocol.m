@@ -7,9 +7,9 @@ const
   QUEUE_CELLS: 2;
   LIMIT: 1;
 
-  -- Depth 2 with three cells an input did not finish in five minutes, and
-  -- depth 1 still makes the credit check block the head cell.
-  XP_DEPTH: 1;
+  -- The design's depth of 2, with three cells an input, takes about nine
+  -- minutes on three threads.
+  XP_DEPTH: 2;
 
   -- Each input offers this many cells in a run, which keeps the state
   -- space finite without a sequence number.

@@ -1,9 +1,9 @@
 # Protocol models in Murphi
 
 MODEL_DIR := $(BUILD)/model
-MODEL_NAMES := credit_protocol scheduler_pipeline
-MODEL_THREADS := 2
-MODEL_TIMEOUT := 300
+MODEL_NAMES := credit_protocol scheduler_pipeline scheduler_pipeline_depth2
+MODEL_THREADS := 3
+MODEL_TIMEOUT := 1500
 MODEL_BINS := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 
 .PHONY: model model-mutants
@@ -14,6 +14,16 @@ $(MODEL_DIR):
 # Generate and compile each verifier
 $(MODEL_DIR)/%.c: model/%.m model/model.mk | $(MODEL_DIR)
 	@echo "model $*: generating the verifier"
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# The scheduler pipeline also runs at the design's crosspoint depth of 2, from a run-time copy of the model. The
+# planted bugs run at depth 1, since at depth 2 the planted idle row bus cycle is not reached (doc/model.rst).
+$(MODEL_DIR)/scheduler_pipeline_depth2.m: model/scheduler_pipeline.m model/model.mk | $(MODEL_DIR)
+	sed 's/^  XP_DEPTH: 1;$$/  XP_DEPTH: 2;/' $< > $@
+	@grep -q '^  XP_DEPTH: 2;$$' $@ || { echo "model: the depth of scheduler_pipeline was not set to 2"; exit 1; }
+
+$(MODEL_DIR)/scheduler_pipeline_depth2.c: $(MODEL_DIR)/scheduler_pipeline_depth2.m
+	@echo "model scheduler_pipeline_depth2: generating the verifier"
 	rumur --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BINS): $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
