@@ -11,8 +11,10 @@ register of the scheduler and the tile by one clock cycle per step.
 Running the models
 ------------------
 
-You run both models with ``make model``. Each model is turned into C by Rumur,
-compiled with ``cc -O2 -mcx16``, and run on 2 threads under a limit of 300 s.
+You run the models with ``make model``: the credit protocol, the scheduler
+pipeline at depth 1 and the scheduler pipeline at depth 2. Each is turned into
+C by Rumur, compiled with ``cc -O2 -mcx16``, and run on 3 threads under a
+limit of 1,500 s.
 The generated files and logs go to ``build/model/``. A model passes only when
 its verifier exits 0, prints "No error found" and reports a state count, so a
 missing tool, a parse error, a violated property, a failed liveness check or a
@@ -21,7 +23,7 @@ timeout fails the target. The last line reads ``model: N passed, N failed``.
 ``make model-mutants`` plants one bug in a copy of a model under
 ``build/model/mutants/`` and expects the named check to report it.
 
-.. list-table:: Results on 2 threads
+.. list-table:: Results on 3 threads
    :header-rows: 1
 
    * - model
@@ -32,25 +34,43 @@ timeout fails the target. The last line reads ``model: N passed, N failed``.
      - rules fired
      - time
    * - ``credit_protocol``
-     - 1
+     - 2
      - 2
      - 3
-     - 1,773,909
-     - 15,090,950
-     - 93 s
+     - 8,462,787
+     - 77,991,259
+     - 462 s
    * - ``scheduler_pipeline``
      - 1
      - 1
      - 2
      - 519,526
      - 3,192,288
-     - 147 s
+     - 138 s
+   * - ``scheduler_pipeline_depth2``
+     - 2
+     - 1
+     - 2
+     - 1,472,538
+     - 8,149,160
+     - 424 s
 
-Both models pass. Crosspoint depth 2 was tried first in both and did not
-finish within 300 s (the message model had explored about 5.8 million states
-on one thread and was still growing), so both run at depth 1. At depth 1 the credit check
-still holds a head cell back, and the second cell of a flow still reuses the
-slot of the first.
+All three pass. The credit protocol model runs at the design's crosspoint
+depth of 2 (at depth 1 it had 1,773,909 states in 93 s on 2 threads; depth 2
+did not finish within the first limit of 300 s, which is now 1,500 s). The
+scheduler pipeline model runs at depth 1, where the second cell of a flow
+reuses the slot of the first, and again at depth 2 from a run-time copy
+(``build/model/scheduler_pipeline_depth2.m``), where each of the two cells
+of an input has a slot of its own.
+
+The planted bugs run on the committed models: the credit protocol's at depth
+2 and the scheduler pipeline's at depth 1, where all six are caught. At
+depth 2 the scheduler pipeline model misses two of them: the read that keeps
+its beat (``read_keeps_beat``), because with two cells an input no slot is
+ever reused, and the decision that waits for a free address stage
+(``decide_when_idle``), whose idle row bus cycle that model did not reach.
+Both were seen surviving in a run of the planted bugs against the depth-2
+copy, and they are why the depth-1 run stays.
 
 Credit protocol model
 ---------------------
@@ -212,8 +232,10 @@ Each case below follows a counterexample of the models.
 Limits
 ------
 
-Both models run at depth 1, not at the design's depth 2, with at most 3 cells
-(message model) or 2 cells (pipeline model) offered by each input. The
+Both models reach the design's depth 2 (the pipeline model also runs at
+depth 1, for the planted bugs), with at most 3 cells (message model) or 2
+cells (pipeline model) offered by each input. At depth 2 the pipeline model
+never reuses a slot and misses two of its planted bugs (above). The
 liveness check asks only that an empty state can be reached. It does not show
 that round-robin arbitration is fair, and it may use an output disable to
 empty a queue. Input enables, egress limit writes and beat data are not
