@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size of the top's own logic: twice the 25,000-cell estimate
-cells = 50000
+# Planned size of the top's own logic: twice the 15,000 cells that the first
+# synthesis set in place of the 25,000-cell estimate
+cells = 30000
 
 # Static IR drop: 3% at 1.25 times the peak is 2.4% at the measured peak,
 # shared as 1.9% in the top and 0.5% inside each tile
@@ -74,3 +75,9 @@ max = 8.0
 [[goal]]
 figure = "bench_broadcast_cycles_per_cell"
 max = 8.0
+
+# Outline: four 81 um tiles, three 12 um channels and two 6 um margins wide;
+# two tile rows, the 86 um spine and two 4 um edge bands high (372 x 256 um)
+[[goal]]
+figure = "die_area_um2"
+max = 95232.0

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: twice the 38,000-cell estimate at a crosspoint depth of 2
-cells = 76000
+# Planned size: twice the 16,000 cells that the first synthesis set at a
+# crosspoint depth of 2, in place of the 38,000-cell estimate
+cells = 32000
 
 # Static IR drop: 3% at 1.25 times the peak is 2.4% at the measured peak,
 # shared as 0.5% inside the tile and 1.9% in the top
@@ -32,3 +33,8 @@ period_ns = 5.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.020]
+
+# Outline: square at 68% starting utilization of the scan netlist (81 x 81 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6561.0
