@@ -21,8 +21,8 @@ package xbar_pkg;
   localparam logic [LIMIT_WIDTH-1:0] LIMIT_RESET = 4'd8;
 
   // Scan chains
-  localparam int TILE_CHAINS = 4;
-  localparam int TOP_CHAINS = 2;
+  localparam int TILE_CHAINS = 7;
+  localparam int TOP_CHAINS = 3;
   localparam int SCAN_CHAINS = PORTS * TILE_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -13,6 +13,7 @@ module xbar_test_clocks (
 );
 
   logic [3:0] ring;
+  logic [3:0] phase_clk;
   logic       shift_select;
 
   // Rotate the phase ring on the falling edge
@@ -38,7 +39,7 @@ module xbar_test_clocks (
       .clk_in      (test_clk),
       .enable      (phase_enable[phase]),
       .test_enable (1'b0),
-      .clk_out     (test_phase[phase])
+      .clk_out     (phase_clk[phase])
     );
   end
 
@@ -47,14 +48,16 @@ module xbar_test_clocks (
 
   xbar_clock_mux u_core_mux (
     .clk_a    (clk),
-    .clk_b    (test_phase[0]),
+    .clk_b    (phase_clk[0]),
     .select_b (shift_select),
     .clk_out  (core_clk)
   );
 
+  // Take the AHB side's shift clock from the core clock behind its multiplexer
+  // In shift both carry phase 0, and the AHB registers share the top's chains, so they hang on the core tree.
   xbar_clock_mux u_ahb_mux (
     .clk_a    (hclk),
-    .clk_b    (test_phase[0]),
+    .clk_b    (core_clk),
     .select_b (shift_select),
     .clk_out  (ahb_clk)
   );
@@ -62,9 +65,20 @@ module xbar_test_clocks (
   for (genvar pair = 0; pair < 4; pair++) begin : gen_tile_mux
     xbar_clock_mux u_mux (
       .clk_a    (clk),
-      .clk_b    (test_phase[pair]),
+      .clk_b    (phase_clk[pair]),
       .select_b (shift_select),
       .clk_out  (tile_clk[pair])
+    );
+  end
+
+  // Forward each phase from behind its multiplexer while shifting
+  // The tester times the chains and the ports of a phase against its pin, so the pin follows the registers' clock.
+  for (genvar phase = 0; phase < 4; phase++) begin : gen_forward
+    xbar_clock_gate u_gate (
+      .clk_in      (phase == 0 ? core_clk : tile_clk[phase]),
+      .enable      (shift_select),
+      .test_enable (1'b0),
+      .clk_out     (test_phase[phase])
     );
   end
 
