@@ -61,13 +61,13 @@ for {set phase 0} {$phase < 4} {incr phase} {
 for {set phase 0} {$phase < 4} {incr phase} {
   set inputs {}
   set outputs {}
-  for {set bit [expr {8 * $phase}]} {$bit < 8 * $phase + 8} {incr bit} {
+  for {set bit [expr {14 * $phase}]} {$bit < 14 * $phase + 14} {incr bit} {
     lappend inputs "scan_in\[$bit\]"
     lappend outputs "scan_out\[$bit\]"
   }
   if {$phase == 0} {
-    lappend inputs {scan_in[32]} {scan_in[33]}
-    lappend outputs {scan_out[32]} {scan_out[33]}
+    lappend inputs {scan_in[56]} {scan_in[57]} {scan_in[58]}
+    lappend outputs {scan_out[56]} {scan_out[57]} {scan_out[58]}
   }
   set_input_delay -clock shift_clk${phase}_out -max 2000 [get_ports $inputs]
   set_input_delay -clock shift_clk${phase}_out -min 0 [get_ports $inputs]
