@@ -75,27 +75,30 @@ for {set phase 0} {$phase < 4} {incr phase} {
   set_output_delay -clock shift_clk${phase}_out -min 0 [get_ports $outputs]
 }
 
-# Budget the functional ports
-# They keep their functional budgets against phase 0, which clocks the top's registers, so that no port is left open.
+# Budget the top's own ports against the forwarded phase 0
+# The registers behind them shift on phase 0, and test_phase[0] leaves the top's tree beside them, so the tester times
+# them against that pin as it does the chains. They keep their functional budgets, so that no port is left open.
 # With the scan enable high their paths end on unselected data pins.
 set core_inputs [get_ports {in_valid[*] in_sop[*] in_eop[*] in_dest[*] in_data[*] rst_n}]
-set_input_delay {*}$phase_zero -max 416 $core_inputs
-set_input_delay {*}$phase_zero -min 0 $core_inputs
-set_output_delay {*}$phase_zero -max 416 [get_ports {in_credit[*]}]
-set_output_delay {*}$phase_zero -min 0 [get_ports {in_credit[*]}]
+set_input_delay -clock shift_clk0_out -max 416 $core_inputs
+set_input_delay -clock shift_clk0_out -min 0 $core_inputs
+set_output_delay -clock shift_clk0_out -max 416 [get_ports {in_credit[*]}]
+set_output_delay -clock shift_clk0_out -min 0 [get_ports {in_credit[*]}]
 
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay -clock shift_clk0_out -max 1000 $ahb_inputs
+set_input_delay -clock shift_clk0_out -min 0 $ahb_inputs
+set_output_delay -clock shift_clk0_out -max 1000 $ahb_outputs
+set_output_delay -clock shift_clk0_out -min 0 $ahb_outputs
+
+# Budget the egress links against the mean arrival of phase 0
+# The tiles behind them shift on all four phases, so they keep their functional budgets on the phase of the top.
 set egress_outputs [get_ports {out_valid[*] out_sop[*] out_eop[*] out_data[*]}]
 set_output_delay {*}$phase_zero -max 290 $egress_outputs
 set_output_delay {*}$phase_zero -min 0 $egress_outputs
 set_input_delay {*}$phase_zero -max 290 [get_ports {out_credit[*]}]
 set_input_delay {*}$phase_zero -min 0 [get_ports {out_credit[*]}]
-
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay {*}$phase_zero -max 1000 $ahb_inputs
-set_input_delay {*}$phase_zero -min 0 $ahb_inputs
-set_output_delay {*}$phase_zero -max 1000 $ahb_outputs
-set_output_delay {*}$phase_zero -min 0 $ahb_outputs
 
 # Leave out hold between registers at the data pins of the scan flops
 # The case analysis holds scan_en high, so each scan flop loads its scan input and its data pin cannot change what it

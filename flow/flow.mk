@@ -31,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(abspath $(level_build)/logs) \
   REPORTS_DIR=$(abspath $(reports)) \
   OBJECTS_DIR=$(abspath $(level_build)/objects) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  DONT_USE_CELLS='$(FLOW_DONT_USE) $(LEVEL_DONT_USE)' \
   ASAP7_USE_VT='$(FLOW_VT)'
 
 .PHONY: synth floorplan place cts route final layout-image paths views flow-check flow-check-bad ci-flow FORCE

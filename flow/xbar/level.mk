@@ -43,3 +43,8 @@ early-ir: $(BUILD)/xbar/results/2_floorplan.odb
 	XBAR_TILE_MW=$(XBAR_TILE_MW) XBAR_IR_LIMIT_PCT=$(XBAR_IR_LIMIT_PCT) PROJECT_ROOT=$(PROJECT_ROOT) \
 	$(PNR_COMMAND) flow/xbar/early_ir.tcl > $(BUILD)/xbar/ir/early_ir.log 2>&1 || { tail -20 $(BUILD)/xbar/ir/early_ir.log; exit 1; }
 	@grep '^early_ir:' $(BUILD)/xbar/ir/early_ir.log
+
+# Repair with low-threshold buffers alone
+# Hold on the ingress and reset ports has a window of about 100 ps at SS for about 40 ps at FF. A low-threshold
+# buffer gives 1.9 ps at SS for each picosecond at FF against 2.1 for the regular one, so hold cells eat less of it.
+LEVEL_DONT_USE := BUF*_ASAP7_75t_R

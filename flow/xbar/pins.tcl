@@ -98,8 +98,13 @@ foreach name [ports_like out_*] {
 }
 puts "Placed $egress_count egress ports over their tiles"
 
-# Place the core clock at the spine centre on the east edge
-place_pin -pin_name clk -layer M4 -location [list $die_width [on_track M4 $spine_centre]] -force_to_die_boundary
+# Place the core clock on the north edge, in the channel between tiles 1 and 2
+# The trunk runs down that channel to the clock root at the die centre.
+set channel_west [expr {double([[[$block findInst u_tile1] getBBox] xMax]) / $unit}]
+set channel_east [expr {double([[[$block findInst u_tile2] getBBox] xMin]) / $unit}]
+set clock_x [on_track M5 [expr {($channel_west + $channel_east) / 2}]]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -force_to_die_boundary
+puts [format "Placed clk on the north edge at %.3f um, between tiles 1 and 2" $clock_x]
 
 # Place the AHB port north of it and test and reset south of it
 set ahb [concat hclk hresetn [ports_like ahb_*]]

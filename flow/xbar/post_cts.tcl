@@ -1,4 +1,6 @@
 # Clock tree completion and timing repair
+# The procedures of the preparation hook (clock_cell, clock_buffer, put_cell, input_pins) serve here too, since both
+# hooks run in the one session of the clock tree stage.
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -29,38 +31,6 @@ proc mean_arrival {pins corner} {
   expr {$total / [llength $pins]}
 }
 
-# Return the driver of a net, or nothing
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
-# Put buffers ahead of a clock load pin until a measured arrival comes within half a buffer of its target
-# The measure is a command that returns the arrival in ps at the fast corner. Returns the buffer count and the
-# distance left.
-proc delay_clock {load_pin name measure target} {
-  set buffers 0
-  set step 0.0
-  while {1} {
-    set short [expr {$target - [{*}$measure]}]
-    if {$short < max(5.0, $step / 2)} {
-      return [list $buffers $short]
-    }
-    if {$buffers == 60} {
-      utl::error FLW 833 "$load_pin is still [format %.1f $short] ps early after 60 buffers"
-    }
-    set before [{*}$measure]
-    insert_buffer -load_pins [get_pins $load_pin] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -net_name $name
-    estimate_parasitics -placement
-    set step [expr {[{*}$measure] - $before}]
-    incr buffers
-  }
-}
-
 # Read the tile's insertion delay at one corner from its timing model
 # The model gives the clock tree inside the tile as its early and late clock tree paths, and the middle of the
 # two is taken at the smallest input slew.
@@ -87,202 +57,208 @@ proc tile_insertion {corner} {
   utl::error FLW 836 "No $view timing model of the tile among the libraries"
 }
 
-# Return the arrival inside a tile at the fast corner: at its clock pin and through its insertion delay
-proc tile_arrival {clock_pin insertion} {
-  expr {[clock_arrival $clock_pin fast] + $insertion}
-}
-
-# Return the buffer that drives an output port alone, making one beside the port where there is none
-proc port_buffer {port_name} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm $port_name]
-  set net [$port getNet]
-  set driver [net_driver $net]
-  if {$driver ne {} && [llength [$net getITerms]] == 1 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return [[$driver getInst] getName]
-  }
-  set name "[string map {[ _ ] {}} $port_name]_port_buffer"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $port_name]_port"]
-  # Keep the port on its own net, since a net that kept the port's name without it merges with the port when
-  # the layout is read back by name
-  foreach pin [$net getITerms] {
-    $pin disconnect
-    $pin connect $inner
-  }
-  [$buffer findITerm A] connect $inner
-  [$buffer findITerm Y] connect $net
-  lassign [$port getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  global_connect
-  return $name
-}
-
-# Give the test clock a root buffer
-# The tree builder leaves it out, and its four phase gates and the phase ring beside them need no more.
-set test_root [insert_buffer -net test_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name test_clock_root \
-  -net_name test_clock_tree]
-puts "test clock: root buffer [get_full_name $test_root]"
-
-# List the core and AHB registers
-set ahb_pins [all_registers -clock hclk -edge_triggered -clock_pins]
+# List the clock pins of the top's own core registers
 set core_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-  if {![get_property [$pin instance] is_macro]} {
-    lappend core_pins $pin
+  if {[get_property [$pin instance] is_macro]} {
+    continue
   }
+  if {"clk" ni [get_full_name [get_property $pin clocks]]} {
+    continue
+  }
+  lappend core_pins $pin
 }
 
-# Delay phase 0 into the AHB multiplexer to the level of the core branch
-# In shift both multiplexers pass phase 0, so AHB and core registers share chains and paths on one clock. The
-# AHB tree is far shallower than the core tree, so a chain of buffers ahead of the multiplexer's phase input brings
-# the AHB registers level with the core ones. The test mode and scan enable are held high while the chain is sized,
-# since the phase reaches the two multiplexers through trees of its own. The branches are levelled at the fast
-# corner, where shift hold is tightest. The AHB path is all buffers where the core tree has long wires, so the AHB
-# registers come out later at the slow corner, which the longer hold paths there cover. The functional AHB clock
-# does not pass the chain.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-lassign [delay_clock u_test_clocks.u_ahb_mux.u_mux/B1 ahb_shift_delay [list mean_arrival $ahb_pins fast] \
-  [mean_arrival $core_pins fast]] count short
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-puts [format "AHB shift clock: %d delay buffers, %.1f ps from the core registers at the fast corner" $count $short]
-
-# Delay each tile clock that runs ahead of the core registers
-# Egress and row-bus paths are timed from the registers inside a tile, so each tile is brought to the mean arrival
-# of the top's registers, at the fast corner for the same reason as above. The tree builder balances the tile pins
-# against their insertion delay only roughly, and at the slow corner alone.
-set fast_insertion [tile_insertion fast]
-set core_mean [mean_arrival $core_pins fast]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xbar_tile"} {
-    set tile [$inst getName]
-    lassign [delay_clock $tile/clk ${tile}_clock_delay [list tile_arrival $tile/clk $fast_insertion] $core_mean] count short
-    puts [format "tile clocks: %s %d delay buffers, %.1f ps ahead of the core registers at the fast corner" \
-      $tile $count $short]
+# Return the mean arrival at the registers inside the tiles, at one corner
+proc tile_register_arrival {corner} {
+  set insertion [tile_insertion $corner]
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "xbar_tile"} {
+      set total [expr {$total + [clock_arrival [$inst getName]/clk $corner] + $insertion}]
+      incr count
+    }
   }
+  expr {$total / $count}
 }
 
-# Delay each forwarded phase to the registers that it clocks
-# The tester drives scan_in and samples scan_out at the edge of test_phase, but the registers of a phase see that
-# edge only behind the multiplexers and the trees, about 300 ps later at the slow corner, and every scan input
-# missed hold by as much. A chain of buffers ahead of each phase's port buffer brings the pin's edge level with
-# the mean arrival of its registers, at the fast corner: the top's own for phase 0, the tiles' inside for the rest.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
-for {set phase 0} {$phase < 4} {incr phase} {
-  if {$phase == 0} {
-    set target $core_mean
-  } else {
-    set target [expr {([tile_arrival u_tile[expr {2 * $phase}]/clk $fast_insertion]
-      + [tile_arrival u_tile[expr {2 * $phase + 1}]/clk $fast_insertion]) / 2}]
+# Report the top's and the tiles' registers at both corners
+proc report_balance {label pins} {
+  foreach corner {slow fast} {
+    set top [mean_arrival $pins $corner]
+    set tiles [tile_register_arrival $corner]
+    puts [format "clock arrivals: %s at %s, top registers %.1f ps, tile registers %.1f ps (%+.1f ps)" \
+      $label $corner $top $tiles [expr {$tiles - $top}]]
   }
-  set port_buffer [port_buffer "test_phase\[$phase\]"]
-  lassign [delay_clock $port_buffer/A phase_${phase}_delay [list clock_arrival $port_buffer/Y fast] $target] count short
-  puts [format "forwarded phases: test_phase\[%d\] %d delay buffers, %.1f ps ahead of its registers at the fast corner" \
-    $phase $count $short]
 }
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_balance "tree as built" $core_pins
 
-# Group the detached memory clock pins by memory
-set pins_of [dict create]
+# Split the core registers by the half of the top's H that clocks them
+set half_pins [dict create 0 {} 1 {}]
+foreach pin $core_pins {
+  set x [lindex [[$block findInst [get_full_name [$pin instance]]] getLocation] 0]
+  dict lappend half_pins [expr {$x < $::root_x * $unit ? 0 : 1}] $pin
+}
+
+# Return how far the east half's registers run behind the west half's, at the worse corner by size
+proc half_offset {half_pins} {
+  set slow [expr {[mean_arrival [dict get $half_pins 1] slow] - [mean_arrival [dict get $half_pins 0] slow]}]
+  set fast [expr {[mean_arrival [dict get $half_pins 1] fast] - [mean_arrival [dict get $half_pins 0] fast]}]
+  expr {abs($slow) > abs($fast) ? $slow : $fast}
+}
+
+# Bring the two halves of the top's tree level
+# The tree builder balances each half alone, and their depths differ by a level where their registers spread
+# differently. A stage ahead of the earlier half's root buffer is kept while it brings the halves closer.
+for {set step 0} {$step < 2} {incr step} {
+  set before [half_offset $half_pins]
+  set early [expr {$before > 0 ? 0 : 1}]
+  set root [$block findInst core_clock_root_$early]
+  set stage [clock_buffer core_clock_level_${early}_$step BUFx6f_ASAP7_75t_L [list [$root findITerm A]] \
+    [expr {[lindex [$root getLocation] 0] / double($unit) + 1.0}] [expr {$::root_y + 2.7}]]
+  estimate_parasitics -placement
+  if {abs([half_offset $half_pins]) >= abs($before)} {
+    set output [[$stage findITerm Y] getNet]
+    connect_pin [$root findITerm A] [[$stage findITerm A] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  $stage setDoNotTouch 1
+}
+puts [format "clock arrivals: east half %+.1f ps behind the west half" [half_offset $half_pins]]
+
+# Deepen the top's tree at its root until its registers meet the tiles' registers
+# The tile branch carries the tile's insertion delay below its pins, which the top's tree makes up with buffers
+# between its multiplexer and the tree builder's root. Each stage is kept only while it brings the worse of the two
+# corners closer, and a fifth would mean that the tree needs another shape.
+proc balance_error {pins} {
+  expr {max(abs([tile_register_arrival slow] - [mean_arrival $pins slow]),
+    abs([tile_register_arrival fast] - [mean_arrival $pins fast]))}
+}
+set root_net [[[clock_cell u_test_clocks.u_core_mux.u_mux] findITerm Y] getNet]
+set stages 0
+while {1} {
+  set before [balance_error $core_pins]
+  if {$stages == 8} {
+    utl::error FLW 837 "The top's registers are still [format %.1f $before] ps from the tiles' after eight stages"
+  }
+  set loads [input_pins $root_net]
+  set stage [clock_buffer core_clock_stage_$stages BUFx6f_ASAP7_75t_L $loads \
+    [expr {$::root_x + 2.0 * $stages}] [expr {$::root_y + 2.16}]]
+  estimate_parasitics -placement
+  if {[balance_error $core_pins] >= $before} {
+    foreach load $loads {
+      connect_pin $load $root_net
+    }
+    set output [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  $stage setDoNotTouch 1
+  set root_net [[$stage findITerm Y] getNet]
+  incr stages
+  report_balance "stage $stages" $core_pins
+}
+puts "clock structure: $stages stages at the root of the top's tree"
+report_balance "top tree deepened" $core_pins
+
+# Start a buffer on a clock net, with its output on a net of its own name and no loads yet
+proc branch_buffer {name master feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  connect_pin [$buffer findITerm A] $feed
+  [$buffer findITerm Y] connect $net
+  put_cell $buffer $x $y
+  $buffer setDoNotTouch 1
+  return $buffer
+}
+
+# Give the memories a branch of their own from the root of the top's tree
+# The memory needs 50 ps of hold on every input, which its clock-to-output covers only when it is clocked ahead of
+# its scheduler. A buffer at the root drives one buffer beside each memory column, and that one a buffer at each
+# memory, so the branch is three stages deep where the register tree is five to eight. The branch leaves the root
+# net, so no memory wire loads the register tree.
+set memory_root [branch_buffer memory_clock_root BUFx16f_ASAP7_75t_L $root_net $::root_x [expr {$::root_y - 2.16}]]
+set columns [dict create]
 foreach record $::memory_clock_pins {
   lassign $record inst_name pin_name
-  dict lappend pins_of $inst_name $pin_name
-}
-
-# Hang each memory on its own buffer, fed from the register tree about 50 ps ahead of its scheduler
-# The memory needs 50 ps of hold on every input, which its clock-to-output covers only when it is clocked early.
-# The buffer starts on the leaf net of the nearest scheduler register and climbs one tree level at a time until
-# the memory clock pin is early enough, because the wire to the memory is only known once it is there.
-set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
-set lead 50.0
-dict for {inst_name pin_names} $pins_of {
   set memory [$block findInst $inst_name]
-  regexp {(\d+)} $inst_name -> input
-  set box [$memory getBBox]
-  set memory_x [$box xMin]
-  set memory_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # Find the scheduler register nearest the memory
-  set nearest {}
-  set best 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![[$inst getMaster] isSequential] || [string first "gen_input\[$input\].u_scheduler." $name] != 0} {
-      continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $memory_x) + abs($y - $memory_y)}]
-    if {$nearest eq {} || $distance < $best} {
-      set nearest $inst
-      set best $distance
+  dict lappend columns [[$memory getBBox] xMin] [list $memory $pin_name]
+}
+set column_index 0
+foreach column_x [lsort -integer [dict keys $columns]] {
+  set x [expr {double($column_x) / $unit - 2.0}]
+  set column [branch_buffer memory_clock_column_$column_index BUFx12f_ASAP7_75t_L [[$memory_root findITerm Y] getNet] \
+    $x $::root_y]
+  set pins_of [dict create]
+  foreach record [dict get $columns $column_x] {
+    lassign $record memory pin_name
+    dict lappend pins_of [$memory getName] [$memory findITerm $pin_name]
+  }
+  dict for {inst_name pins} $pins_of {
+    set box [[$block findInst $inst_name] getBBox]
+    regexp {(\d+)} $inst_name -> input
+    set buffer [branch_buffer memory_clock_$input BUFx6f_ASAP7_75t_L [[$column findITerm Y] getNet] $x \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+    foreach pin $pins {
+      $pin connect [[$buffer findITerm Y] getNet]
     }
   }
-  if {$nearest eq {}} {
-    utl::error FLW 834 "No clocked scheduler register for $inst_name"
-  }
-  set register_arrival [clock_arrival "[$nearest getName]/CLK"]
-
-  # Drive the memory clock pins from a buffer beside them
-  set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$input"]
-  set branch [odb::dbNet_create $block "memory_clock_$input"]
-  $buffer setLocation [expr {$memory_x - round(2.0 * $unit)}] [expr {round($memory_y)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $branch
-  foreach pin_name $pin_names {
-    [$memory findITerm $pin_name] connect $branch
-  }
-  set feed [$buffer findITerm A]
-
-  # Climb the tree from the register until the memory is early enough, then keep whichever of the last two nets
-  # comes nearer 50 ps ahead
-  set net [[$nearest findITerm CLK] getNet]
-  set previous {}
-  while {1} {
-    $feed connect $net
-    estimate_parasitics -placement
-    set memory_arrival [clock_arrival "$inst_name/[lindex $pin_names 0]"]
-    set ahead [expr {$register_arrival - $memory_arrival}]
-    if {$ahead >= $lead} {
-      if {$previous ne {} && $lead - [lindex $previous 1] < $ahead - $lead} {
-        $feed disconnect
-        set net [lindex $previous 0]
-        $feed connect $net
-        set ahead [lindex $previous 1]
-      }
-      break
-    }
-    set driver [net_driver $net]
-    if {$driver eq {}} {
-      break
-    }
-    set driver_input [[$driver getInst] findITerm A]
-    if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} {
-      break
-    }
-    set previous [list $net $ahead]
-    $feed disconnect
-    set net [$driver_input getNet]
-  }
-  puts [format "memory clocks: %s %.1f ps ahead of its scheduler, from %s" $inst_name $ahead [$net getName]]
+  incr column_index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Report each memory's lead on its scheduler's registers
+foreach record $::memory_clock_pins {
+  lassign $record inst_name pin_name
+  if {$pin_name ne "rclk"} {
+    continue
+  }
+  regexp {(\d+)} $inst_name -> input
+  set scheduler_pins {}
+  foreach pin $core_pins {
+    if {[string match "gen_input\\\[$input\\\].u_scheduler.*" [get_full_name $pin]]} {
+      lappend scheduler_pins $pin
+    }
+  }
+  puts [format "memory clocks: %s %.1f ps ahead of its scheduler's registers at the slow corner" $inst_name \
+    [expr {[mean_arrival $scheduler_pins slow] - [clock_arrival $inst_name/rclk]}]]
+}
+
 # Buffer the scan enable again, since the tree and its repairs moved its loads
 source $::env(PNR_HOOKS)/scan_enable_tree.tcl
+
+# Keep the clock tree as built through every repair
+# Setup repair would otherwise resize leaf buffers of near-missing registers for skew, which moves the mean arrival
+# that the port budgets and the tiles are balanced to.
+set frozen 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && ![[$iterm getInst] isDoNotTouch]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr frozen
+    }
+  }
+}
+puts "clock structure: $frozen tree cells kept as built"
 
 # Repair timing on the built tree
 repair_timing_helper
 
 # Repair the remaining hold at the cost of setup
-# The ingress ports and rst_n have no window that meets setup at SS and hold at FF on this tree, and the routed repair
-# takes back rounds that trade much setup for hold. Hold is mended here instead, so those ports miss setup.
+# The routed repair takes back rounds that trade much setup for hold, so hold is mended here.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 detailed_placement
 check_placement -verbose
