@@ -42,9 +42,50 @@ foreach port [get_ports {rst_n cfg_* stat_cell_sent scan_en}] {
 set half [expr {[llength $middle] / 2}]
 place_row [concat [lrange $middle 0 [expr {$half - 1}]] clk [lrange $middle $half end]] [expr {$width / 2}] 0
 
-# Place each scan chain's ends at the middle of its quarter
-for {set chain 0} {$chain < 4} {incr chain} {
-  place_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] [expr {(2 * $chain + 1) * $column_width}] 0
+# Find the free place on the spine edge nearest a point
+# The middle of a chain's part can fall on a row bus or on the clock group, so the pair moves to the nearest
+# track that keeps half a micron from every pin already on the edge.
+proc free_centre {block centre span} {
+  set unit [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die dx]) / $unit}]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE" && [$box yMin] == [$die yMin]} {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    }
+  }
+  set reach [expr {$span / 2.0 + 0.5}]
+  set centre [track_x $centre]
+  for {set step 0} {$step * 0.048 < $width} {incr step} {
+    foreach candidate [list [expr {$centre + 0.048 * $step}] [expr {$centre - 0.048 * $step}]] {
+      if {$candidate < $reach || $candidate > $width - $reach} {
+        continue
+      }
+      set clear 1
+      foreach x $taken {
+        if {abs($x - $candidate) < $reach} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  utl::error FLW 921 "floorplan: no free place on the spine edge near $centre um"
+}
+
+# Place each scan chain's ends near the middle of its part of the spine edge
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set centre [free_centre $block [expr {($chain + 0.5) * $width / $chains}] 0.096]
+  place_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $centre 0
 }
 
 # Spread the egress link over the outer edge
