@@ -36,9 +36,24 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
+# Find the inputs of the top's own chains in the stitch's list
+set chain_inputs {}
+set handle [open $::env(RESULTS_DIR)/scan_chains.tsv]
+gets $handle
+while {[gets $handle line] >= 0} {
+  set port "scan_in\[[lindex [split $line "\t"] 0]\]"
+  if {$port ni $chain_inputs} {
+    lappend chain_inputs $port
+  }
+}
+close $handle
+if {[llength $chain_inputs] == 0} {
+  utl::error FLW 843 "No chain in $::env(RESULTS_DIR)/scan_chains.tsv"
+}
+
 # Measure the hold of the top's scan inputs in shift
 set scan_hold {}
-foreach port {scan_in[32] scan_in[33]} {
+foreach port $chain_inputs {
   dict set scan_hold $port shift [scan_input_hold $port 1]
 }
 
@@ -63,7 +78,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
 # Trim the scan inputs' hold buffers to what both modes need
-foreach port {scan_in[32] scan_in[33]} {
+foreach port $chain_inputs {
   dict set scan_hold $port func [scan_input_hold $port 0]
 }
 trim_scan_inputs $scan_hold
