@@ -29,7 +29,7 @@ proc scan_input_hold {port required} {
 }
 
 # Remove the hold buffers nearest the register while every corner of both modes keeps the margin
-# The shift repair pads these paths well past its margin, by 146 ps at FF on scan_in[32] with six delay cells, and
+# The shift repair pads these paths well past its margin, by 146 ps at FF on one chain input with six delay cells, and
 # each of them also carries a 100 ps functional budget to a register across the die. The margin is 10 ps above the
 # repair's, because the driver ahead of a removed buffer takes on its wire.
 proc trim_scan_inputs {hold_by_mode} {
