@@ -183,8 +183,21 @@ proc check_layers {top_layer supply_layer} {
   verdict [expr {$highest eq $supply_layer}] "supply straps reach $supply_layer and no higher (highest $highest)"
 }
 
+# Count the scan chain inputs of the level or of a block
+proc scan_inputs {terms} {
+  set count 0
+  foreach term $terms {
+    if {[string match {scan_in\[*\]} [$term getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Check the scan chains written by the stitch step
-proc check_chains {expected_chains} {
+# Plain flops whose names match kept stay out of the chains, and the balance also takes in the lengths given as
+# others, the chains of the blocks.
+proc check_chains {expected_chains {kept {}} {others {}}} {
   global block chains_file
   if {![file exists $chains_file]} {
     verdict 0 "scan chain list $chains_file exists"
@@ -226,18 +239,26 @@ proc check_chains {expected_chains} {
   close $handle
   verdict [expr {$bad_lines == 0}] "chain list parsed ($bad_lines lines unread or naming no instance)"
   verdict [expr {[dict size $lengths] == $expected_chains}] "$expected_chains scan chains ([dict size $lengths] found)"
+  set ports [scan_inputs [$block getBTerms]]
+  set numbers [lsort -integer [dict keys $lengths]]
+  set wanted {}
+  for {set chain [expr {$ports - $expected_chains}]} {$chain < $ports} {incr chain} {
+    lappend wanted $chain
+  }
+  verdict [expr {$numbers eq $wanted}] "chains on the last $expected_chains of $ports scan ports ([lindex $numbers 0] to [lindex $numbers end])"
   if {[dict size $lengths] == 0} {
     return
   }
-  set values [dict values $lengths]
+  set values [concat [dict values $lengths] $others]
   set shortest [tcl::mathfunc::min {*}$values]
   set longest [tcl::mathfunc::max {*}$values]
-  verdict [expr {$longest <= 1.1 * $shortest}] "chain lengths within 10% ($shortest to $longest)"
+  verdict [expr {$longest <= 1.1 * $shortest}] "[llength $values] chain lengths within 10% ($shortest to $longest)"
 
   # Every scan flop is in a chain
   set loose 0
   set scan_flops 0
   set plain_flops 0
+  set kept_flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match "SDF*" $master]} {
@@ -246,11 +267,15 @@ proc check_chains {expected_chains} {
         incr loose
       }
     } elseif {[string match "DFF*" $master]} {
-      incr plain_flops
+      if {$kept ne {} && [string match $kept [string map {\\ {}} [$inst getName]]]} {
+        incr kept_flops
+      } else {
+        incr plain_flops
+      }
     }
   }
   verdict [expr {$loose == 0 && $scan_flops > 0}] "every one of $scan_flops scan flops is in a chain ($loose outside)"
-  verdict [expr {$plain_flops == 0}] "no flop left without scan ($plain_flops)"
+  verdict [expr {$plain_flops == 0}] "no flop left without scan ($plain_flops, $kept_flops kept out)"
 
   # Placement order keeps the hops near the mean flop spacing
   set core [$block getCoreArea]
@@ -298,7 +323,7 @@ if {$level eq "xbar_tile" && $stage eq "placed"} {
   }
   verdict [expr {[llength $outside] == 0}] "row bus i and credit i in column i of the spine edge ([llength $outside] outside: [lrange $outside 0 3])"
   check_layers M6 M6
-  check_chains 4
+  check_chains [scan_inputs [$block getBTerms]]
 }
 
 # Crossbar top
@@ -428,6 +453,26 @@ if {$level eq "xbar" && $stage eq "placed"} {
   }
   verdict [expr {[llength $far] == 0}] "ingress ports within the spine, egress ports above or below their tile ([llength $far] not: [lrange $far 0 3])"
   check_layers M7 M9
+
+  # Chains of the top's own flops, balanced against every tile chain
+  # The phase ring makes the shift clocks, so its registers keep their plain flops.
+  set tile_chains [scan_inputs [[[ord::get_db] findMaster xbar_tile] getMTerms]]
+  set tile_lengths [dict create]
+  set tile_file $::env(CHECK_TILE_CHAINS)
+  if {[file exists $tile_file]} {
+    set handle [open $tile_file]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+      dict incr tile_lengths [lindex [split $line "\t"] 0]
+    }
+    close $handle
+  }
+  verdict [expr {[dict size $tile_lengths] == $tile_chains}] "tile chain list $tile_file holds $tile_chains chains ([dict size $tile_lengths])"
+  set others {}
+  foreach inst $tiles {
+    lappend others {*}[dict values $tile_lengths]
+  }
+  check_chains [expr {[scan_inputs [$block getBTerms]] - [llength $tiles] * $tile_chains}] {u_test_clocks.ring*} $others
 }
 
 if {$checks == 0} {
