@@ -7,8 +7,8 @@ import re
 import sys
 
 import netlist
+import rtl_package
 
-TILE_CHAINS = 4
 BALANCE = 0.10
 HOP_FACTOR = 2.0
 PHASE_GATE = re.compile(r"gen_phase\[(\d+)\]\.u_gate\.u_icg$")
@@ -198,6 +198,13 @@ def trace_chain(design, start_net, flops, end_stop):
     return order, inversions, "the chain loops"
 
 
+def port_width(module, name):
+    if module.directions.get(name) is None:
+        return 0
+    high, low = module.widths.get(name, (0, 0))
+    return abs(high - low) + 1
+
+
 def differences(order, names):
     return sum(1 for a, b in zip(order, names) if a != b) + abs(len(order) - len(names))
 
@@ -224,6 +231,11 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    try:
+        tile_count, tile_chains, top_chains, all_chains = rtl_package.scan_counts()
+    except rtl_package.PackageError as error:
+        netlist.fail(f"chains: {error}")
+    print(f"chains: {tile_count} tiles of {tile_chains} chains and {top_chains} chains in the top, {all_chains} in all")
 
     def verdict(ok, text):
         print(f"  {'pass' if ok else 'FAIL'}  {text}")
@@ -239,10 +251,15 @@ def main():
     tile_list = read_list(args.tile_chains)
     tile_places, tile_area, tile_unit = read_placement(args.tile_def)
     print(f"chains: tile netlist {args.tile_netlist}, {len(tile.module.instances)} instances")
+    verdict(port_width(tile.module, "scan_in") == tile_chains and port_width(tile.module, "scan_out") == tile_chains,
+            f"tile has {tile_chains} scan_in and scan_out ports ({port_width(tile.module, 'scan_in')} and "
+            f"{port_width(tile.module, 'scan_out')})")
+    verdict(sorted(tile_list) == list(range(tile_chains)), f"tile list holds chains 0 to {tile_chains - 1} "
+            f"({', '.join(map(str, sorted(tile_list)))})")
 
     tile_lengths = {}
     tile_inversions = {}
-    for chain in range(TILE_CHAINS):
+    for chain in range(tile_chains):
         if chain not in tile_list:
             verdict(False, f"tile chain {chain} is listed")
             continue
@@ -283,18 +300,21 @@ def main():
             netlist.fail(f"chains: {error}")
         print(f"chains: top netlist {args.top_netlist}, {len(top.module.instances)} instances")
         tiles = sorted(inst for inst, (cell, _) in top.module.instances.items() if cell == "xbar_tile")
-        verdict(len(tiles) == 8, f"eight tile instances ({len(tiles)})")
+        verdict(len(tiles) == tile_count, f"{tile_count} tile instances ({len(tiles)})")
+        verdict(port_width(top.module, "scan_in") == all_chains and port_width(top.module, "scan_out") == all_chains,
+                f"top has {all_chains} scan_in and scan_out ports ({port_width(top.module, 'scan_in')} and "
+                f"{port_width(top.module, 'scan_out')})")
 
         # Trace the tile chains through the top
-        for index in range(8):
+        for index in range(tile_count):
             inst = f"u_tile{index}"
             if inst not in top.module.instances:
                 verdict(False, f"{inst} found")
                 continue
             root = top.clock_root(top.pin_net(inst, "clk"))
             verdict(root == ("phase", index // 2), f"{inst} clk on shift phase {index // 2} ({root})")
-            for chain in range(TILE_CHAINS):
-                bit = 4 * index + chain
+            for chain in range(tile_chains):
+                bit = tile_chains * index + chain
                 reached = top.follow(top.port_net(f"scan_in[{bit}]"),
                                      lambda i, p: i == inst and p == f"scan_in[{chain}]" or i == "" and p.startswith("scan_out"))
                 into = [r for (r, _) in reached]
@@ -308,6 +328,9 @@ def main():
         # Trace the top's own chains
         top_list = read_list(args.top_chains)
         top_places, top_area, top_unit = read_placement(args.top_def)
+        own = list(range(tile_count * tile_chains, all_chains))
+        verdict(sorted(top_list) == own, f"top list holds chains {own[0]} to {own[-1]} "
+                f"({', '.join(map(str, sorted(top_list)))})")
         for chain, names in sorted(top_list.items()):
             out_port = f"scan_out[{chain}]"
             order, inversions, error = trace_chain(top, top.port_net(f"scan_in[{chain}]"), names,
@@ -326,7 +349,7 @@ def main():
             mean = sum(hops) / len(hops)
             verdict(mean <= HOP_FACTOR * top_spacing, f"top chain {chain} in placement order "
                     f"(mean hop {mean:.2f} um, longest {max(hops):.2f} um, flop spacing over the die {top_spacing:.2f} um)")
-        verdict(len(lengths) == 34, f"34 chains ({len(lengths)} traced)")
+        verdict(len(lengths) == all_chains, f"{all_chains} chains ({len(lengths)} traced)")
 
     # Judge the balance over every chain of the level
     if lengths:

@@ -4,8 +4,7 @@
 import argparse
 import sys
 
-TILES = 8
-TILE_CHAINS = 4
+import rtl_package
 
 
 def read_list(path):
@@ -40,25 +39,37 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
+    try:
+        tiles, tile_chains, _, all_chains = rtl_package.scan_counts()
+    except rtl_package.PackageError as error:
+        sys.exit(f"scan_bench: {error}")
+
     # List every chain as its scan port, shift phase, instance prefix and flops
     tile = read_list(args.tile_chains)
-    if sorted(tile) != list(range(TILE_CHAINS)):
-        sys.exit(f"scan_bench: {args.tile_chains} lists chains {sorted(tile)}, not 0 to {TILE_CHAINS - 1}")
+    if sorted(tile) != list(range(tile_chains)):
+        sys.exit(f"scan_bench: {args.tile_chains} lists chains {sorted(tile)}, not 0 to {tile_chains - 1}")
     chains = []
     if args.level == "xbar_tile":
-        for chain in range(TILE_CHAINS):
+        ports = tile_chains
+        for chain in range(tile_chains):
             chains.append((chain, 0, "", tile[chain]))
     else:
         if not args.top_chains:
             sys.exit("scan_bench: the top needs its own chain list")
-        for index in range(TILES):
-            for chain in range(TILE_CHAINS):
-                chains.append((TILE_CHAINS * index + chain, index // 2, f"u_tile{index}.", tile[chain]))
-        for chain, names in sorted(read_list(args.top_chains).items()):
+        ports = all_chains
+        for index in range(tiles):
+            for chain in range(tile_chains):
+                chains.append((tile_chains * index + chain, index // 2, f"u_tile{index}.", tile[chain]))
+        top = read_list(args.top_chains)
+        own = list(range(tiles * tile_chains, all_chains))
+        if sorted(top) != own:
+            sys.exit(f"scan_bench: {args.top_chains} lists chains {sorted(top)}, not {own[0]} to {own[-1]}")
+        for chain, names in sorted(top.items()):
             chains.append((chain, 0, "", names))
 
     shifts = max(len(names) for _, _, _, names in chains)
     lines = [
+        f"localparam int SCAN_PORTS = {ports};",
         f"localparam int CHAINS = {len(chains)};",
         f"localparam int SHIFTS = {shifts};",
         "localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(names)) for _, _, _, names in chains) + "};",
@@ -68,6 +79,8 @@ def main():
         "wire [SHIFTS-1:0] flop_d [CHAINS];",
         "wire [SHIFTS-1:0] flop_clock [CHAINS];",
         "wire chain_clock [CHAINS];",
+        "initial if ($bits(scan_in) != SCAN_PORTS)",
+        "  $fatal(1, \"scan-sim: the bench drives %0d scan ports, the design has %0d\", $bits(scan_in), SCAN_PORTS);",
     ]
     for index, (_, _, prefix, names) in enumerate(chains):
         lines.append(f"assign chain_clock[{index}] = {reference(prefix, names[0], 'CLK')};")
