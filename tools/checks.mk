@@ -68,6 +68,9 @@ own_simulate = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads $(OWN_THREA
 
 .PHONY: scan-sim scan-sim-bad scan-sim-phase-bad four-state four-state-bad
 
+# Testbench of the shift runs
+SCAN_BENCH ?= tb/scan/scan_tb.sv
+
 # Shift, capture and shift again through every chain of each level
 scan-sim: $(OWN_CELLS)
 	@command -v $(POPPY) > /dev/null || { echo "scan-sim: $(POPPY) not found"; echo "scan-sim: FAIL"; exit 1; }
@@ -83,11 +86,11 @@ scan-sim: $(OWN_CELLS)
 	  for file in $$netlists; do [ -f $$file ] || { echo "scan-sim: $$file is missing"; echo "scan-sim: FAIL $$level"; status=1; continue 2; }; done; \
 	  python3 scripts/own/scan_bench.py --level $$level --tile-chains $(OWN_TILE_CHAINS) $$top --output $$dir/scan_chains.svh \
 	    || { echo "scan-sim: FAIL $$level, chain lists unread"; status=1; continue; }; \
-	  $(own_simulate) --top scan_tb $$define +incdir+$$dir $(OWN_CELLS) $$netlists tb/scan/scan_tb.sv +seed=$(OWN_SEED) \
+	  $(own_simulate) --top scan_tb $$define +incdir+$$dir $(OWN_CELLS) $$netlists $(SCAN_BENCH) +seed=$(OWN_SEED) \
 	    > $$dir/scan_sim.log 2>&1; code=$$?; \
 	  grep '^scan-sim:' $$dir/scan_sim.log; \
 	  if [ $$code -eq 0 ] && grep -q '^scan-sim: PASS' $$dir/scan_sim.log; then echo "scan-sim: PASS $$level"; \
-	  else grep -m 5 -i 'error' $$dir/scan_sim.log; echo "scan-sim: FAIL $$level (exit $$code)"; status=1; fi; \
+	  else grep -m 5 -i -E 'error|fatal' $$dir/scan_sim.log; echo "scan-sim: FAIL $$level (exit $$code)"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -155,8 +158,8 @@ shift-activity: $(OWN_CELLS)
 	  python3 scripts/own/scan_bench.py --level $$level --tile-chains $(OWN_TILE_CHAINS) $$top --output $$dir/scan_chains.svh \
 	    || { status=1; continue; }; \
 	  $(own_simulate) --top scan_tb $$define --two-state=random:$(OWN_SEED) --two-state-module $$level -vcd $$dir/shift.vcd \
-	    +incdir+$$dir $(OWN_CELLS) $$netlists tb/scan/scan_tb.sv +power_shifts=$(SHIFT_POWER_SHIFTS) > $$dir/activity.log 2>&1 \
-	    || { grep -m 5 -i error $$dir/activity.log; echo "shift-activity: $$level not simulated"; status=1; continue; }; \
+	    +incdir+$$dir $(OWN_CELLS) $$netlists $(SCAN_BENCH) +power_shifts=$(SHIFT_POWER_SHIFTS) > $$dir/activity.log 2>&1 \
+	    || { grep -m 5 -i -E 'error|fatal' $$dir/activity.log; echo "shift-activity: $$level not simulated"; status=1; continue; }; \
 	  grep '^scan-sim: power window' $$dir/activity.log | sed 's/^scan-sim: power window \([0-9]*\) ps to \([0-9]*\) ps.*/\1 \2/' > $$dir/window.txt; \
 	  [ -s $$dir/window.txt ] || { echo "shift-activity: $$level gave no window"; status=1; continue; }; \
 	  echo "shift-activity: $$level window $$(cat $$dir/window.txt) ps in $$dir/shift.vcd"; \
