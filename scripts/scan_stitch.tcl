@@ -153,6 +153,7 @@ set by_across [lsort -integer -index 1 $flops]
 set report [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"
 set strip_count [llength $chains]
+set lengths {}
 for {set strip 0} {$strip < $strip_count} {incr strip} {
   set chain [lindex $chains $strip]
   set first [expr {$strip * $count / $strip_count}]
@@ -188,7 +189,9 @@ for {set strip 0} {$strip < $strip_count} {incr strip} {
     remove_dead_driver $old_net
   }
   $port connect $net
+  lappend lengths [llength $order]
   puts "scan stitch: chain $chain holds [llength $order] flops"
 }
 close $report
-puts "scan stitch: $count flops in $strip_count chains; every flop inverts, since SDFH has only QN"
+puts "scan stitch: $count flops in $strip_count chains of [tcl::mathfunc::min {*}$lengths] to\
+  [tcl::mathfunc::max {*}$lengths]; every flop inverts, since SDFH has only QN"
