@@ -85,11 +85,14 @@ Scan shift
 ----------
 
 ``make scan-sim`` simulates the final netlists with the kit's cell models,
-in four states from an unknown start. The tile runs alone with its four
+in four states from an unknown start. The tile runs alone with its seven
 chains, shifted by its ``clk`` at 200 MHz. The top runs with the tile netlist
-in all eight places, and its 34 chains are shifted by the four phases that
+in all eight places, and its 59 chains are shifted by the four phases that
 the design makes from ``test_clk``, after the divider has been cleared with
-``test_mode`` low. One run does the following:
+``test_mode`` low. The chain counts come from the RTL package (``xbar_pkg``),
+and the run stops at once when the testbench drives another number of scan
+ports than the design has. ``SCAN_BENCH`` names another testbench for the
+run. One run does the following:
 
 #. It shifts a random pattern into every chain, as many shifts as the
    longest chain has flops, and checks every flop's content. The kit's scan
@@ -157,15 +160,28 @@ Chains
 
 ``make chains`` traces every chain through the final netlists, from
 ``scan_in`` through buffers and inverters to each flop's scan input and on to
-``scan_out``, and compares the order with ``scan_chains.tsv``. At the top it
-also checks that ``scan_in[4j+k]`` and ``scan_out[4j+k]`` reach chain *k* of
-tile *j* alone. Each flop's clock is followed back through buffers, clock
-gates and the clock multiplexers on their shift input to a phase gate of the
-divider: the tiles of pair *j* must be on phase *j* and the top's two chains
-on phase 0. Placement order is judged by the mean distance between
-neighbours in a chain, which must stay within twice the mean flop spacing
-(the tile's area, or the top's die, over its flops). All chains of a level
-must lie within 10% of each other's length.
+``scan_out``, and compares the order with ``scan_chains.tsv``. The counts
+come from the RTL package: ``TILE_CHAINS`` chains in each of the ``PORTS``
+tiles and ``TOP_CHAINS`` in the top, ``SCAN_CHAINS`` in all (7, 8, 3 and
+59). The tile's scan ports and chain list must hold chains 0 to
+``TILE_CHAINS`` - 1, and the top's ports must number ``SCAN_CHAINS``.
+
+At the top the check also finds that ``scan_in[7t+c]`` and
+``scan_out[7t+c]`` reach chain *c* of tile *t* alone, and that the top's own
+chains are the last ports, 56 to 58. Each flop's clock is followed back
+through buffers, clock gates and the clock multiplexers on their shift input
+to a phase gate of the divider: tiles 2j and 2j+1 must be on phase *j*, so
+that each phase shifts 14 tile chains, and the top's three chains on phase 0.
+Placement order is judged by the mean distance between neighbours in a
+chain, which must stay within twice the mean flop spacing (the tile's area,
+or the top's die, over its flops). All chains of a level must lie within 10%
+of each other's length: the tile's seven, and at the top all 59, each tile
+chain counted in every tile.
+
+``make check-floorplan`` holds the placed layouts to the same counts, taken
+from the level's ports: one chain for each tile ``scan_in`` port, and at the
+top as many as its ports leave over the tiles' pins. At the top it balances
+the top's three chains against the tile's chain list in every tile.
 
 Clock figures
 -------------
@@ -202,7 +218,11 @@ Results
 -------
 
 The figures below were measured on the routed tile and the routed top, with
-their final netlists, layouts and parasitics.
+their final netlists, layouts and parasitics. The equivalence, scan shift and
+chain figures come from the layouts with seven chains a tile and three in
+the top, the scan shift with the testbench's scan ports at 7 and 59. The
+other figures come from the layouts before that change, with four chains a
+tile and two in the top.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -214,7 +234,7 @@ their final netlists, layouts and parasitics.
      - proved in 4 s
      - pass
    * - scan shift
-     - 4 chains of 2,366 and 2,367 flops; 1,595 flops captured, the rest
+     - 7 chains of 1,352 and 1,353 flops; 1,595 flops captured, the rest
        held by their clock gates, none unknown
      - pass
    * - reset from an unknown state
@@ -227,8 +247,8 @@ their final netlists, layouts and parasitics.
      - 2,436 buffers, 190.4 um\ :sup:`2`, 4.06% of 4,692.7 um\ :sup:`2`
      - pass
    * - chains
-     - in list order, all on ``clk``, mean hop 1.4 um against a flop
-       spacing of 0.83 um
+     - 7 in list order, all on ``clk``, 1,352 and 1,353 flops (0.1%
+       apart), mean hop 1.4 um against a flop spacing of 0.83 um
      - pass
    * - utilization
      - 75.5% of the rows in cells
@@ -255,8 +275,8 @@ their final netlists, layouts and parasitics.
      - proved in 4 s, tiles and memories at their pins
      - pass
    * - scan shift
-     - 34 chains of 2,103 to 2,367 flops; 16,967 flops captured, 64 of them
-       unknown, one edge a shift on every chain
+     - 59 chains of 1,352 to 1,403 flops; 16,199 flops captured, 192 of
+       them unknown, one edge a shift on every chain
      - pass
    * - reset from an unknown state
      - 96 checks on the top netlist and on the RTL
@@ -276,9 +296,9 @@ their final netlists, layouts and parasitics.
      - 3,224 buffers, 225.0 um\ :sup:`2`, 6.15% of 3,658.5 um\ :sup:`2`
      - pass
    * - chains
-     - all 34 in list order and on their phases; lengths 2,103 to 2,367,
-       12.6% apart
-     - fail
+     - all 59 in list order and on their phases; lengths 1,352 to 1,403,
+       3.8% apart
+     - pass
    * - utilization
      - 12.5% of the rows in cells, 61.5% of the die in cells, taps and
        macros
@@ -307,9 +327,8 @@ The hold miss in shift at FF is at ``in_credit[4]``, and it comes from the
 flat view: the mean arrival of ``shift_clk0`` now takes in the registers of
 tiles 0 and 1, which arrive about 75 ps after the top's own, and the top
 timed alone holds +8.5 ps there. In ``func`` at FF, hold is 6.5 ps worse
-flat than alone. The top's two chains hold 4,207 flops between them, so they
-can come within 10% of the tile chains (2,152 flops or more each) only with
-more flops or another split.
+flat than alone. The top's three chains hold its 4,207 flops as 1,402, 1,402
+and 1,403, which is 3.8% above the tile chains' 1,352 and 1,353.
 
 The checks also reported one loaded net without parasitics in the top, the
 tie net of the phase gates' test enables, which the parasitics name
@@ -353,3 +372,6 @@ netlists are written under ``build/checks/bad/`` by
 ``tests/cases/chains_unparsed.tsv`` is a chain list with an unreadable line,
 on which ``make chains OWN_TILE_CHAINS=tests/cases/chains_unparsed.tsv``
 stops.
+
+``tests/cases/tile_chains_short.tsv`` lists seven tile chains of one flop
+each, on which ``make check-floorplan-bad`` shows the top's balance failing.
