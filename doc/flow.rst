@@ -64,11 +64,45 @@ edges, two tracks (0.096 um) apart or more.
      - at the middle of the edge, with ``clk`` at the centre
    * - south
      - ``scan_in[k]``, ``scan_out[k]``
-     - at the middle of quarter *k*, between columns 2k and 2k+1
+     - on the free tracks nearest the middle of seventh *k*, at least
+       0.5 um from every other pin
    * - north
      - ``out_valid``, ``out_sop``, ``out_eop``, ``out_data[63:0]``,
        ``out_credit``
      - spread evenly over the width, in that order
+
+The floorplan places one scan pin pair for each ``scan_in`` port. The middle
+of a seventh mostly falls on a row bus, and the middle of the fourth on the
+clock group, so each pair moves to the nearest free tracks, which lie in the
+gaps between the row-bus columns.
+
+.. list-table:: Scan pin pairs, distance of the pair's centre from the west corner
+   :header-rows: 1
+
+   * - chain
+     - middle of its seventh
+     - pair
+   * - 0
+     - 5.8 um
+     - 8.8 um
+   * - 1
+     - 17.4 um
+     - 19.0 um
+   * - 2
+     - 28.9 um
+     - 29.1 um
+   * - 3
+     - 40.5 um
+     - 41.5 um
+   * - 4
+     - 52.1 um
+     - 51.9 um
+   * - 5
+     - 63.6 um
+     - 62.0 um
+   * - 6
+     - 75.2 um
+     - 72.2 um
 
 Power grid
 ----------
@@ -107,7 +141,7 @@ too near the limit (the estimate was low: sign-off measured 11.0 mW and
 0.62% on this grid, which led to the denser M5 straps above). The worst
 points of the placed estimate lie in the lowest 20 um, among the tile
 input registers, which are clocked in every cycle. The M5 straps take about
-12% of the M5 tracks at 2.7 um, which leaves the rest for the 562 pins of
+12% of the M5 tracks at 2.7 um, which leaves the rest for the 568 pins of
 the spine edge.
 
 Scan
@@ -115,7 +149,7 @@ Scan
 
 After the floorplan every DFFHQN becomes an SDFH with its scan enable on
 ``scan_en``. After global placement the flops are split, west to east, into
-four strips of equal count, one chain each. Each chain starts at its
+seven strips of equal count, one chain each. Each chain starts at its
 ``scan_in`` pin, climbs the west half of its strip in bands of ten rows and
 comes down the east half to its ``scan_out`` pin. After stitching, a
 buffer is put at every port that has none, the scan ports among them. The SDFH has only an inverted output, so every flop inverts the
@@ -126,10 +160,10 @@ chain. ``results/scan_chains.tsv`` lists the order.
 
    * - chain
      - flops
-   * - 0
-     - 2,366
-   * - 1 to 3
-     - 2,367 each
+   * - 0, 1, 3, 5
+     - 1,352 each
+   * - 2, 4, 6
+     - 1,353 each
 
 ``scan_en`` reaches 9,595 pins (the flops and the clock gates) through 372
 buffers in 8 levels, which placement repair built after stitching.
