@@ -329,7 +329,7 @@ def main():
         top_list = read_list(args.top_chains)
         top_places, top_area, top_unit = read_placement(args.top_def)
         own = list(range(tile_count * tile_chains, all_chains))
-        verdict(sorted(top_list) == own, f"top list holds chains {own[0]} to {own[-1]} "
+        verdict(sorted(top_list) == own, f"top list holds chains {', '.join(map(str, own))} "
                 f"({', '.join(map(str, sorted(top_list)))})")
         for chain, names in sorted(top_list.items()):
             out_port = f"scan_out[{chain}]"

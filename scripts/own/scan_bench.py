@@ -63,7 +63,7 @@ def main():
         top = read_list(args.top_chains)
         own = list(range(tiles * tile_chains, all_chains))
         if sorted(top) != own:
-            sys.exit(f"scan_bench: {args.top_chains} lists chains {sorted(top)}, not {own[0]} to {own[-1]}")
+            sys.exit(f"scan_bench: {args.top_chains} lists chains {sorted(top)}, not {own}")
         for chain, names in sorted(top.items()):
             chains.append((chain, 0, "", names))
 
