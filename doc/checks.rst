@@ -231,7 +231,7 @@ tile and two in the top.
      - figure
      - verdict
    * - equivalence
-     - proved in 4 s
+     - proved in 5 s
      - pass
    * - scan shift
      - 7 chains of 1,352 and 1,353 flops; 1,595 flops captured, the rest
