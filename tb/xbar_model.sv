@@ -1035,12 +1035,13 @@ package xbar_model;
     return (state + 1) % 4;
   endfunction
 
-  function automatic bit phase_known(int state, bit mode);
-    return !mode || state != PHASE_UNKNOWN;
+  // The phases reach test_phase only while shifting, with test_mode and scan_en both high
+  function automatic bit phase_known(int state, bit shifting);
+    return !shifting || state != PHASE_UNKNOWN;
   endfunction
 
-  function automatic bit [3:0] phase_pulse(int state, bit mode);
-    if (!mode || state < 0)
+  function automatic bit [3:0] phase_pulse(int state, bit shifting);
+    if (!shifting || state < 0)
       return 4'b0000;
     return 4'b0001 << state;
   endfunction

@@ -25,6 +25,7 @@ module xbar_tb;
   real hclk_offset;
   logic clk;
   logic hclk;
+  bit clocks_run;
 
   // Design ports
   logic rst_n;
@@ -55,8 +56,8 @@ module xbar_tb;
   logic test_clk;
   logic test_mode;
   logic scan_en;
-  logic [33:0] scan_in;
-  logic [33:0] scan_out;
+  logic [58:0] scan_in;
+  logic [58:0] scan_out;
   logic [3:0] test_phase;
 
   xbar dut (
@@ -192,6 +193,7 @@ module xbar_tb;
     // Ports at rest
     clk = 0;
     hclk = 0;
+    clocks_run = 1;
     rst_n = 0;
     hresetn = 0;
     in_valid = '0;
@@ -237,14 +239,16 @@ module xbar_tb;
 
     // Clocks and the cycle processes
     fork
+      // Stop both clocks low on their own grids while clocks_run is low
       forever begin
         #(clk_period / 2);
-        clk = ~clk;
+        if (clk || clocks_run)
+          clk = ~clk;
       end
       begin
         #(hclk_offset);
         forever begin
-          hclk = 1;
+          hclk = clocks_run;
           #(hclk_period / 2);
           hclk = 0;
           #(hclk_period / 2);
@@ -345,6 +349,9 @@ module xbar_tb;
       fail($sformatf("test_phase is %b with test_mode low", test_phase));
     if (!test_clk && test_phase !== 4'b0000)
       fail($sformatf("test_phase is %b while test_clk is low", test_phase));
+    if (!scan_en && test_phase !== 4'b0000)
+      fail($sformatf("test_phase is %b with scan_en low", test_phase));
+
     // The retimed reset acts from the fourth low edge
     if (!rst_n) begin
       untouched = 8'hFF;
@@ -2138,16 +2145,34 @@ module xbar_tb;
     test_mode = value;
   endtask
 
-  // Run one 1.25 ns cycle of test_clk, judged in the middle of each half, with test_mode changed in the low half
+  // The tester changes scan_en only while test_clk, clk and hclk are stopped low
+  task automatic set_scan_en(bit value);
+    if (clocks_run || clk || hclk || test_clk)
+      fail("bench: scan_en changed while a clock runs");
+    scan_en = value;
+  endtask
+
+  // Stop clk and hclk low on a quiet design
+  task automatic stop_clocks();
+    if (!senders_idle() || ahb_queue.size() > 0 || held != null || data_phase != null)
+      fail("bench: clocks stopped with cells to send or an AHB access open");
+    @(tick);
+    clocks_run = 0;
+    #(hclk_period);
+  endtask
+
+  // Run one 1.25 ns cycle of test_clk, judged in the middle of each half, with test_mode changed in the low half.
+  // Only a shift passes the phases to test_phase, so with scan_en low every phase is expected low.
   task automatic test_clk_cycle(int mode_after = -1);
-    bit [3:0] expected = phase_pulse(divider, test_mode);
-    bit known = phase_known(divider, test_mode);
+    bit shifting = test_mode && scan_en;
+    bit [3:0] expected = phase_pulse(divider, shifting);
+    bit known = phase_known(divider, shifting);
     test_clk = 1;
     test_clk_edge = $realtime;
     #(0.312);
     if (known && test_phase !== expected)
-      fail($sformatf("test_phase is %b at %.3f ns in a high pulse of test_clk (test_mode %b), expected %b", test_phase,
-                     $realtime, test_mode, expected));
+      fail($sformatf("test_phase is %b at %.3f ns in a high pulse of test_clk (test_mode %b, scan_en %b), expected %b",
+                     test_phase, $realtime, test_mode, scan_en, expected));
     for (int k = 0; k < 4; k++)
       if (test_phase[k] === 1'b1)
         phase_pulses[k]++;
@@ -2166,15 +2191,33 @@ module xbar_tb;
   // Count cycles from 0, with test_mode falling or rising in the low half of the cycle named
   task automatic run_test_clk(int count, string label, int fall_after = -1, int rise_after = -1);
     int earlier [4] = phase_pulses;
-    @(tick);
 
-    // Start 162 ps after a clk edge, so that no test_clk edge meets a clk or hclk edge
-    #(0.162);
+    // Start 162 ps after a clk edge, so that no test_clk edge meets a clk or hclk edge, or half a test_clk cycle
+    // after the last change of scan_en or test_mode while the clocks are stopped
+    if (clocks_run) begin
+      @(tick);
+      #(0.162);
+    end else begin
+      #(0.625);
+    end
     for (int k = 0; k < count; k++)
       test_clk_cycle(k == fall_after ? 0 : k == rise_after ? 1 : -1);
     note($sformatf("%s: %0d test_clk cycles, pulses on phases 0 to 3: %0d %0d %0d %0d", label, count,
                    phase_pulses[0] - earlier[0], phase_pulses[1] - earlier[1], phase_pulses[2] - earlier[2],
                    phase_pulses[3] - earlier[3]));
+  endtask
+
+  // Leave shift with both resets, because a shift overwrites every register
+  task automatic leave_shift();
+    set_scan_en(0);
+    core_reset_begin();
+    clocks_run = 1;
+    ahb_reset_begin(4);
+    repeat (16) @(tick);
+    core_reset_end();
+    ahb_reset_end();
+    wait_cycles(8);
+    note("clocks running again after both resets");
   endtask
 
   task automatic run_test_clocks();
@@ -2184,11 +2227,11 @@ module xbar_tb;
     note("test_clk runs with test_mode low");
     run_test_clk(12, "test_mode low");
 
-    note("test_mode rises with test_clk stopped low, then four shifts");
+    note("test_mode rises with test_clk stopped low, then test_clk runs in capture");
     wait_cycles(4);
     set_test_mode(1);
     wait_cycles(4);
-    run_test_clk(17, "start and four shifts");
+    run_test_clk(17, "start and four cycles of the ring in capture");
 
     note("capture on clk with test_clk stopped");
     cell_through(2, 5, "capture");
@@ -2198,17 +2241,30 @@ module xbar_tb;
     reg_check(ADDR_ID);
     reg_write(ADDR_LIMIT + 12, 8);
 
-    note("capture on clk while test_clk shifts");
+    note("capture on clk while test_clk runs");
     fork
-      run_test_clk(16, "four shifts beside traffic");
+      run_test_clk(16, "four cycles of the ring beside traffic");
       begin
         send_cells(0, 8'hFF, 4);
         send_cells(5, 8'h22, 4);
         wait_senders();
       end
     join
-    drain("capture while shifting");
-    check_counters("capture while shifting");
+    drain("capture while test_clk runs");
+    check_counters("capture while test_clk runs");
+
+    note("clk and hclk stopped, scan_en raised, then four shifts");
+    stop_clocks();
+    set_scan_en(1);
+    run_test_clk(16, "four shifts");
+    leave_shift();
+
+    note("capture on clk after the shift");
+    cell_through(3, 6, "capture after the shift");
+    cell_through(6, 1, "capture after the shift");
+    reg_write(ADDR_LIMIT + 4, 5);
+    reg_check(ADDR_LIMIT + 4);
+    reg_write(ADDR_LIMIT + 4, 8);
 
     note("test_mode falls after phase 3, then test_clk runs");
     wait_cycles(4);
@@ -2217,14 +2273,16 @@ module xbar_tb;
     run_test_clk(8, "test_mode low again");
 
     // Phase 1 leaves the divider at phase 2, so a divider that missed the clear pulses phase 2 first
-    note("test_mode falls after phase 1, one test_clk cycle with test_mode low, then it rises");
+    note("shift with clk and hclk stopped: test_mode falls after phase 1, one test_clk cycle with test_mode low, then it rises");
+    stop_clocks();
     set_test_mode(1);
+    set_scan_en(1);
     run_test_clk(13, "start, half a shift, clearing cycle, start and two shifts", 2, 3);
     if (divider != 0)
       fail($sformatf("bench: the divider model stopped at phase %0d, not after phase 3", divider));
-    wait_cycles(4);
     set_test_mode(0);
-    run_test_clk(4, "test_mode low at the end");
+    run_test_clk(4, "test_mode low at the end, scan_en high");
+    leave_shift();
   endtask
 
 endmodule

@@ -36,8 +36,8 @@ module reset_x_tb;
   wire [63:0] out_data;
   logic out_credit = 0;
   logic scan_en = 0;
-  logic [3:0] scan_in = 'x;
-  wire [3:0] scan_out;
+  logic [6:0] scan_in = 'x;
+  wire [6:0] scan_out;
 
   xbar_tile dut (
     .clk              (clk),
@@ -96,8 +96,8 @@ module reset_x_tb;
   logic test_clk = 0;
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [33:0] scan_in = 'x;
-  wire [33:0] scan_out;
+  logic [58:0] scan_in = 'x;
+  wire [58:0] scan_out;
   wire [3:0] test_phase;
 
   xbar dut (

@@ -6,14 +6,15 @@ module scan_tb;
 
   localparam real SHIFT_HALF = 2.5;
   localparam real TEST_HALF = 0.625;
+  localparam real PHASE_CHECK = 0.3;
   localparam real CAPTURE_HIGH = 0.32;
   localparam int REPORTED = 10;
   localparam int WARM_SHIFTS = 4;
 
 `ifdef SCAN_TOP
-  localparam int PORTS = 34;
+  localparam int PORTS = 59;
 `else
-  localparam int PORTS = 4;
+  localparam int PORTS = 7;
 `endif
 
   // Design ports
@@ -208,12 +209,27 @@ module scan_tb;
 `endif
   endtask
 
+`ifdef SCAN_TOP
+  // Check that test_phase carries this phase alone, together with the clocks of its chains
+  task automatic check_phase(int phase);
+    if (test_phase !== 4'b0001 << phase) begin
+      mismatch($sformatf("test_phase is %b in the pulse of phase %0d", test_phase, phase));
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (chain_clock[chain] !== (PHASE[chain] == phase)) begin
+        mismatch($sformatf("chain %0d clock is %b in the pulse of phase %0d", PORT[chain], chain_clock[chain], phase));
+      end
+    end
+  endtask
+`endif
+
   // Give one shift: every chain moves by one flop on its own phase
   task automatic shift_once();
 `ifdef SCAN_TOP
     for (int phase = 0; phase < 4; phase++) begin
       #(TEST_HALF) test_clk = 1;
-      #(TEST_HALF) test_clk = 0;
+      #(PHASE_CHECK) check_phase(phase);
+      #(TEST_HALF - PHASE_CHECK) test_clk = 0;
     end
 `else
     #(SHIFT_HALF) clk = 1;
@@ -239,6 +255,17 @@ module scan_tb;
     unknown = 0;
     gated_open = 0;
     $display("scan-sim: %0d chains, %0d shifts, seed %0d", CHAINS, SHIFTS, seed);
+
+    // Check that every scan port carries exactly one listed chain
+    for (int port = 0; port < PORTS; port++) begin
+      int found;
+      found = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (PORT[chain] == port) found++;
+      end
+      if (found != 1) mismatch($sformatf("scan_out[%0d] ends %0d listed chains, not 1", port, found));
+    end
+    if (CHAINS != PORTS) mismatch($sformatf("%0d chains listed for %0d scan ports", CHAINS, PORTS));
 
     // Draw the two patterns
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -332,6 +359,11 @@ module scan_tb;
 `endif
     #(CAPTURE_HIGH / 2);
     for (int chain = 0; chain < CHAINS; chain++) clocked[chain] = flop_clock[chain];
+`ifdef SCAN_TOP
+    if (test_phase !== 4'b0000) begin
+      mismatch($sformatf("test_phase is %b in the capture", test_phase));
+    end
+`endif
     #(CAPTURE_HIGH / 2);
 `ifdef SCAN_TOP
     clk = 0;
