@@ -103,14 +103,15 @@ Clocks and ports
      - test clock, test mode, scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 34
+     - 59
      - ``test_phase``
      - scan chains (see Test)
    * - ``test_phase``
      - out
      - 4
      -
-     - the four shift clocks, forwarded; low while ``test_mode`` is low
+     - the four shift phases, forwarded while ``test_mode`` and ``scan_en``
+       are both high, and low at all other times
 
 In functional operation ``test_mode`` and ``scan_en`` are held low and
 ``test_clk`` may be stopped.
@@ -407,23 +408,32 @@ traffic after the reset causes them.
 Test
 ----
 
-In test mode (``test_mode`` high) the core and AHB clocks are replaced by the
-four shift clocks while ``scan_en`` is high, and by ``clk`` (core) and
-``hclk`` (AHB side) for capture while ``scan_en`` is low. ``scan_en`` opens
-every clock gate. The tester changes ``scan_en`` only while ``test_clk``,
-``clk`` and ``hclk`` are stopped low.
+In test mode (``test_mode`` high) ``scan_en`` selects the clocks. While
+``scan_en`` is high (shift), the four shift phases replace ``clk`` and
+``hclk``: phase 0 clocks every register of the top, the AHB side included,
+and phase *j* clocks tiles 2j and 2j+1. While ``scan_en`` is low (capture),
+``clk`` clocks the core and ``hclk`` the AHB side. ``scan_en`` opens every
+clock gate. The tester changes ``scan_en`` only while ``test_clk``, ``clk``
+and ``hclk`` are stopped low.
 
-The divider turns ``test_clk`` into four 200 MHz shift clocks whose rising
-edges are 1.25 ns apart, and forwards them on ``test_phase``. Phase 0 shifts
-tiles 0 and 1 and every register of the top, phase 1 tiles 2 and 3, phase 2
-tiles 4 and 5, phase 3 tiles 6 and 7. One shift takes four ``test_clk``
-cycles, starting with phase 0, so stop ``test_clk`` only after phase 3. The
-divider is cleared at each falling edge of ``test_clk`` while ``test_mode``
-is low, and no phase pulses while ``test_mode`` is low. Before raising
-``test_mode``, run ``test_clk`` for at least one cycle with ``test_mode`` low,
-so that the divider is cleared. After ``test_mode`` rises, the first falling
-edge of ``test_clk`` starts the divider, and phase 0 pulses at the next rising
-edge; phases then follow in order 0, 1, 2, 3 on successive rising edges.
+The divider turns ``test_clk`` into four 200 MHz shift phases whose rising
+edges are 1.25 ns apart. One shift takes four ``test_clk`` cycles, starting
+with phase 0, so stop ``test_clk`` only after phase 3. The divider is cleared
+at each falling edge of ``test_clk`` while ``test_mode`` is low, and no phase
+pulses while ``test_mode`` is low. Before raising ``test_mode``, run
+``test_clk`` for at least one cycle with ``test_mode`` low, so that the
+divider is cleared. After ``test_mode`` rises, the first falling edge of
+``test_clk`` starts the divider, and phase 0 comes at the next rising edge.
+The phases then follow in order 0, 1, 2, 3 on successive rising edges. The
+divider also runs in capture, so if ``test_clk`` runs there, run it in whole
+shifts of four cycles to keep phase 0 first in the next shift.
+
+``test_phase[j]`` forwards phase *j* while shifting, that is while
+``test_mode`` and ``scan_en`` are both high. At all other times it is low,
+in capture too, even while ``test_clk`` runs. Each phase is forwarded from
+behind the clock multiplexer of the registers that it shifts (the top's for
+phase 0, that of tiles 2j and 2j+1 for phase *j*), so the pin follows those
+registers' clock.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -431,16 +441,23 @@ edge; phases then follow in order 0, 1, 2, 3 on successive rising edges.
    * - chains
      - phase
      - content
-   * - ``scan_in[4j+3:4j]`` to ``scan_out[4j+3:4j]``, j = 0..7
-     - j/2
-     - the four chains of tile *j*
-   * - ``scan_in[33:32]`` to ``scan_out[33:32]``
+   * - ``scan_in[7t+6:7t]`` to ``scan_out[7t+6:7t]``, t = 0..7
+     - t/2
+     - the seven chains of tile *t*, chain *c* on port 7t+c
+   * - ``scan_in[58:56]`` to ``scan_out[58:56]``
      - 0
      - the registers of the top
 
-Each chain's ``scan_in`` is sampled at, and its ``scan_out`` changes after,
-the rising edge of its own ``test_phase``. The chain order and lengths are
-listed with the netlist.
+Phase *j* therefore shifts the 14 chains on ports 14j to 14j+13, and phase 0
+the top's three chains as well. Each chain's ``scan_in`` is sampled at, and
+its ``scan_out`` changes after, the rising edge of its own ``test_phase``. In
+shift, the ports of the top's own registers (the ingress links, ``rst_n``,
+``hresetn`` and the AHB-Lite port) are timed against ``test_phase[0]`` as
+well. The chain order and lengths are listed with the netlist.
+
+A shift overwrites every register. Before functional traffic, in test mode
+or out of it, assert ``rst_n`` and ``hresetn`` for at least their minimum
+lengths.
 
 Column tile
 -----------
@@ -497,8 +514,8 @@ to integrate the top; they are timed against ``clk`` at the tile's pins.
      - egress link
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
-     - scan shift enable and the tile's four chains
+     - 1, 7, 7
+     - scan shift enable and the tile's seven chains
 
 A row bus streams the 8 beats of a cell in consecutive cycles. The scheduler
 sends a cell to a tile only while it holds a crosspoint credit for it, and
