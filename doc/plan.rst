@@ -98,7 +98,7 @@ Units
    * - ``xbar_test_clocks``
      - top
      - 1
-     - shift-phase divider and clock multiplexers
+     - shift-phase divider, clock multiplexers and the gates that forward the phases
    * - ``xbar_tile_input``
      - tile
      - 1
@@ -145,18 +145,35 @@ size is set by its flops.
    * - total
      - about 9,400
 
-The first synthesis at depth 2 gave 15,943 cells with 9,467 registers in the
-tile, and 14,697 cells with 4,211 registers in the top's own logic, about half
-of the earlier estimates of 38,000 and 25,000 (the register counts match). The
-planned sizes are therefore 16,000 cells for a tile and 15,000 for the top.
-With its scan flops the tile holds 4,220 um\ :sup:`2` of cells, which at 68%
-starting utilization is an 81 um square.
+Synthesis at depth 2, the top of its range, gives 15,943 cells with 9,467
+registers in the tile and 14,652 cells with 4,211 registers in the top's own
+logic (14,697 cells in the first run). That is about half of the earlier
+estimates of 38,000 and 25,000 cells, while the register counts are as
+planned. The planned sizes are therefore 16,000 cells for a tile and 15,000
+for the top, and the sign-off limits allow twice that (32,000 and 30,000).
 
-The top is two rows of four tiles with 11.98 um channels and 6 um side
-margins (372 um), and a spine of 86 um between the rows for the ingress, the
-SRAMs and the schedulers, plus a band of 4 um of standard-cell rows along the
-north and south edges for the egress port buffers (256 um). The die is 372 x
-256 um, close to 3:2.
+With its scan flops the tile holds 4,220 um\ :sup:`2` of cells. At 68%
+starting utilization that needs a core of 6,206 um\ :sup:`2`, a square of
+78.84 um on whole rows and sites, and a margin of 1.08 um on every side for
+the pins makes the tile 81 x 81 um (6,561 um\ :sup:`2`).
+
+.. list-table:: Die
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - size
+   * - width
+     - four 81 um tiles, three 12 um channels, two 6 um side margins
+     - 372 um
+   * - height
+     - two 81 um tile rows, the 86 um spine for the ingress, the SRAMs and
+       the schedulers, two 4 um bands of standard-cell rows along the north
+       and south edges for the egress port buffers
+     - 256 um
+
+The die is 372 x 256 um (95,232 um\ :sup:`2`), close to 3:2. Both outlines
+are sign-off goals beside the size limits.
 
 Floorplan
 ---------
@@ -169,19 +186,27 @@ Floorplan
    * - tiles
      - north row tiles 0 to 3 (R0), south row tiles 4 to 7 (MX), west to east, so that every tile's row-bus edge faces the spine
    * - spine
-     - ingress registers at the west edge, the 8 SRAMs in four columns of two, at least 50 um apart with their pins facing the schedulers, row launch registers on the spine's centre line, ``xbar_regs`` and test clocks at the east end
+     - ingress registers at the west edge, the 8 SRAMs in four columns of two, at least 50 um apart with their pins facing the schedulers, row launch registers on the spine's centre line near the die centre, the five clock multiplexers at the die centre, ``xbar_regs`` and the phase divider at the east end
    * - edge bands
      - a few rows of standard cells between each tile row and the die edge, for the ``out_*`` buffers
    * - top pins
-     - ``in_*`` west within the spine, ``out_*`` north above tiles 0 to 3 and south below tiles 4 to 7, AHB, test, ``clk`` and ``rst_n`` east
+     - ``in_*`` west within the spine, ``out_*`` north above tiles 0 to 3 and south below tiles 4 to 7, ``clk`` north in the channel between tiles 1 and 2, AHB, test (``scan_in[58:0]`` and ``scan_out[58:0]`` among them) and ``rst_n`` east
    * - tile inside
-     - crosspoint *i* as a column above its row-bus pins, read selection and egress register in a band along the outer edge
+     - crosspoint *i* as a column above its row-bus pins, read selection and egress register in a band along the outer edge, ``clk`` pin at the middle of the spine edge
    * - layers
-     - tiles M1 to M6, top signals up to M7, M8 and M9 power only
+     - tiles M1 to M6, top signals and the clock trunk up to M7, M8 and M9 power only
 
-Row bus *i* is launched beside its SRAM, so the farthest tile pin is up to about
-280 um away, which fits one cycle with repeaters on M4 and M6 along the
-spine.
+Row bus *i* is launched from the spine's centre line near the die centre.
+Its farthest pin is that of column 0 in tile 0 (or of column 7 in tile 3, and
+the same in the south row), 175 um along the spine and 43 um across to the
+spine edge, about 220 um in all, which fits one cycle with repeaters on M4
+and M6. A launch register beside its SRAM would be up to about 280 um from
+that pin. The SRAM's derated read and the wire from the outer SRAM columns to
+the centre, up to about 100 um, still fit one cycle into the launch register.
+
+The east edge carries 221 pins within the spine: the 95 pins of the AHB-Lite
+port with ``hclk`` and ``hresetn``, the 118 scan pins, and ``rst_n``,
+``test_clk``, ``test_mode``, ``scan_en`` and the four ``test_phase`` pins.
 
 Port budgets
 ------------
@@ -199,7 +224,7 @@ top's paths to and from its pins.
      - reason
    * - ``row_*``, ``cfg_*``, ``rst_n`` in
      - 420 ps
-     - the top's launch register and up to 280 um of repeated wire; the tile captures at its pin
+     - the top's launch register and up to about 220 um of repeated wire; the tile captures at its pin
    * - ``xp_credit``, ``stat_cell_sent`` out
      - 420 ps
      - the same wire back to the top's credit register
@@ -214,6 +239,69 @@ Every tile port is registered at the pin, so 220 ps (row bus) and 250 ps
 (egress) remain inside the tile for the pin's wire, the buffer and the
 register's setup or clock-to-output.
 
+Ingress and reset window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress links and ``rst_n`` may change as late as 416 ps after the mean
+clock arrival and as early as that arrival, and sign-off keeps the hold
+check on every clocked input in both modes. Each of these paths must fit the
+hold cells that FF asks for into the setup window that SS leaves, so the
+window is counted in SS picoseconds, with the flop's setup and hold times.
+
+.. list-table:: Setup window of an ingress path at SS
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - cycle
+     - 640
+   * - outside the block
+     - -416
+   * - setup uncertainty
+     - -20
+   * - derates, 5% on each side of a 380 ps mean arrival
+     - -38
+   * - port register from the mean arrival
+     - -10
+   * - left for the port buffer, the wire, the flop's setup and the hold cells
+     - 156
+
+About 100 ps of it is left for hold cells. At FF the hold check asks for the
+derates on the clock latency that the reference and the port register do
+not share, the register's distance from the mean arrival, 8 ps of
+uncertainty and the flop's hold time of about 15 ps. With a mean arrival of
+220 ps at FF, and in shift with the phase-0 ports timed against the
+forwarded ``test_phase[0]``, about 40 ps of hold is left to mend on each
+path. The kit's tables give hold cells and buffers alike about 2 ps at SS for
+each picosecond at FF at one slew and load, 2.2 with the derates, so those
+40 ps cost about 90 ps of the 100 ps window. The margin is small, and every
+item of the list below counts.
+
+- The clock tree below cuts the latency, the port registers' distance from
+  the mean and the shift latency.
+- Hold on port paths is mended with the cells that cost the least SS delay,
+  and the least area, per picosecond of FF delay. The first layout's paths
+  show 3.4 ps at SS for each picosecond at FF, so the hold repair's choices
+  (the cell, the slew of chained cells at SS and detours) are read first to
+  find where the difference goes.
+- In shift, the ports that phase 0 serves are timed against the forwarded
+  phase ``test_phase[0]``, as the chains are, because a port on a divided
+  clock gets that clock or its phase at the boundary.
+- The tile's insertion delay is brought down from about 190 ps at SS where
+  its tree allows, because every picosecond of it is clock latency at the
+  top.
+
+No gate is put ahead of the ingress registers. With ``test_mode`` held by
+case analysis, such a gate would remove the ports' hold check in shift,
+which sign-off keeps on every clocked input. Without the case analysis it
+gains nothing, and in capture it would block those pins.
+
+In the first layout the ingress and reset paths needed about 80 ps of hold
+at FF in shift (10% of 316 ps, 25 ps to the reference register, 8 ps of
+uncertainty and about 15 ps of hold time). That took six hold buffers, about
+270 ps at SS, and the top missed setup at SS by up to 167 ps on 650
+endpoints (run 16).
+
 Clocks and reset
 ----------------
 
@@ -224,29 +312,62 @@ Clocks and reset
      - source
      - sinks
    * - ``clk``
-     - east pin, root at the spine's centre
-     - the top's core registers and every tile's ``clk`` pin, through one multiplexer per tile pair and one for the top
+     - north pin in the channel between tiles 1 and 2, trunk to the root at the die centre
+     - the top's core registers and every tile's ``clk`` pin, through one multiplexer per tile pair and one for the top, all five at the root
    * - ``hclk``
      - east pin
-     - the AHB side of ``xbar_regs``, through its own multiplexer
+     - the AHB side of ``xbar_regs``, through its own multiplexer, whose shift input is the top's core clock
    * - ``test_clk``
      - east pin
      - the phase divider only
    * - ``shift_clk0`` to ``shift_clk3``
      - the divider's clock gates
-     - in shift, phase 0 drives tiles 0 and 1 and every top register, phase 1 tiles 2 and 3, phase 2 tiles 4 and 5, phase 3 tiles 6 and 7
+     - in shift, phase 0 drives tiles 0 and 1 and every top register, the AHB side included, phase 1 tiles 2 and 3, phase 2 tiles 4 and 5, phase 3 tiles 6 and 7, and each phase is forwarded on ``test_phase``
 
-The divider is a ring of four registers on the falling edge of ``test_clk``,
-held in reset while ``test_mode`` is low. Each phase is a ring bit gating
-``test_clk`` through a clock gate, so every phase is low whenever
-``test_clk`` stops low, and the multiplexers only switch while both their
-inputs are stopped low. Each generated clock is created on its gate's output.
+Clock distribution
+~~~~~~~~~~~~~~~~~~
 
-Both resets are released synchronously to their own clock at the pin. The
-core reset is retimed by two registers in the top and one more in each tile.
-The AHB side uses ``hresetn`` directly, so that it serves an address phase at
-the first edge after release. Only the copies that cross into the other
-domain pass a two-register synchronizer.
+``clk`` enters at the north edge, in the 12 um channel between tiles 1 and
+2, and one trunk runs 128 um down that channel on M7 to the root at the die
+centre, between SRAM columns 1 and 2. The top's multiplexer and the four
+tile-pair multiplexers stand side by side at the root, so every sink passes
+exactly one multiplexer at one place. From the root the tile-pair branches
+form an H: 93 um east or west along the spine to the middle of each pair,
+then 46.5 um to the middle of each tile and 43 um across to its clock pin,
+which sits at the middle of the tile's spine edge. Every tile pin is thus
+182.5 um of wire from the root.
+
+The top's registers get an H or fishbone of their own along the spine from
+the top's multiplexer. Both trees are built of the same buffer kinds, and the
+top's branch is deeper by the tile's insertion delay, so that the tiles and
+the top track each other from SS to FF. No chain of more than a few buffers
+levels one branch with another. The shift phases and ``hclk`` reach the root
+on routes of their own. Their latency matters less, since the phases are
+1.25 ns apart.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - mean arrival over the top's registers at SS
+     - at most 380 ps
+   * - tile registers from that mean, at SS and at FF
+     - within 10 ps
+   * - port registers from the mean, in both modes at both corners
+     - within 10 ps
+   * - shift latency at FF
+     - within 40 ps of the functional latency
+
+The first layout had ``clk`` at the east pin and all five multiplexers at the
+east end of the spine, about 370 um from the western tiles, and it levelled
+the top's registers with the registers inside the tiles (190 ps behind their
+pins) by chains of buffers sized at FF. That gave a mean arrival of 456 ps at
+SS and 261 ps at FF (316 ps in shift), a spread of 396 to 525 ps over the
+top's registers and port registers up to 25 ps from the mean. The tiles,
+levelled at FF only, ran 20 to 40 ps off the top at SS, which the row buses
+and the egress ports lost, and the ingress hold buffers took 8.6% of the
+top's cell area against 7%.
 
 The SRAMs have a typical-only timing view. At the slow corner it is derated
 by the kit's SS-to-TT ratio of flop clock-to-output (69 ps against 47 ps for
@@ -257,18 +378,81 @@ covers the macro's 50 ps hold. The read address comes from the head pointer
 and beat counter, so only the read enable depends on the issue decision.
 
 Clock gates drive 64 beat flops each. The gate wrapper uses ICGx4 and the
-tree builder buffers below it to keep the 60 ps clock slew limit, and the
-ungated port registers must stay within 30 ps of the mean arrival.
+tree builder buffers below it to keep the 60 ps clock slew limit. Inside the
+tile the ungated port registers must stay within 30 ps of the tile's mean
+arrival.
+
+Test clocks
+~~~~~~~~~~~
+
+The divider is a ring of four registers on the falling edge of ``test_clk``,
+held in reset while ``test_mode`` is low. The ring clears to zero rather than
+to phase 0, so no phase runs while ``test_mode`` is low, and its feedback
+(a one enters only while bits 0 to 2 are zero) starts it from zero and drops
+any extra bit within four cycles. Each phase is a ring bit gating
+``test_clk`` through a clock gate, so every phase is low whenever
+``test_clk`` stops low, and the multiplexers only switch while both their
+inputs are stopped low. Each generated clock is created on its gate's output.
+
+Each phase is forwarded on ``test_phase[j]`` by a clock gate behind its
+multiplexer, on ``core_clk`` for phase 0 and on ``tile_clk[j]`` for the
+others, enabled by ``test_mode`` and ``scan_en``. ``test_phase[j]`` thus
+pulses with phase *j* only while shifting, and stays low in capture. In the
+layout each gate's clock is taken from the tree of the registers that its
+phase clocks, so that the tester's pin follows them. The AHB side's
+multiplexer takes ``core_clk`` as its shift input, so in shift the AHB
+registers, which share the top's chains, hang on the top's tree with the
+rest of phase 0.
+
+Resets
+~~~~~~
+
+Both resets are released synchronously to their own clock at the pin. The
+core reset is retimed by two registers in the top and one more in each tile.
+The AHB side uses ``hresetn`` directly, so that it serves an address phase at
+the first edge after release. Only the copies that cross into the other
+domain pass a two-register synchronizer.
 
 Test
 ----
 
 Every register uses a synchronous reset, because the kit's scan flops have
-none. Each tile has 4 chains and the top has 2 chains of its own registers,
-34 in all, and every chain stays inside one shift phase, so no chain needs a
-lockup latch. Chains are stitched in placement order and kept within 10% of
-each other's length. The kit's scan flop has only an inverted output, so
-chains invert from flop to flop.
+none. Each tile has 7 chains and the top has 3 chains of its own registers,
+59 in all. Tiles 2j and 2j+1 shift on phase *j*, 14 chains a phase, and the
+top's three chains on phase 0, so every chain stays inside one shift phase
+and no chain needs a lockup latch. Chains are stitched in placement order and
+kept within 10% of each other's length. The kit's scan flop has only an
+inverted output, so chains invert from flop to flop.
+
+A tile has 9,467 scan flops and the top 4,207 (the four ring registers of the
+divider stay out of the chains), a ratio of 2.25, so the chain counts must
+stand in about that ratio. The spread below is the longest chain's excess
+over the shortest, as the chain check measures it.
+
+.. list-table:: Chain counts
+   :header-rows: 1
+
+   * - chains in a tile and in the top
+     - flops in a chain, tile and top
+     - spread
+     - chains in all
+   * - 4 and 2
+     - 2,366 to 2,367 and 2,103 to 2,104
+     - 12.6%
+     - 34
+   * - 5 and 2
+     - 1,893 to 1,894 and 2,103 to 2,104
+     - 11.1%
+     - 42
+   * - 7 and 3
+     - 1,352 to 1,353 and 1,402 to 1,403
+     - 3.8%
+     - 59
+
+Seven and three are the fewest chains within 10%, and they cut a shift from
+2,367 to 1,403 cycles. The 59 chains take 118 pins, ``scan_in[58:0]`` and
+``scan_out[58:0]``, on the east edge, and each tile has ``scan_in[6:0]`` and
+``scan_out[6:0]`` on its spine edge.
 
 Power
 -----
