@@ -186,7 +186,75 @@ the plan had raised.
        up to 167 ps, and the hold buffers reach 8.6% of the top's area
        against 7%.
      - Open. Moving the ingress leaf buffers to the mean arrival (run 15)
-       made both worse. A fix needs a shorter top clock tree, or a plan
-       change to the ingress budget or to where the ingress registers sit
-       in the tree; it is listed in ``signoff/pending``.
+       made both worse. The second revision of the plan rebuilds the clock
+       tree and counts the window in SS picoseconds (V1 below). Until a run
+       closes it, it is listed in ``signoff/pending``.
      - runs 9, 12; flat timing (own checks, run 14)
+
+Review of the second revision
+-----------------------------
+
+The second revision of the plan (clock distribution, row-bus launch and scan
+chains) was given one independent reading against the requirements and the
+whole plan. Each finding below gives its failing case and what the plan now
+says. Tests and runs marked "to come" do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - V1
+     - high
+     - The ingress window was compared across corners: 140 ps at SS against
+       40 ps of hold at FF. The first layout's paths cost 3.4 ps at SS for
+       each picosecond of hold at FF, and the 40 ps left out the flop's hold
+       time of about 15 ps. With it the shift hold at FF comes to about
+       58 ps, or about 200 ps at SS, so ``in_*`` and ``rst_n`` would still
+       miss by 60 ps. A mean arrival of 360 ps is also optimistic, since the
+       first layout's wire share scales to about 415 ps.
+     - The window is counted in SS picoseconds with the flop's hold time,
+       and the mean arrival target is 380 ps. Hold cells are chosen for
+       their SS cost per picosecond at FF (about 2.2 with the derates in the
+       kit's tables, so the 3.4 is read first). In shift, the phase-0 ports
+       count from the forwarded ``test_phase[0]``, and the tile's insertion
+       delay is cut where its tree allows. The margin is small, so each item
+       is measured (*Implementation plan*, Ingress and reset window).
+     - own clock-figure script at SS and FF in both modes after the tree; a
+       run record of the worst ingress and ``rst_n`` paths in both modes,
+       stage by stage, before and after; the top's whole sign-off (all to
+       come)
+   * - V2
+     - high
+     - A fallback gate on the ingress data and ``rst_n`` in test mode: with
+       ``test_mode`` held by case analysis in shift, 601 clocked input ports
+       lose their hold check, which sign-off requires in every mode. Without
+       the case analysis the gate gains nothing, and it blocks those pins in
+       capture.
+     - The gate is dropped from the plan (*Implementation plan*, Ingress
+       and reset window).
+     - none beyond V1
+   * - V3
+     - medium
+     - The phase divider is reset synchronously by ``test_clk``, which was
+       taken to be idle outside shift. From a power-up state the ring could
+       then run no phase, two phases together or all four.
+     - Already settled in the specification: ``test_clk`` runs at least one
+       cycle with ``test_mode`` low before shift, the ring clears to zero,
+       and its feedback drops any extra bit within four cycles
+       (*Interface*, Test; *Implementation plan*, Test clocks).
+     - ``test_clocks`` from a random ring state and the four-state
+       simulation with the ring unknown at the start (both to come); the
+       integration notes state the clearing cycle
+
+The reading also checked these and found them sound: the die and floorplan
+sums, the trunk and H distances, the wire from the SRAMs to the launch
+registers at the centre, the row-bus and credit timing between the top and
+the tiles, the egress and AHB-Lite windows, the chain arithmetic (59 chains
+of 1,352 to 1,403 flops, 1,403 shift cycles), the shift paths between phases
+with no chain crossing a phase, and the pin counts of the east and west
+edges.
