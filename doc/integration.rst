@@ -48,13 +48,19 @@ output.
 Test
 ----
 
-In test mode, hold ``scan_en`` high for shift and low for capture, and change
-it, ``test_mode`` and the clocks' selection only while ``test_clk``, ``clk``
-and ``hclk`` are stopped low. One shift is four ``test_clk`` cycles, phase 0
-first, and ``test_clk`` must stop only after phase 3. Drive and sample each
-chain on its own phase, forwarded on ``test_phase``. The kit's scan flop has
-an inverted output, so each chain inverts at every flop. The chain lengths
-and orders come with the netlists.
+Before raising ``test_mode``, run ``test_clk`` for at least one cycle with
+``test_mode`` low. That clears the phase divider, which may come out of
+power-up with no phase or several phases set. In test mode, hold ``scan_en``
+high for shift and low for capture, and change it, ``test_mode`` and the
+clocks' selection only while ``test_clk``, ``clk`` and ``hclk`` are stopped
+low. One shift is four ``test_clk`` cycles, phase 0 first, and ``test_clk``
+must stop only after phase 3. Drive and sample each chain on its own phase,
+forwarded on ``test_phase``, which pulses only while shifting. The kit's scan
+flop has an inverted output, so each chain inverts at every flop. The chain
+lengths and orders come with the netlists.
+
+A shift overwrites every register, so assert ``rst_n`` and ``hresetn`` for
+at least their minimum lengths before functional traffic.
 
 Power
 -----
