@@ -137,22 +137,45 @@ flat-timing-bad:
 	@python3 scripts/own/corrupt_netlist.py unhold $(OWN_TILE_NETLIST) $(OWN_BUILD)/bad/xbar_tile_unhold.v
 	@$(call own_expect_failure,flat-timing OWN_TILE_NETLIST=$(OWN_BUILD)/bad/xbar_tile_unhold.v,hold WNS *-,the tiles without hold buffers)
 
-# Utilization, and clock insertion and skew per level, clock and corner
-CLOCK_PORT_LIMIT ?= 30
-CLOCK_TOP_FUNC := clk hclk
-CLOCK_TOP_SHIFT := shift_clk0 shift_clk1 shift_clk2 shift_clk3
+# Utilization, and clock arrivals per level, clock and corner, with the tiles' registers timed inside the top
 OWN_TILE_VIEWS ?= $(BUILD)/xbar_tile/views
+CLOCK_BLOCKS := $(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile))
+
+# Measure the top's clocks on the core registers and on the AHB side apart
+# The timer lists the AHB side's registers under clk as well, through the multiplexer whose select the case analysis
+# holds, so the side is found by following its tree.
+CLOCK_AHB_ROOT := u_test_clocks.u_ahb_mux.u_mux/Y
+CLOCK_TOP_FUNC := clk/core hclk/ahb
+CLOCK_TOP_SHIFT := shift_clk0/core shift_clk0/ahb shift_clk1 shift_clk2 shift_clk3
+
+# Limits of the clock distribution (ps)
+# The ports count their budgets from the mean arrival, so a later mean asks for more hold at FF on the ingress and
+# reset ports, and 380 ps at SS leaves about 100 ps at SS for their hold cells.
+CLOCK_TOP_MEAN_LIMIT := 380
+# The row buses and the egress links run between the top's registers and the tiles' in one cycle, so an offset
+# between the two is taken from setup at one end and from hold at the other.
+CLOCK_TILE_BALANCE_LIMIT := 10
+# A port register away from the mean arrival loses that much of its port budget.
+CLOCK_TOP_PORT_LIMIT := 10
+# The tile's ungated port registers sit above the tree levels below its clock gates (Design review, R8).
+CLOCK_TILE_PORT_LIMIT := 30
+# The derates act on the whole latency, so the ports' hold at FF in shift grows with the shift latency beyond the
+# functional one that their paths are sized for.
+CLOCK_SHIFT_LATENCY_LIMIT := 40
 
 .PHONY: clock-figures clock-figures-bad
 
 clock-figures:
 	@mkdir -p $(OWN_BUILD)/clock
+	@rm -f $(OWN_BUILD)/clock/*.log
 	@status=0; \
 	for level in $(OWN_LEVELS); do \
 	  if [ $$level = xbar ]; then \
 	    netlist=$(OWN_TOP_NETLIST); spef=$(OWN_TOP_SPEF); def=$(OWN_TOP_DEF); lefs="$(own_lefs) $(OWN_TILE_VIEWS)/xbar_tile.lef"; \
+	    ahb_root=$(CLOCK_AHB_ROOT); \
 	  else \
 	    netlist=$(OWN_TILE_NETLIST); spef=$(OWN_TILE_SPEF); def=$(OWN_TILE_DEF); lefs="$(own_lefs)"; \
+	    ahb_root=; \
 	  fi; \
 	  echo "clock-figures: $$level from $$netlist"; \
 	  python3 scripts/own/utilization.py --def $$def --lef $$lefs || status=1; \
@@ -162,24 +185,42 @@ clock-figures:
 	    for mode in func shift; do \
 	      log=$(OWN_BUILD)/clock/$$level.$$mode.$$corner.log; \
 	      CLOCK_NAMES="$$(case $$level.$$mode in xbar.func) echo $(CLOCK_TOP_FUNC);; xbar.shift) echo $(CLOCK_TOP_SHIFT);; *) echo clk;; esac)" \
-	      CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_PORT_LIMIT=$(CLOCK_PORT_LIMIT) \
+	      CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_AHB_ROOT=$$ahb_root \
 	      CLOCK_LIBS="$$libs" CLOCK_NETLIST=$$netlist CLOCK_SPEF=$$spef CLOCK_SDC=constraints/$$level.$$mode.sdc \
 	      $(FLAT_COMMAND) scripts/own/clock_figures.tcl > $$log 2>&1; code=$$?; \
 	      grep '^clock:' $$log; \
-	      if ! grep -q "^clock: $$level" $$log; then tail -5 $$log; echo "clock-figures: $$level $$mode $$corner not measured"; status=1; \
-	      elif [ $$code -ne 0 ]; then status=1; fi; \
+	      if [ $$code -ne 0 ]; then grep -v '^clock:' $$log | tail -5; echo "clock-figures: $$level $$mode $$corner not measured (exit $$code)"; status=1; fi; \
 	    done; \
 	  done; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "clock-figures: PASS, every port register within $(CLOCK_PORT_LIMIT) ps of the mean arrival"; \
-	else echo "clock-figures: FAIL"; fi; \
-	exit $$status
+	if echo " $(OWN_LEVELS) " | grep -q ' xbar '; then \
+	  for corner in SS FF; do \
+	    echo "clock-figures: xbar at $$corner with the tile netlist $(OWN_TILE_NETLIST) in every copy"; \
+	    log=$(OWN_BUILD)/clock/flat.func.$$corner.log; \
+	    CLOCK_LEVEL=xbar CLOCK_CORNER=$$corner CLOCK_MODE=func CLOCK_BLOCKS='$(CLOCK_BLOCKS)' CLOCK_AHB_ROOT=$(CLOCK_AHB_ROOT) \
+	    CLOCK_LIBS="$$(if [ $$corner = SS ]; then echo '$(own_libs_SS)'; else echo '$(own_libs_FF)'; fi)" \
+	    CLOCK_LEFS='$(own_lefs)' CLOCK_NETLIST=$(OWN_TOP_NETLIST) CLOCK_SPEF=$(OWN_TOP_SPEF) \
+	    CLOCK_BLOCK_NETLIST=$(OWN_TILE_NETLIST) CLOCK_BLOCK_SPEF=$(OWN_TILE_SPEF) CLOCK_SDC=constraints/xbar.func.sdc \
+	    $(FLAT_COMMAND) scripts/own/clock_figures.tcl > $$log 2>&1; code=$$?; \
+	    grep '^clock:' $$log; \
+	    if [ $$code -ne 0 ]; then grep -v '^clock:' $$log | tail -5; echo "clock-figures: xbar with tile netlists at $$corner not measured (exit $$code)"; status=1; fi; \
+	  done; \
+	fi; \
+	python3 scripts/own/clock_verdict.py --folder $(OWN_BUILD)/clock --levels $(OWN_LEVELS) --blocks $(CLOCK_BLOCKS) \
+	  --top-mean $(CLOCK_TOP_MEAN_LIMIT) --tile-balance $(CLOCK_TILE_BALANCE_LIMIT) --top-ports $(CLOCK_TOP_PORT_LIMIT) \
+	  --tile-ports $(CLOCK_TILE_PORT_LIMIT) --shift-latency $(CLOCK_SHIFT_LATENCY_LIMIT); verdict=$$?; \
+	if [ $$verdict -eq 0 ] && [ $$status -ne 0 ]; then echo "clock-figures: FAIL, an input above was not read"; fi; \
+	[ $$verdict -eq 0 ] && [ $$status -eq 0 ]
 
-# Show the limit failing on a tile whose egress register is clocked off the tree
+# Show the tile's port registers failing on a tile netlist with a hold buffer on the egress valid register's leaf, and
+# the tiles' registers failing inside the top on one with a hold buffer at its clock root
+# The tile's timing view is left as it was, so only the registers timed through the tile netlist show the late root.
 clock-figures-bad:
 	@mkdir -p $(OWN_BUILD)/bad
 	@python3 scripts/own/corrupt_netlist.py clock $(OWN_TILE_NETLIST) $(OWN_BUILD)/bad/xbar_tile_clock.v
-	@$(call own_expect_failure,clock-figures OWN_LEVELS=xbar_tile OWN_TILE_NETLIST=$(OWN_BUILD)/bad/xbar_tile_clock.v,offset.*OVER,the register off the tree)
+	@$(call own_expect_failure,clock-figures OWN_LEVELS=xbar_tile OWN_TILE_NETLIST=$(OWN_BUILD)/bad/xbar_tile_clock.v,tile port registers.* ps from .*FAIL,the late egress leaf)
+	@python3 scripts/own/corrupt_netlist.py root $(OWN_TILE_NETLIST) $(OWN_BUILD)/bad/xbar_tile_root.v
+	@$(call own_expect_failure,clock-figures OWN_LEVELS=xbar OWN_TILE_NETLIST=$(OWN_BUILD)/bad/xbar_tile_root.v,tile u_tile[0-7] registers.* ps from .*FAIL,the tiles with a hold buffer at the clock root)
 
 # Static drop in shift at each level, from the activity of a window of shifts
 own_libs_TT := $(subst _SS_,_TT_,$(own_libs_SS))

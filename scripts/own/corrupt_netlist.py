@@ -74,13 +74,28 @@ def cut_reset(text):
     return text
 
 
-def clock_root(text):
-    # Clock the egress valid register straight from the clock pin, off the tree
-    text, count = re.subn(r"(SDFH\w+\s+\\u_egress\.out_valid\S*\s+\(\.CLK\()([^()]*)(\))", r"\g<1>clk\3", text)
+def hold_buffer(text, pins, what):
+    # Make the one clock buffer whose pin list starts as given a hold buffer, which delays every register behind it
+    pattern = re.compile(r"^(\s*)BUF\w+_ASAP7_75t_([RLS]L?)(\s+\S+\s+\(" + pins + r")", re.M)
+    text, count = pattern.subn(r"\1HB4xp67_ASAP7_75t_\2\3", text)
     if count != 1:
-        sys.exit("corrupt_netlist: no single egress valid register found")
-    print("corrupt_netlist: u_egress.out_valid now clocked from the clk pin, off the tree")
+        sys.exit(f"corrupt_netlist: no single buffer found on {what}")
+    print(f"corrupt_netlist: the buffer on {what} is now HB4xp67, so the registers behind it are clocked later")
     return text
+
+
+def late_leaf(text):
+    # Delay the leaf of the tree that clocks the egress valid register
+    flop = re.search(r"SDFH\w+\s+\\u_egress\.out_valid\S*\s+\(\.CLK\(([^()]*)\)", text)
+    if not flop:
+        sys.exit("corrupt_netlist: no egress valid register found")
+    net = flop.group(1).strip()
+    return hold_buffer(text, r"\.A\([^()]*\),\s*\.Y\(" + re.escape(net) + r"\)\)", f"the leaf {net}")
+
+
+def slow_root(text):
+    # Delay every register of the level at the buffer on its clock pin
+    return hold_buffer(text, r"\.A\(clk\),", "the clk pin")
 
 
 def bypass_hold(text):
@@ -108,8 +123,8 @@ def ungate_phase(text):
 
 
 def main():
-    if len(sys.argv) < 4 or sys.argv[1] not in ("gate", "slvt", "hold", "unhold", "chain", "reset", "clock", "phase"):
-        sys.exit("usage: corrupt_netlist.py gate|slvt|hold|unhold|chain|reset|clock|phase NETLIST OUTPUT [CHAINS]")
+    if len(sys.argv) < 4 or sys.argv[1] not in ("gate", "slvt", "hold", "unhold", "chain", "reset", "clock", "root", "phase"):
+        sys.exit("usage: corrupt_netlist.py gate|slvt|hold|unhold|chain|reset|clock|root|phase NETLIST OUTPUT [CHAINS]")
     mode, source, output = sys.argv[1:4]
     text = open(source).read()
     if mode == "gate":
@@ -121,7 +136,9 @@ def main():
     elif mode == "reset":
         text = cut_reset(text)
     elif mode == "clock":
-        text = clock_root(text)
+        text = late_leaf(text)
+    elif mode == "root":
+        text = slow_root(text)
     elif mode == "unhold":
         text = bypass_hold(text)
     elif mode == "phase":
