@@ -54,8 +54,9 @@ could not run never passes.
      - length, order and shift phase of every chain in the final netlists
      - lengths within 10% of each other
    * - ``clock-figures``
-     - utilization, clock insertion and skew per level, clock and corner
-     - port registers within 30 ps of the mean arrival
+     - utilization, clock arrival and skew per level, clock and corner, and
+       the tiles' registers timed inside the top
+     - the clock limits under Clock figures
    * - ``shift-ir``
      - static drop at the shift peak
      - 0.5% in the tile, 1.9% in the top
@@ -186,14 +187,78 @@ the top's three chains against the tile's chain list in every tile.
 Clock figures
 -------------
 
-``make clock-figures`` reports, for each level, the utilization of the
-final layout and, for every clock at SS and FF in both modes, the number of
-registers, the clock arrival at their clock pins (least, mean and most,
-each pin taken midway between its early and late arrival) and the skew
-between them. The registers that an input port reaches, or that reach an
-output port, must lie within 30 ps of the mean arrival of their clock in
-``func``. At the top the arrival at each tile's clock pin is reported too.
-The tiles' own registers count only in the tile's run.
+``make clock-figures`` times each level's final netlist with its parasitics
+and its constraints, with the clock tree as built, at SS and FF in ``func``
+and ``shift``. A register's arrival is taken at its clock pin, midway between
+the early and the late arrival, and only edge-triggered registers count.
+Memories, the tiles as the top sees them and the registers that drive a
+clock (the phase divider and the clock gates) are left out. For each level
+the check reports the utilization of the final layout, and for each clock,
+corner and mode the number of registers, their least, mean and most arrival
+and the skew between them. At the top it also reports the arrival at each
+tile's clock pin.
+
+The top's registers are split into the core and the AHB side. The AHB side
+holds every register clocked through the AHB multiplexer, which the check
+finds by following the tree from the multiplexer's output. The timer lists
+those registers under ``clk`` as well, because the case analysis on the
+multiplexer's select does not hide them from its register query. In
+``func`` the core is measured on ``clk`` and the AHB side on ``hclk``. In
+``shift`` both are measured on ``shift_clk0``.
+
+The registers inside the tiles are measured in two more sessions, one at SS
+and one at FF in ``func``. Each links the top's netlist with the tile
+netlist in all eight places and reads the top's parasitics and each tile
+copy's under its own instance, as the flat timing check does. The tile
+registers' arrival is then the one through each tile's own tree, not the
+estimate of the tile's timing view. The check reports each tile's mean and
+the spread of the eight means.
+
+A port register is one that an input port reaches or that reaches an output
+port. It is judged against the mean arrival of its clock over the core
+registers, so that in ``shift`` the AHB side is judged against the core. The
+AHB side's registers on ``hclk`` are judged against their own mean, since
+``hclk`` clocks no core register.
+
+.. list-table:: Clock limits
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - reason
+   * - mean arrival of ``clk`` at the top's core registers, SS, ``func``
+     - at most 380 ps
+     - The ports count their budgets from the mean arrival, so a later mean
+       asks for more hold at FF on the ingress and reset ports. At 380 ps
+       about 100 ps is left at SS for their hold cells.
+   * - each tile's mean against the top's core mean, SS and FF, ``func``
+     - within 10 ps
+     - The row buses and the egress links are one-cycle paths between the
+       top's registers and the tiles', so an offset is lost from setup at
+       one end and from hold at the other.
+   * - the top's port registers against the mean, SS and FF, both modes
+     - within 10 ps
+     - A port register away from the mean loses that much of its budget.
+   * - the tile's port registers against its mean, SS and FF, both modes
+     - within 30 ps
+     - The ungated port registers sit above the levels of the tree below the
+       clock gates (Design review, R8).
+   * - mean of ``shift_clk0`` against that of ``clk`` at the top's core
+       registers, FF
+     - within 40 ps
+     - The derates act on the whole latency, so the ports' hold at FF in
+       shift grows with a shift latency beyond the functional one.
+
+The limits are make variables in ``scripts/own.mk`` (``CLOCK_TOP_MEAN_LIMIT``,
+``CLOCK_TILE_BALANCE_LIMIT``, ``CLOCK_TOP_PORT_LIMIT``,
+``CLOCK_TILE_PORT_LIMIT`` and ``CLOCK_SHIFT_LATENCY_LIMIT``). The check ends
+with one line for each figure, with its value, its limit and ``PASS`` or
+``FAIL``, and names the worst register below a port figure that fails. It
+fails on a figure over its limit and on any figure that it could not
+measure: a missing file, clock or multiplexer pin, a clock net without
+parasitics, a register that two clocks reach, a clock without registers or
+a line it cannot read. ``OWN_LEVELS`` limits it to one level. The session
+logs are in ``build/checks/clock/``.
 
 Drop in shift
 -------------
@@ -222,7 +287,9 @@ their final netlists, layouts and parasitics. The equivalence, scan shift and
 chain figures come from the layouts with seven chains a tile and three in
 the top, the scan shift with the testbench's scan ports at 7 and 59. The
 other figures come from the layouts before that change, with four chains a
-tile and two in the top.
+tile and two in the top. Their clock rows come from the clock distribution
+before its rebuild, and were judged against the earlier limit of 30 ps on
+every port register.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -364,7 +431,9 @@ netlists are written under ``build/checks/bad/`` by
    * - ``hold-buffers-bad``
      - a tile netlist with every hold buffer at BUFx16f
    * - ``clock-figures-bad``
-     - a tile netlist whose egress valid register is clocked off the tree
+     - a tile netlist with a hold buffer on the leaf of the egress valid
+       register, and a tile netlist with a hold buffer on its clock pin, which
+       the top's run alone cannot see
    * - ``shift-ir-bad``
      - the tile fed at one corner of one strap
        (``tests/cases/tile_corner_feed/``)
