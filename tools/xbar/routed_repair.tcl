@@ -1,5 +1,10 @@
 # Routed timing repair of the top
 
+# Keep the repairs to the level's cells
+# The routing stage does not apply the flow's list of barred cells, and its repairs had put delay cells and
+# regular-threshold buffers on the ingress and row-bus paths.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Read the functional constraints again on extracted wires
 # The port budgets count from the register nearest the mean clock arrival, and the clock tree stage chose it on
 # estimated wires. Timed from that register, the routed ingress paths missed hold by up to 26 ps.
@@ -9,11 +14,31 @@ read_sdc $::env(XBAR_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Repair the functional timing as every level does, and route once at the end
-# Setup is left where the clock tree stage left it. The ingress and reset paths cannot meet both corners, and
-# rounds that chased them gave up hold and 1,200 slew limits for them.
 set ::route_again_later 1
-set ::routed_setup_margin -1000
 source $::env(PNR_HOOKS)/routed_repair.tcl
+
+# Leave the ports out of the shift hold repair, the scan ports aside
+# This session holds both corners, and there the latency of the divided and forwarded test clocks mixes them: the
+# ingress and egress ports read up to 100 ps short of a hold that timing at one corner shows them to meet, and their
+# repair cost 4,000 hold buffers and 100 ps of functional setup. Their hold in shift is judged at sign-off, one
+# corner at a time, and the functional repair covers the same paths. The scan ports are trimmed on their own below.
+proc leave_shift_ports {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_in* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set_false_path -hold -from $inputs
+  set_false_path -hold -to $outputs
+  set ::shift_ports [list $inputs $outputs]
+}
 
 # Repair hold in shift
 # The phases reach the registers through the other inputs of the clock multiplexers and through trees of their
@@ -23,6 +48,7 @@ source $::env(PNR_HOOKS)/routed_repair.tcl
 # 30 ps of functional setup.
 read_sdc $::env(XBAR_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+leave_shift_ports
 repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTED_EXTRACTION_RULES)] -route_args $::all_args
 
@@ -33,6 +59,7 @@ source $::env(XBAR_TRIM_TCL)
 extract_parasitics -ext_model_file $::env(ROUTED_EXTRACTION_RULES) -for_timing
 read_sdc $::env(XBAR_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
+leave_shift_ports
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
 
@@ -61,6 +88,8 @@ foreach port $chain_inputs {
 # Reading a file over another keeps its exceptions, so the shift one on the scan flops' data pins is removed first.
 set unselected_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == D"]
 unset_path_exceptions -hold -from [all_registers] -to $unselected_data
+unset_path_exceptions -hold -from [lindex $::shift_ports 0]
+unset_path_exceptions -hold -to [lindex $::shift_ports 1]
 read_sdc $::env(XBAR_SDC_FILE)
 set_propagated_clock [all_clocks]
 
