@@ -108,3 +108,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Kept $count first ingress registers at the west edge"
+

@@ -63,7 +63,8 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] is_macro]} {
     continue
   }
-  if {"clk" ni [get_full_name [get_property $pin clocks]]} {
+  set clocks [get_property $pin clocks]
+  if {$clocks eq "" || "clk" ni [get_full_name $clocks]} {
     continue
   }
   lappend core_pins $pin
@@ -119,10 +120,7 @@ for {set step 0} {$step < 2} {incr step} {
     [expr {[lindex [$root getLocation] 0] / double($unit) + 1.0}] [expr {$::root_y + 2.7}]]
   estimate_parasitics -placement
   if {abs([half_offset $half_pins]) >= abs($before)} {
-    set output [[$stage findITerm Y] getNet]
-    connect_pin [$root findITerm A] [[$stage findITerm A] getNet]
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
+    remove_buffer $stage
     estimate_parasitics -placement
     break
   }
@@ -150,12 +148,7 @@ while {1} {
     [expr {$::root_x + 2.0 * $stages}] [expr {$::root_y + 2.16}]]
   estimate_parasitics -placement
   if {[balance_error $core_pins] >= $before} {
-    foreach load $loads {
-      connect_pin $load $root_net
-    }
-    set output [[$stage findITerm Y] getNet]
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
+    remove_buffer $stage
     estimate_parasitics -placement
     break
   }
@@ -166,6 +159,55 @@ while {1} {
 }
 puts "clock structure: $stages stages at the root of the top's tree"
 report_balance "top tree deepened" $core_pins
+
+# Hang the AHB side's shift input at the depth of the core registers
+# In shift the AHB registers take phase 0 from the core tree through their multiplexer and a tree of their own, and
+# they share the top's chains with the core registers. The tree builder hangs the multiplexer at a leaf, a whole
+# tree too deep, so its input climbs the core tree until the AHB registers meet the core registers in shift.
+set ahb_pins {}
+foreach pin [all_registers -clock hclk -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {$clocks ne "" && "hclk" in [get_full_name $clocks]} {
+    lappend ahb_pins $pin
+  }
+}
+proc shift_offset {ahb_pins core_pins} {
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[mean_arrival $ahb_pins $corner] - [mean_arrival $core_pins $corner]}]
+  }
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  return $offsets
+}
+set ahb_input [[clock_cell u_test_clocks.u_ahb_mux.u_mux] findITerm B1]
+set best_net [$ahb_input getNet]
+set best [tcl::mathfunc::max {*}[lmap offset [shift_offset $ahb_pins $core_pins] {expr {abs($offset)}}]]
+set net $best_net
+while {1} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getInst] findITerm A] ne "NULL"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq {} || [string match core_clock_stage_* [$driver getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+  connect_pin $ahb_input $net
+  estimate_parasitics -placement
+  set error [tcl::mathfunc::max {*}[lmap offset [shift_offset $ahb_pins $core_pins] {expr {abs($offset)}}]]
+  if {$error < $best} {
+    set best $error
+    set best_net $net
+  }
+}
+connect_pin $ahb_input $best_net
+estimate_parasitics -placement
+lassign [shift_offset $ahb_pins $core_pins] slow fast
+puts [format "clock arrivals: AHB registers in shift %+.1f ps slow, %+.1f ps fast from the core registers, fed from %s" \
+  $slow $fast [$best_net getName]]
 
 # Start a buffer on a clock net, with its output on a net of its own name and no loads yet
 proc branch_buffer {name master feed x y} {
@@ -217,21 +259,45 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Report each memory's lead on its scheduler's registers
-foreach record $::memory_clock_pins {
-  lassign $record inst_name pin_name
-  if {$pin_name ne "rclk"} {
-    continue
+# Return each memory's lead on its scheduler's registers at the slow corner, and the least of them
+proc memory_leads {core_pins} {
+  set leads {}
+  foreach record $::memory_clock_pins {
+    lassign $record inst_name pin_name
+    if {$pin_name ne "rclk"} {
+      continue
+    }
+    regexp {(\d+)} $inst_name -> input
+    set scheduler_pins {}
+    foreach pin $core_pins {
+      if {[string match "gen_input\\\[$input\\\].u_scheduler.*" [get_full_name $pin]]} {
+        lappend scheduler_pins $pin
+      }
+    }
+    lappend leads [expr {[mean_arrival $scheduler_pins slow] - [clock_arrival $inst_name/rclk]}]
   }
-  regexp {(\d+)} $inst_name -> input
-  set scheduler_pins {}
-  foreach pin $core_pins {
-    if {[string match "gen_input\\\[$input\\\].u_scheduler.*" [get_full_name $pin]]} {
-      lappend scheduler_pins $pin
+  return $leads
+}
+
+# Feed the memory branch from higher up the root stages until every memory leads its scheduler by 40 ps
+set memory_feed [[$memory_root findITerm A] getNet]
+while {[tcl::mathfunc::min {*}[memory_leads $core_pins]] < 40.0} {
+  set driver {}
+  foreach iterm [$memory_feed getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match core_clock_stage_* [[$iterm getInst] getName]]} {
+      set driver [$iterm getInst]
     }
   }
-  puts [format "memory clocks: %s %.1f ps ahead of its scheduler's registers at the slow corner" $inst_name \
-    [expr {[mean_arrival $scheduler_pins slow] - [clock_arrival $inst_name/rclk]}]]
+  if {$driver eq {}} {
+    break
+  }
+  set memory_feed [[$driver findITerm A] getNet]
+  connect_pin [$memory_root findITerm A] $memory_feed
+  estimate_parasitics -placement
+}
+foreach record [lsearch -all -inline -index 1 $::memory_clock_pins rclk] lead [memory_leads $core_pins] {
+  puts [format "memory clocks: %s %.1f ps ahead of its scheduler's registers at the slow corner, fed from %s" \
+    [lindex $record 0] $lead [$memory_feed getName]]
 }
 
 # Buffer the scan enable again, since the tree and its repairs moved its loads

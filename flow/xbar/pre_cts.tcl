@@ -49,6 +49,21 @@ proc connect_pin {iterm net} {
   }
 }
 
+# Take a buffer out of a clock net again, its loads back on its input net
+proc remove_buffer {buffer} {
+  set feed [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [input_pins $output] {
+    connect_pin $load $feed
+  }
+  set kept [$feed isDoNotTouch]
+  $feed setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  $feed setDoNotTouch $kept
+  odb::dbNet_destroy $output
+}
+
 # Drive some load pins of a clock net from a new buffer at a place, fed from that net
 set ::clock_nets {}
 proc clock_buffer {name master loads x y} {
