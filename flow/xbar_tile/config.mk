@@ -29,9 +29,13 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 
 # Clock tree
-# The tree is built of LVT buffers, which take 50 ps off the insertion delay at SS. The top balances its own
-# registers against that delay, and the derates take about 16% of the top's clock latency from every port path.
-export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+# Every picosecond of insertion is clock latency at the top, where the derates take 10% of it from the port
+# budgets. The hook gives each beat register the strong LVT gate, which drives its leaves without a buffer between.
+# The tree takes only the LVT buffers with the strong input stage, since BUFx4, BUFx8 and BUFx10 are 5 to 15 ps
+# slower at the loads of this tree. A BUFx16f at every leaf took another 3 ps and 2 ps of skew off the built tree.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_tile/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
+  -buf_list {$(foreach size,6f 12f 16f 24,BUFx$(size)_ASAP7_75t_L)}
 
 # Routed repair
 # Setup keeps 5 ps in hand after routing, since sign-off read the routed tile's worst setup path 1.8 ps worse than
