@@ -24,3 +24,6 @@ puts "clock gates: $swapped gates now ICGx8DC_ASAP7_75t_L"
 # Legalize the wider gates before the tree is built
 detailed_placement
 check_placement
+
+# Bound the skew of the tree
+source $::env(PNR_HOOKS)/xbar_tile/clock_tree.tcl
