@@ -17,6 +17,16 @@ set_propagated_clock [all_clocks]
 set ::route_again_later 1
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
+# Repair hold with the two smallest low-threshold buffers, at the cost of setup
+# They give the most FF delay for their area, and the larger ones took twice the area for each picosecond.
+proc repair_hold {} {
+  set large_buffers [get_lib_cells {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+  set_dont_use $large_buffers
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+  unset_dont_use $large_buffers
+}
+
 # Leave the ports out of the shift hold repair, the scan ports aside
 # This session holds both corners, and there the latency of the divided and forwarded test clocks mixes them: the
 # ingress and egress ports read up to 100 ps short of a hold that timing at one corner shows them to meet, and their
@@ -61,7 +71,7 @@ read_sdc $::env(XBAR_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 leave_shift_ports
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+repair_hold
 
 # Find the inputs of the top's own chains in the stitch's list
 set chain_inputs {}
@@ -94,7 +104,7 @@ read_sdc $::env(XBAR_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Mend the last functional hold misses the same way
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+repair_hold
 
 # Mend the slew limits, the scan enable and test mode nets included, then hold once more
 # Sign-off times the slew of the scan enable tree as if scan_en switched, and found 45 of its pins up to 37% over
@@ -104,7 +114,7 @@ repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violati
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+repair_hold
 
 # Trim the scan inputs' hold buffers to what both modes need
 foreach port $chain_inputs {
