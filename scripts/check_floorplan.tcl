@@ -427,8 +427,14 @@ if {$level eq "xbar" && $stage eq "placed"} {
   check_sides {
     in_* west
     out_* any
-    ahb_* east hclk east hresetn east test_* east scan_* east clk east rst_n east
+    ahb_* east hclk east hresetn east test_* east scan_* east clk north rst_n east
   }
+  lassign [pin_centre [$block findBTerm clk]] clock_x
+  set channel_west [lindex [dict get $boxes 1] 2]
+  set channel_east [lindex [dict get $boxes 2] 0]
+  verdict [expr {$clock_x > $channel_west && $clock_x < $channel_east}] \
+    "clk in the channel between tiles 1 and 2 ([format %.2f $clock_x] um, channel [format {%.2f to %.2f} $channel_west $channel_east] um)"
+
   set far {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]

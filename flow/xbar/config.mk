@@ -52,6 +52,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Setup is repaired on the tree with 20 ps in hand, since routing took up to 45 ps from the row buses to the far tiles.
+export SETUP_SLACK_MARGIN = 20
 # The top's tree is built of the same low-threshold buffers as the tile's, so that both track from SS to FF.
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 # Leaf clusters of the top's tree span at most this many microns, and the register clock pins see at most this slew (ps).

@@ -320,12 +320,18 @@ foreach net [$block getNets] {
 }
 puts "clock structure: $frozen tree cells kept as built"
 
-# Repair timing on the built tree
-repair_timing_helper
+# Repair setup on the built tree
+repair_timing_helper -setup
 
-# Repair the remaining hold at the cost of setup
-# The routed repair takes back rounds that trade much setup for hold, so hold is mended here.
+# Repair hold with the two smallest low-threshold buffers, at the cost of setup
+# They give the most FF delay for their area, and low-threshold cells the least SS delay for it. Left free, the
+# repair chose BUFx6f for the ingress paths, at twice the area for each picosecond. The routed repair takes back
+# rounds that trade much setup for hold, so hold is mended here.
+set large_buffers [get_lib_cells {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+set_dont_use $large_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
+unset_dont_use $large_buffers
 detailed_placement
 check_placement -verbose
 
