@@ -185,9 +185,11 @@ $(reports)/3_place_paths.txt: $(results)/3_place.odb flow/common/report_paths.tc
 # Write the views of a hardened level for the level above, one session a corner
 views_database := $(or $(LEVEL_VIEWS_DATABASE),6_final.odb)
 views_dir := $(level_build)/views
-view_libs_SS = $(PLATFORM_SLOW_LIBS)
-view_libs_TT = $(PLATFORM_TYPICAL_LIBS)
-view_libs_FF = $(PLATFORM_FAST_LIBS)
+# The top reads the memory's typical view and the tile's view of the same corner, at every corner.
+view_libs_SS = $(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)
+view_libs_TT = $(PLATFORM_TYPICAL_LIBS) $(subst _SS.lib,_TT.lib,$(LEVEL_LIBS))
+view_libs_FF = $(PLATFORM_FAST_LIBS) $(LEVEL_FAST_LIBS)
+view_level_libs = $(sort $(LEVEL_LIBS) $(LEVEL_FAST_LIBS) $(subst _SS.lib,_TT.lib,$(LEVEL_LIBS)))
 view_files := $(LEVEL_TOP).lef $(foreach corner,SS TT FF,$(LEVEL_TOP)_$(corner).lib) \
               $(if $(filter 6_final.odb,$(views_database)),$(LEVEL_TOP).v $(LEVEL_TOP).spef) $(LEVEL_TOP).sdc
 view_settings = VIEW_DATABASE=$(results)/$(views_database) VIEW_DIR=$(views_dir) VIEW_SDC=$(views_dir)/$(LEVEL).views.sdc \
@@ -201,7 +203,7 @@ $(views_dir)/$(LEVEL).views.sdc: $(LEVEL_SDC)
 	@mkdir -p $(views_dir)
 	grep -v set_driving_cell $< > $@
 
-$(views_dir)/$(LEVEL_TOP)_%.lib: $(results)/$(views_database) $(views_dir)/$(LEVEL).views.sdc scripts/write_views.tcl
+$(views_dir)/$(LEVEL_TOP)_%.lib: $(results)/$(views_database) $(views_dir)/$(LEVEL).views.sdc scripts/write_views.tcl $(view_level_libs)
 	@echo "views: $(LEVEL) $* timing from $(views_database)"
 	$(view_settings) VIEW_CORNER=$* VIEW_LIBS='$(view_libs_$*)' \
 	  $(PNR_COMMAND) scripts/write_views.tcl > $(views_dir)/views_$*.log 2>&1 || { tail -20 $(views_dir)/views_$*.log; exit 1; }
