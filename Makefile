@@ -13,6 +13,7 @@ all: test
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/own.mk
+-include scripts/handoff.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
