@@ -9,7 +9,7 @@ HOLD_LIMIT_PS ?= 10
 HOLD_PHASE_MARGIN_PS ?= 1250
 HOLD_EXTRA_SDC ?=
 
-.PHONY: handoff handoff-level hold-reports hold-reports-level hold-reports-bad
+.PHONY: handoff handoff-level hold-reports hold-reports-level hold-reports-bad pin-table
 
 # Collect each level's views into its hand-off folder
 handoff:
@@ -109,3 +109,14 @@ hold-reports-bad:
 	grep '^hold:' $$log; \
 	if grep -q '^hold: FAIL .*shift_clk0 into shift_clk3' $$log; then echo "hold-reports-bad: PASS, the late phase failed, as it must"; \
 	else echo "hold-reports-bad: FAIL, the late phase failed for another reason"; exit 1; fi
+
+# Write the top's pin and clock tables into the integration notes
+PIN_TABLE_DEF ?= $(BUILD)/xbar/results/3_place.def
+PIN_TABLE_FINAL_DEF ?= $(BUILD)/xbar/results/6_final.def
+
+pin-table:
+	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --final-def $(PIN_TABLE_FINAL_DEF) \
+	  --top-libs $(foreach corner,SS TT FF,$(BUILD)/xbar/views/xbar_$(corner).lib) \
+	  --tile-libs $(foreach corner,SS TT FF,$(BUILD)/xbar_tile/views/xbar_tile_$(corner).lib) \
+	  --tile-lef $(BUILD)/xbar_tile/views/xbar_tile.lef \
+	  --doc doc/integration.rst
