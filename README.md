@@ -62,6 +62,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make bench` | the testbench on the RTL |
 | `make model` | the Murphi models of the credit protocol and the scheduler pipeline |
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
+| `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, the top's power and drop under sustained unicast (`signoff/xbar_unicast.toml`), and the own checks |
 
@@ -76,6 +77,7 @@ balance, clock figures and IR drop in shift) are the project's own scripts.
 - [Implementation plan](doc/plan.rst): pipeline, sizes, floorplan, budgets, clocks and power.
 - [Design review](doc/design_review.rst): faults found in the plan and the tests that cover them.
 - [Integration notes](doc/integration.rst).
+- [Hand-off to chip integration](doc/handoff.rst).
 - [Flow](doc/flow.rst).
 - [Protocol models](doc/model.rst).
 - [Own checks](doc/checks.rst).
