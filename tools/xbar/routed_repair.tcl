@@ -4,6 +4,7 @@
 # The routing stage does not apply the flow's list of barred cells, and its repairs had put delay cells and
 # regular-threshold buffers on the ingress and row-bus paths.
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PNR_HOOKS)/xbar/repair_price.tcl
 
 # Read the functional constraints again on extracted wires
 # The port budgets count from the register nearest the mean clock arrival, and the clock tree stage chose it on
