@@ -321,6 +321,7 @@ foreach net [$block getNets] {
 puts "clock structure: $frozen tree cells kept as built"
 
 # Repair setup on the built tree
+source $::env(PNR_HOOKS)/xbar/repair_price.tcl
 repair_timing_helper -setup
 
 # Repair hold with the two smallest low-threshold buffers, at the cost of setup
