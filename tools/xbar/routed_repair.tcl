@@ -122,6 +122,9 @@ foreach port $chain_inputs {
   dict set scan_hold $port func [scan_input_hold $port 0]
 }
 trim_scan_inputs $scan_hold
+
+# Mend the last setup misses by larger repeaters on their paths
+source $::env(XBAR_UPSIZE_TCL)
 global_route -end_incremental
 
 # Route once more, since extraction drops the router's patches from the database
