@@ -151,8 +151,8 @@ specification and has its test.
 Findings of the layout runs
 ---------------------------
 
-The sign-off runs on the routed layouts found two faults that no reading of
-the plan had raised.
+The runs on the routed layouts found these faults, which no reading of the
+plan had raised.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +185,49 @@ the plan had raised.
        where setup leaves about 60 ps. The ingress registers miss setup by
        up to 167 ps, and the hold buffers reach 8.6% of the top's area
        against 7%.
-     - Open. Moving the ingress leaf buffers to the mean arrival (run 15)
-       made both worse. The second revision of the plan rebuilds the clock
-       tree and counts the window in SS picoseconds (V1 below). Until a run
-       closes it, it is listed in ``signoff/pending``.
+     - Moving the ingress leaf buffers to the mean arrival (run 15) made
+       both worse. The second revision of the plan rebuilds the clock tree
+       and counts the window in SS picoseconds (V1 below): at about 372 ps of
+       latency at SS, with low-threshold hold cells, the worst ingress path
+       is within 1.2 ps of setup with hold met (run 24).
      - runs 9, 12; flat timing (own checks, run 14)
+   * - L3
+     - Row-bus launch registers of all eight inputs kept between the two
+       middle SRAM columns, on the spine's centre line, as the second
+       revision asks: 592 launch registers fanning out to 4,736 tile pins
+       leave that 48 um gap only over the SRAM columns, and the router left
+       14,453 violations at the columns' edges.
+     - The launch stays beside each SRAM. The far-tile row buses are closed
+       by the repair price and by larger repeaters on the last missing
+       paths, a step at the end of the route stage.
+     - run 19 found it; runs 24 and 25 (``runs/011_clock_rebuild``)
+   * - L4
+     - The routing stage's repairs ignore the flow's list of barred cells,
+       and its session holds both corners, where the latency of the divided
+       and forwarded test clocks mixes them. The shift repair read the
+       ingress and egress ports about 100 ps short of a hold that the
+       one-corner timing shows met, and padded them with delay cells: 5,300
+       hold buffers, 11.9% of the cell area, and -154 ps of setup.
+     - The routed repair applies the barred-cell list, leaves the ports
+       (scan ports aside) out of the shift hold repair, and mends hold with
+       the two smallest low-threshold buffers. Port hold in shift is judged
+       by sign-off, one corner at a time.
+     - run 20 found it; run 24 (hold buffers 6.77%)
+   * - L5
+     - The hand-built clock nets took the names of the buffers that drive
+       them. Sign-off reads the layout back as a netlist, where a net and a
+       cell of one name clash: 33 clock nets read without parasitics and the
+       power run stopped.
+     - Each hand-built net takes its buffer's name with the suffix ``_net``.
+     - run 24's sign-off found it; run 25
+   * - L6
+     - The AHB side's multiplexer, whose shift input is the core clock, was
+       hung by the tree builder at a leaf of the core tree, so in shift the
+       AHB registers ran 126 ps behind the core registers that share their
+       chains.
+     - After the tree is built, its input climbs the core tree to the depth
+       that meets the core registers (within 11 ps at SS and 2 ps at FF).
+     - run 23; own clock-figure check
 
 Review of the second revision
 -----------------------------
@@ -224,10 +262,9 @@ says. Tests and runs marked "to come" do not exist yet.
        count from the forwarded ``test_phase[0]``, and the tile's insertion
        delay is cut where its tree allows. The margin is small, so each item
        is measured (*Implementation plan*, Ingress and reset window).
-     - own clock-figure script at SS and FF in both modes after the tree; a
-       run record of the worst ingress and ``rst_n`` paths in both modes,
-       stage by stage, before and after; the top's whole sign-off (all to
-       come)
+     - own clock-figure script at SS and FF in both modes after the tree;
+       the run record of the worst ingress path, stage by stage, before and
+       after (``runs/011_clock_rebuild``); the top's whole sign-off
    * - V2
      - high
      - A fallback gate on the ingress data and ``rst_n`` in test mode: with

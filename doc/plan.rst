@@ -186,7 +186,7 @@ Floorplan
    * - tiles
      - north row tiles 0 to 3 (R0), south row tiles 4 to 7 (MX), west to east, so that every tile's row-bus edge faces the spine
    * - spine
-     - ingress registers at the west edge, the 8 SRAMs in four columns of two, at least 50 um apart with their pins facing the schedulers, row launch registers on the spine's centre line near the die centre, the five clock multiplexers at the die centre, ``xbar_regs`` and the phase divider at the east end
+     - ingress registers at the west edge, the 8 SRAMs in four columns of two, at least 50 um apart with their pins facing the schedulers, row launch registers beside their SRAMs (design review L3), the five clock multiplexers at the die centre, ``xbar_regs`` and the phase divider at the east end
    * - edge bands
      - a few rows of standard cells between each tile row and the die edge, for the ``out_*`` buffers
    * - top pins
@@ -196,13 +196,16 @@ Floorplan
    * - layers
      - tiles M1 to M6, top signals and the clock trunk up to M7, M8 and M9 power only
 
-Row bus *i* is launched from the spine's centre line near the die centre.
-Its farthest pin is that of column 0 in tile 0 (or of column 7 in tile 3, and
-the same in the south row), 175 um along the spine and 43 um across to the
-spine edge, about 220 um in all, which fits one cycle with repeaters on M4
-and M6. A launch register beside its SRAM would be up to about 280 um from
-that pin. The SRAM's derated read and the wire from the outer SRAM columns to
-the centre, up to about 100 um, still fit one cycle into the launch register.
+The second revision launches row bus *i* from the spine's centre line near
+the die centre. Its farthest pin is that of column 0 in tile 0 (or of column
+7 in tile 3, and the same in the south row), 175 um along the spine and 43 um
+across to the spine edge, about 220 um in all, against up to about 280 um
+from a launch register beside its SRAM. The layout keeps the launch register
+beside its SRAM: with all 592 launch registers between the two middle SRAM
+columns, their fanout to the eight tiles could leave that gap only over the
+SRAM columns, and the router did not close (design review L3). The 280 um
+paths fit one cycle once their repeaters are sized for them, which the route
+stage does for the last paths that miss.
 
 The east edge carries 221 pins within the spine: the 95 pins of the AHB-Lite
 port with ``hclk`` and ``hresetn``, the 118 scan pins, and ``rst_n``,
@@ -377,8 +380,11 @@ ps ahead of the scheduler registers, so that the register's clock-to-output
 covers the macro's 50 ps hold. The read address comes from the head pointer
 and beat counter, so only the read enable depends on the issue decision.
 
-Clock gates drive 64 beat flops each. The gate wrapper uses ICGx4 and the
-tree builder buffers below it to keep the 60 ps clock slew limit. Inside the
+Clock gates drive 64 beat flops each. The gate wrapper uses ICGx4, and the
+tile's clock-tree step swaps each beat-register gate for the low-threshold
+ICGx8DC, which drives its leaf buffers directly; with the tree's fast
+low-threshold buffers this takes the tile's insertion delay at SS from about
+191 ps to about 171 ps (run 21). Inside the
 tile the ungated port registers must stay within 30 ps of the tile's mean
 arrival.
 

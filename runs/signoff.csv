@@ -25,18 +25,20 @@ xbar_tile,bench_broadcast_cycles_per_cell,8
 xbar_tile,bench_power_from_ns,29.76
 xbar_tile,bench_power_to_ns,45.12
 xbar_tile,bench_unicast_cycles_per_cell,8
+xbar_tile,bench_unicast_power_from_ns,113.6
+xbar_tile,bench_unicast_power_to_ns,441.28
 xbar_tile,bench_workload_cycles_per_cell,8
 xbar_tile,bench_workload_from_ns,45.12
 xbar_tile,bench_workload_to_ns,527.68
-xbar_tile,cell_area_um2,4724.47
+xbar_tile,cell_area_um2,4757.7
 xbar_tile,core_area_um2,6215.75
 xbar_tile,die_area_um2,6561
 xbar_tile,excepted_endpoints,0
 xbar_tile,exceptions,2
-xbar_tile,hold_slack_ns,0.008918
+xbar_tile,hold_slack_ns,0.003258
 xbar_tile,period_ns,0.64
-xbar_tile,power_mw,10.9781
-xbar_tile,setup_slack_ns,0.003728
-xbar_tile,synth_cells,15943
-xbar_tile,timed_endpoints,38284
-xbar_tile,wire_length_um,138629
+xbar_tile,power_mw,11.9388
+xbar_tile,setup_slack_ns,0.020284
+xbar_tile,synth_cells,15920
+xbar_tile,timed_endpoints,38290
+xbar_tile,wire_length_um,141896

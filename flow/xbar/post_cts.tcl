@@ -213,7 +213,7 @@ puts [format "clock arrivals: AHB registers in shift %+.1f ps slow, %+.1f ps fas
 proc branch_buffer {name master feed x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   connect_pin [$buffer findITerm A] $feed
   [$buffer findITerm Y] connect $net

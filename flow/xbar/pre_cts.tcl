@@ -65,12 +65,14 @@ proc remove_buffer {buffer} {
 }
 
 # Drive some load pins of a clock net from a new buffer at a place, fed from that net
+# The new net takes the buffer's name with a suffix, since a net and a cell of one name clash where the layout is
+# read back as a netlist.
 set ::clock_nets {}
 proc clock_buffer {name master loads x y} {
   set block [ord::get_db_block]
   set feed [[lindex $loads 0] getNet]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach load $loads {
     connect_pin $load $net
@@ -207,8 +209,32 @@ foreach half {0 1} {
   set middle [clock_buffer core_clock_half_$half BUFx16f_ASAP7_75t_L [dict get $half_loads $half] $middle_x $::root_y]
   clock_buffer core_clock_root_$half BUFx16f_ASAP7_75t_L [list [$middle findITerm A]] \
     [expr {$::root_x - 3.0 + 6.0 * $half}] [expr {$::root_y + 1.62}]
-  lappend ::core_clock_halves core_clock_half_$half
+  lappend ::core_clock_halves core_clock_half_${half}_net
   puts "clock structure: core_clock_half_$half drives [llength [dict get $half_loads $half]] loads"
+}
+
+# Buffer each forwarded phase at its pin
+# The general port buffering leaves clock nets alone, and sign-off wants a buffer at every port that switches.
+foreach port [$block getBTerms] {
+  if {![string match test_phase* [$port getName]]} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set plain [string map {[ _ ] {}} [$port getName]]
+  set gate_output {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set gate_output $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${plain}_port_buffer]
+  set inner [odb::dbNet_create $block ${plain}_port_inner]
+  $inner setSigType CLOCK
+  connect_pin $gate_output $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect [$port getNet]
+  put_cell $buffer [expr {double($pin_x) / $unit - 1.0}] [expr {double($pin_y) / $unit}]
+  $buffer setDoNotTouch 1
 }
 
 # Keep the designed nets and their cells out of the tree builder's hands
@@ -244,11 +270,11 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $
   -clk_nets [concat $::core_clock_halves [list [$ahb_net getName]]]]
 
 # Route the long hand-built nets on the top layers
-set ::clock_trunk_nets [list clock_trunk test_clock_trunk]
+set ::clock_trunk_nets [list clock_trunk_net test_clock_trunk_net]
 for {set pair 0} {$pair < 4} {incr pair} {
-  lappend ::clock_trunk_nets tile_clock_root_$pair tile_clock_pair_$pair
+  lappend ::clock_trunk_nets tile_clock_root_${pair}_net tile_clock_pair_${pair}_net
 }
-lappend ::clock_trunk_nets core_clock_root_0 core_clock_root_1
+lappend ::clock_trunk_nets core_clock_root_0_net core_clock_root_1_net
 source $::env(PNR_HOOKS)/xbar/clock_routing.tcl
 global_connect
 detailed_placement
