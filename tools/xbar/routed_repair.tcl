@@ -20,19 +20,25 @@ source $::env(PNR_HOOKS)/routed_repair.tcl
 
 # Repair hold with the two smallest low-threshold buffers, at the cost of setup
 # They give the most FF delay for their area, and the larger ones took twice the area for each picosecond.
-proc repair_hold {} {
+proc repair_hold {{margin {}}} {
+  if {$margin eq {}} {
+    set margin $::env(ROUTED_HOLD_MARGIN)
+  }
   set large_buffers [get_lib_cells {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
     BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
   set_dont_use $large_buffers
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -allow_setup_violations
+  repair_timing -hold -hold_margin $margin -allow_setup_violations
   unset_dont_use $large_buffers
 }
 
-# Leave the ports out of the shift hold repair, the scan ports aside
+# Leave the ports out of the shift hold repair, the scan ports and the ingress credits aside
 # This session holds both corners, and there the latency of the divided and forwarded test clocks mixes them: the
 # ingress and egress ports read up to 100 ps short of a hold that timing at one corner shows them to meet, and their
 # repair cost 4,000 hold buffers and 100 ps of functional setup. Their hold in shift is judged at sign-off, one
 # corner at a time, and the functional repair covers the same paths. The scan ports are trimmed on their own below.
+# The ingress credits are timed in shift against test_phase[0], which leaves the top later than their registers
+# clock, so they need more hold there than in function, and sign-off found three of them 1 ps short; padding their
+# eight paths costs little.
 proc leave_shift_ports {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -42,7 +48,7 @@ proc leave_shift_ports {} {
   }
   set outputs {}
   foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
+    if {![string match scan_out* [get_full_name $port]] && ![string match in_credit* [get_full_name $port]]} {
       lappend outputs $port
     }
   }
@@ -60,7 +66,7 @@ proc leave_shift_ports {} {
 read_sdc $::env(XBAR_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 leave_shift_ports
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_SHIFT_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(ROUTED_EXTRACTION_RULES)] -route_args $::all_args
 
 # Mend the last hold misses in shift on the full extraction, giving up setup
@@ -72,7 +78,7 @@ read_sdc $::env(XBAR_SHIFT_SDC_FILE)
 set_propagated_clock [all_clocks]
 leave_shift_ports
 global_route -start_incremental
-repair_hold
+repair_hold $::env(ROUTED_SHIFT_HOLD_MARGIN)
 
 # Find the inputs of the top's own chains in the stitch's list
 set chain_inputs {}
