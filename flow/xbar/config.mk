@@ -73,3 +73,12 @@ export XBAR_UPSIZE_TCL = $(PROJECT_ROOT)/flow/xbar/upsize_repeaters.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/xbar/final_report.tcl
+
+# Routed repair margins
+# Functional hold is mended on routed wires without a margin. With one, the repair padded every end that met hold
+# narrowly, against crosstalk that no limit asks for: 1,600 buffers, and hold cells at 9.3% of the top's area. The
+# chain hops in shift keep 3 ps, since sign-off read one of them 3.4 ps worse than the flow did. Setup keeps 5 ps,
+# as the tile's does.
+export ROUTED_HOLD_MARGIN = -0.1
+export ROUTED_SHIFT_HOLD_MARGIN = 3
+export ROUTED_SETUP_MARGIN = 5
