@@ -226,7 +226,8 @@ proc branch_buffer {name master feed x y} {
 # The memory needs 50 ps of hold on every input, which its clock-to-output covers only when it is clocked ahead of
 # its scheduler. A buffer at the root drives one buffer beside each memory column, and that one a buffer at each
 # memory, so the branch is three stages deep where the register tree is five to eight. The branch leaves the root
-# net, so no memory wire loads the register tree.
+# net, so no memory wire loads the register tree. Its buffers stand 5 um clear of the memories, since 2 um from
+# memory 7 the static drop at the buffer read 1.93% against 1.9% (run 25).
 set memory_root [branch_buffer memory_clock_root BUFx16f_ASAP7_75t_L $root_net $::root_x [expr {$::root_y - 2.16}]]
 set columns [dict create]
 foreach record $::memory_clock_pins {
@@ -236,7 +237,7 @@ foreach record $::memory_clock_pins {
 }
 set column_index 0
 foreach column_x [lsort -integer [dict keys $columns]] {
-  set x [expr {double($column_x) / $unit - 2.0}]
+  set x [expr {double($column_x) / $unit - 5.0}]
   set column [branch_buffer memory_clock_column_$column_index BUFx12f_ASAP7_75t_L [[$memory_root findITerm Y] getNet] \
     $x $::root_y]
   set pins_of [dict create]
