@@ -9,6 +9,20 @@ set ::scan_strips rows
 set ::scan_not_last {\.u_[a-z_]+_sync\.meta|^u_regs\.(state|request|address_word|access_write|access_data|ahb_hrdata|u_core_ready_sync|u_acknowledge_sync)[^a-z_]}
 source $::env(PROJECT_ROOT)/scripts/scan_stitch.tcl
 
+# Give the first registers of the ingress links and of rst_n the low-threshold scan flop
+# Their paths have a 416 ps budget on each side, and the low-threshold flop's setup time at SS is about 10 ps shorter
+# for a hold time at FF within 1 ps of the regular one's.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(gen_input\[\d+\]\.u_ingress\.beat_|reset_first)} [string map {\\ {}} [$inst getName]]] &&
+      [string match SDFH*_ASAP7_75t_R $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_R _L} $master]]
+    incr swapped
+  }
+}
+puts "port registers: $swapped first registers of the ingress and reset on low-threshold flops"
+
 # Buffer the scan enable
 source $::env(PNR_HOOKS)/scan_enable_tree.tcl
 
