@@ -158,3 +158,63 @@ missing path larger while its endpoint gains and hold holds
 repeaters up a size and the worst setup from -21.0 to -1.2 ps, timed without
 rerouting. The launch from the spine's centre line that the plan asks for
 jammed the router (run 19), and stays undone.
+
+Sign-off of run 25 and the routed margins
+-----------------------------------------
+
+Run 25's whole sign-off passed every check but two: slack and the static
+drop.
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.00383 ns, in_data[214] to
+                 gen_input[3].u_ingress.beat_data[22]$_DFF_P_/D; 59 of 13406
+                 endpoints miss, by 0.06485 ns in all
+                 output_hold/shift/FF: -0.000929 ns, in_credit[4]; 3 of 637
+   FAIL  ir      drop/VDD: 1.9259 % (at most 1.9), 13.5 mV at memory_clock_7
+                 (269.892, 107.73)
+
+Its first try (run 24) had also failed parasitics and power: the hand-built
+clock nets took their buffers' names, which clash where sign-off reads the
+layout back as a netlist (design review L5), and the forwarded phases had no
+port buffer.
+
+The routed repair had padded every functional end that met hold narrowly,
+with 1,607 buffers in one round. Trials on the same placement, each timed by
+``signoff run --only slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routed repair margins
+     - setup SS
+     - hold
+     - hold cells
+   * - 25
+     - hold 3 ps in both modes
+     - -3.8 ps, 59 ends
+     - -0.9 ps (``in_credit``, shift)
+     - 9.25%
+   * - 26
+     - functional hold -0.1 ps
+     - +0.6 ps
+     - -3.5 ps (a chain hop, shift); -0.8 ps (``in_credit``, shift)
+     - 5.41%
+   * - 27
+     - as 26, setup 5 ps, the ingress credits in the shift repair
+     - -1.5 ps, 2 ends
+     - -3.4 ps (the chain hop); -0.4 ps (``in_credit``)
+     - 5.44%
+   * - 28
+     - as 27, shift hold 3 ps
+     - -1.8 ps, 2 ends
+     - +1.3 ps
+     - 5.73%
+
+The last two ends are ingress registers. The low-threshold scan flop has a
+setup time at SS about 10 ps shorter than the regular one (25 against 34 to
+36 ps at these slews) for a hold time at FF within 1 ps, so the first
+registers of the ingress links and of ``rst_n`` take it at placement. The
+memory clock buffers stand 5 um clear of the memories, where the one 2 um
+from memory 7 read the worst drop.

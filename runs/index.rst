@@ -209,3 +209,91 @@ that measures them. Area is standard-cell area without fill or taps.
      - 31,241
      - 3,914
      - ``010_top_signoff_open``
+   * - 18
+     - ``xbar``
+     - clock tree: the rebuilt distribution, one tree below the top multiplexer
+     - -
+     - -
+     - -
+     - n/a
+     - n/a
+     - -
+     - -
+     - ``011_clock_rebuild``
+   * - 19
+     - ``xbar``
+     - routing: row-bus launch registers between the middle memory columns, rejected
+     - -
+     - -
+     - -
+     - 0
+     - 14,453 router
+     - -
+     - -
+     - ``011_clock_rebuild``
+   * - 20
+     - ``xbar``
+     - routing: first routed top on the rebuilt tree
+     - -154.2
+     - -27,605
+     - +3.0
+     - 0
+     - 0
+     - 31,311
+     - 3,947
+     - ``011_clock_rebuild``
+   * - 21
+     - ``xbar_tile``
+     - clock tree trials: ICGx8DC gates, fast buffers, 30 ps skew bound
+     - +10.1 (sign-off)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 20,441
+     - 4,807
+     - ``012_tile_signoff_seven_chains``
+   * - 22
+     - ``xbar_tile``
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +20.3
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 19,810
+     - 4,758
+     - ``012_tile_signoff_seven_chains``
+   * - 23
+     - ``xbar``
+     - routing: barred cells in the routed repair, ports out of the shift repair, small hold buffers
+     - -32.3
+     - -186
+     - +3.1
+     - 0
+     - 0
+     - 28,775
+     - 3,710
+     - ``011_clock_rebuild``
+   * - 24
+     - ``xbar``
+     - routing at the higher repair price
+     - -21.0
+     - -93
+     - +3.1
+     - 0
+     - 0
+     - 28,531
+     - 3,700
+     - ``011_clock_rebuild``
+   * - 25
+     - ``xbar``
+     - repeater upsizing on the route stage; whole sign-off: slack and IR drop fail
+     - -3.8 (sign-off)
+     - -65
+     - -0.9 (shift)
+     - 0
+     - 0
+     - 30,171
+     - 3,803
+     - ``011_clock_rebuild``
