@@ -297,3 +297,36 @@ that measures them. Area is standard-cell area without fill or taps.
      - 30,171
      - 3,803
      - ``011_clock_rebuild``
+   * - 26
+     - ``xbar``
+     - routing, functional hold margin -0.1 ps; sign-off slack only
+     - +0.6 (sign-off)
+     - 0
+     - -3.5 (shift)
+     - 0
+     - 0
+     - 28,376
+     - 3,665
+     - ``011_clock_rebuild``
+   * - 27
+     - ``xbar``
+     - as 26, setup margin 5 ps, ingress credits in the shift repair
+     - -1.5 (sign-off)
+     - -2
+     - -3.4 (shift)
+     - 0
+     - 0
+     - 28,393
+     - 3,663
+     - ``011_clock_rebuild``
+   * - 28
+     - ``xbar``
+     - as 27, shift hold margin 3 ps
+     - -1.8 (sign-off)
+     - -2
+     - +1.3
+     - 0
+     - 0
+     - 28,538
+     - 3,675
+     - ``011_clock_rebuild``
