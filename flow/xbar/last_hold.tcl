@@ -25,5 +25,6 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
   incr hold_ends
 }
 detailed_placement
+estimate_parasitics -placement
 puts [format "last hold: %d ends given a buffer, worst hold %.1f ps" $hold_ends \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
