@@ -6,11 +6,7 @@
 set hold_ends 0
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 4.0] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$setup eq {} || [get_property $setup slack] < 8.0} {
+  if {[get_property $pin is_port] || [get_property $pin slack_max] < 8.0} {
     continue
   }
   set name hold_end_$hold_ends
