@@ -10,17 +10,9 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
     continue
   }
   set name hold_end_$hold_ends
-  set buffer [sta::sta_to_db_inst [insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name \
-    -net_name ${name}_net]]
-
-  # Put the buffer on its register, since the new cell is not placed where its wires are short
-  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$register getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $name -net_name ${name}_net
   incr hold_ends
 }
 detailed_placement
-estimate_parasitics -placement
 puts [format "last hold: %d ends given a buffer, worst hold %.1f ps" $hold_ends \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
