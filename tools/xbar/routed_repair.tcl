@@ -129,8 +129,7 @@ foreach port $chain_inputs {
 }
 trim_scan_inputs $scan_hold
 
-# Mend the last hold misses, then the last setup misses by larger repeaters on their paths
-source $::env(XBAR_LAST_HOLD_TCL)
+# Mend the last setup misses by larger repeaters on their paths
 source $::env(XBAR_UPSIZE_TCL)
 global_route -end_incremental
 
