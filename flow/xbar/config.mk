@@ -70,7 +70,6 @@ export POST_DETAIL_ROUTE_TCL = $(PNR_HOOKS)/xbar/routed_repair.tcl
 export XBAR_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/xbar.shift.sdc
 export XBAR_TRIM_TCL = $(PROJECT_ROOT)/flow/xbar/trim_scan_inputs.tcl
 export XBAR_UPSIZE_TCL = $(PROJECT_ROOT)/flow/xbar/upsize_repeaters.tcl
-export XBAR_LAST_HOLD_TCL = $(PROJECT_ROOT)/flow/xbar/last_hold.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/xbar/final_report.tcl
