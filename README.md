@@ -15,39 +15,27 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
-The tile is **signed off**: its whole sign-off run (run 10) ends `SIGNOFF
-PASS xbar_tile` with 27 checks passed. The top is **not signed off**: its
-last whole run (run 17) passes 29 checks, every one but slack, which stays open in
-`signoff/pending` because the ingress registers and `rst_n` miss setup by up
-to 167 ps at SS (design review L2). The project's own checks fail on the
-top's flat setup, its hold-buffer share and the balance of its two chains
-against the tile chains; each stands in `signoff/pending` with its reason.
-Each figure names its run in the [run table](runs/index.rst).
+The tile is **signed off**: its whole sign-off run with seven scan chains
+and the shorter clock tree (run 22) ends `SIGNOFF PASS xbar_tile` with 27
+checks passed. The top's clock distribution was rebuilt as the plan's second
+revision has it ([record](runs/011_clock_rebuild.rst)): `clk` on the north
+edge, a trunk to the root at the die centre, the five multiplexers there, an
+H to the tile pins and the top's own H with trees below. TOP_STATUS
+Each figure names its run in the [run table](runs/index.rst); open items
+stand in `signoff/pending` with their reasons.
 
 ![Routed top, coloured by input](doc/images/xbar_routed.png)
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 29 checks pass, slack open | 10, 17 |
-| setup slack, routed, sign-off (SS / TT) | 0 | +3.7 ps / +70.1 ps | -167.1 ps / -31.6 ps (fails) | 10, 16 |
-| hold slack, routed, sign-off, both modes | 0 | +8.9 ps | +8.5 ps | 10, 16 |
-| flat timing across the hierarchy (own check) | 0 | n/a | setup -161.2 ps at SS (fails); hold +7.9 ps | 14 |
-| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.29% | 1.78% | 10, 16 |
-| static IR drop under sustained unicast | 1.9% top | not run at the tile | 1.81% | 13 |
-| static IR drop at the shift peak (own check) | 0.5% tile, 1.9% top | 0.083% | 0.259% | 14 |
-| SLVT share of cells | at most 25% | 0% | 0% | 14 |
-| hold buffers, share of cell area | under 7% | 4.85% | 8.58% (fails) | 14 |
-| scan chains within 10% of each other | 10% | 2,366 to 2,367 | 2,103 to 2,367 (12.6%, fails) | 14 |
-| port registers within 30 ps of the mean clock arrival | 30 ps | 8.6 ps | 25.4 ps | 10, 14 |
-| unicast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
-| broadcast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
-| coverage, lines and branches | 90% | 100%, 97.9% | 99.5%, 98.6% | 10, 16 |
-| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 10, 16 |
-| cells (synthesized) | planned 16,000 and 15,000 | 15,943 | 14,652 | 10, 16 |
-| die | tile square, top about 3:2 | 81 x 81 um | 372 x 256 um | 1, 4 |
+TOP_TABLE
 
-RTL freeze: the RTL is frozen at commit `e55ba31`. A later RTL change needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit `e55ba31`. One later change, in
+commit `4efb41b`, comes from the plan's second revision: seven scan chains a
+tile and three in the top, each `test_phase` forwarded from behind its
+multiplexer while shifting, and the AHB side's shift clock taken from the
+core clock. A further RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Using it
 
