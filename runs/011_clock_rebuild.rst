@@ -218,3 +218,33 @@ setup time at SS about 10 ps shorter than the regular one (25 against 34 to
 registers of the ingress links and of ``rst_n`` take it at placement. The
 memory clock buffers stand 5 um clear of the memories, where the one 2 um
 from memory 7 read the worst drop.
+
+Run 29: low-threshold port registers
+------------------------------------
+
+With the first registers of the ingress links and of ``rst_n`` on
+low-threshold flops, the routed top (run 29, commit ``55e4d18``) met setup at
+sign-off in every mode and corner, and missed hold only at FF in ``func``:
+
+.. code-block:: text
+
+   FAIL  slack  hold/func/FF: -0.001425 ns, in_dest[59] to
+                gen_input[7].u_ingress.beat_dest[3]$_DFF_P_/D; 8 of 13364
+                endpoints miss, by 0.003281 ns in all
+   figures: setup_slack_ns=0.004704 hold_slack_ns=-0.001425
+   PASS  power  power_mw=126.51
+   PASS  ir     ir_drop_pct=1.3837 (at most 1.9)
+
+Its clock, as the flow measured it: five root stages; the top's registers at
+353.5 ps and the tiles' at 352.3 ps at SS (219.5 and 225.2 ps at FF); the AHB
+side in shift 25.9 ps behind the core registers at SS (19.5 ps at FF); each
+memory 83 ps ahead of its scheduler. Hold cells take 4.72% of the top's cell
+area and 3.02% of the tile's (own check); the 59 chains are 3.8% apart.
+
+Runs 30 to 32 added a last step to the route stage that put a BUFx2 ahead of
+each register end within 4 ps of hold. Its first form measured the design
+afresh on placement wires, which replaced the routed parasitics, and the
+repeater step after it chased estimated misses (-24.7 ps); without that, the
+184 new buffers still left the repeater step at -11.9 ps where run 29's had
+reached +1.8 ps. The step was taken back, and the eight hold ends stay in
+``signoff/pending``.

@@ -330,3 +330,25 @@ that measures them. Area is standard-cell area without fill or taps.
      - 28,538
      - 3,675
      - ``011_clock_rebuild``
+   * - 29
+     - ``xbar``
+     - low-threshold port registers; sign-off slack, power and IR, then the whole run
+     - +4.7 (sign-off)
+     - 0
+     - -1.4 (FF, 8 ends)
+     - 0
+     - 0
+     - 27,843
+     - 3,625
+     - ``011_clock_rebuild``
+   * - 30 to 32
+     - ``xbar``
+     - a last hold step in the route stage, taken back
+     - -11.9 to -24.7
+     - -956 to -1,044
+     - +3.2
+     - 0
+     - 0
+     - 28,027
+     - 3,651 to 3,661
+     - ``011_clock_rebuild``
