@@ -159,15 +159,20 @@ foreach {check delay} $checks {
   if {$slack >= 0} {
     continue
   }
-  set item "$level:slack:$check/$mode/$corner"
-  set listed 0
+  # Take either sign-off's item or the flow check's own
+  # The flow check extracts the wires itself and can read a path worse than sign-off does, which then lists no
+  # item, so a miss of the flow check's own stands under a key of its own, flow-LEVEL-CHECK-MODE-CORNER.
+  set items [list "$level:slack:$check/$mode/$corner" "flow-$level-$check-$mode-$corner"]
+  set listed {}
   foreach key $pending {
-    if {[string match $key $item]} {
-      set listed 1
+    foreach item $items {
+      if {[string match $key $item]} {
+        set listed $item
+      }
     }
   }
-  if {$listed} {
-    puts "flow check: $item is pending"
+  if {$listed ne {}} {
+    puts "flow check: $listed is pending"
   } else {
     lappend failures [format "%s slack %.1f ps is negative and not pending" $check $slack]
   }
