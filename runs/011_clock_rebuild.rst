@@ -241,6 +241,21 @@ side in shift 25.9 ps behind the core registers at SS (19.5 ps at FF); each
 memory 83 ps ahead of its scheduler. Hold cells take 4.72% of the top's cell
 area and 3.02% of the tile's (own check); the 59 chains are 3.8% apart.
 
+The whole ``signoff run`` with ``--record`` on this layout wrote the top's
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock placement size structure design grid crossings parasitics
+         electrical corners rtl equiv lvs routing macros coverage bench power
+         gatesim ir clocks exceptions constrained sdc mutants drc levels goals
+   OPEN  slack   35 of 36 items passed (hold/func/FF, pending)
+   SIGNOFF OPEN xbar (not signed off): 28 passed; open: slack
+
+Among its figures: power 222.0 mW with the tiles at their own run's power,
+static drop 1.43%, port-register skew 13.7 ps, coverage 99.5% and 98.6%,
+mutants 93.3% and 100%, 14,744 synthesized cells.
+
 Runs 30 to 32 added a last step to the route stage that put a BUFx2 ahead of
 each register end within 4 ps of hold. Its first form measured the design
 afresh on placement wires, which replaced the routed parasitics, and the

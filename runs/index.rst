@@ -332,7 +332,7 @@ that measures them. Area is standard-cell area without fill or taps.
      - ``011_clock_rebuild``
    * - 29
      - ``xbar``
-     - low-threshold port registers; sign-off slack, power and IR, then the whole run
+     - low-threshold port registers; whole sign-off with ``--record``: SIGNOFF OPEN (hold)
      - +4.7 (sign-off)
      - 0
      - -1.4 (FF, 8 ends)

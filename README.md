@@ -20,7 +20,11 @@ and the shorter clock tree (run 22) ends `SIGNOFF PASS xbar_tile` with 27
 checks passed. The top's clock distribution was rebuilt as the plan's second
 revision has it ([record](runs/011_clock_rebuild.rst)): `clk` on the north
 edge, a trunk to the root at the die centre, the five multiplexers there, an
-H to the tile pins and the top's own H with trees below. TOP_STATUS
+H to the tile pins and the top's own H with trees below. The top is **not signed off**: on its routed layout (run 29) sign-off meets
+setup in every mode and corner and the static drop, and misses hold at FF in
+`func` by 1.4 ps on eight ingress registers (whole run: `SIGNOFF OPEN xbar`,
+28 checks passed, slack open); the project's own flat timing
+and top clock-figure checks also miss. Each stands in `signoff/pending`.
 Each figure names its run in the [run table](runs/index.rst); open items
 stand in `signoff/pending` with their reasons.
 
@@ -28,7 +32,24 @@ stand in `signoff/pending` with their reasons.
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-TOP_TABLE
+| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 28 checks pass, slack open (hold) | 22, 29 |
+| setup slack, routed, sign-off (SS) | 0 | +20.3 ps | +4.7 ps | 22, 29 |
+| hold slack, routed, sign-off, both modes | 0 | +3.3 ps | -1.4 ps at FF in `func`, 8 ends (fails) | 22, 29 |
+| flat timing across the hierarchy (own check) | 0 | n/a | setup -23.0 ps at SS, hold -5.3 ps (fails) | 29 |
+| mean clock arrival at the top's registers, SS | at most 380 ps | n/a | 353.5 ps (flow) | 29 |
+| tile registers from that mean, SS / FF | within 10 ps | n/a | -1.2 ps / +5.7 ps (flow, tile view) | 29 |
+| top clock figures (own check) | as above | port registers 4.4 ps from the mean | not measured (fails) | 29 |
+| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.31% | 1.43% | 22, 29 |
+| static IR drop under sustained unicast | 1.9% top | not run at the tile | 1.81%, on an earlier layout; not rerun | 13 |
+| SLVT share of cells | at most 25% | 0% | 0% | 29 |
+| hold buffers, share of cell area | under 7% | 3.02% | 4.72% | 29 |
+| scan chains within 10% of each other | 10% | 1,352 to 1,353 | 59 chains, 1,352 to 1,403 (3.8%) | 29 |
+| unicast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
+| broadcast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
+| coverage, lines and branches | 90% | 100%, 97.9% | 99.5%, 98.6% | 22, 29 |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 22, 29 |
+| power over the power window, tiles included at the top | | 11.94 mW | 222.0 mW | 22, 29 |
+| die | 6,561 um2, 95,232 um2 | 81 x 81 um | 372 x 256 um | 22, 29 |
 
 RTL freeze: the RTL was frozen at commit `e55ba31`. One later change, in
 commit `4efb41b`, comes from the plan's second revision: seven scan chains a
