@@ -182,6 +182,7 @@ proc shift_offset {ahb_pins core_pins} {
 }
 set ahb_input [[clock_cell u_test_clocks.u_ahb_mux.u_mux] findITerm B1]
 set best_net [$ahb_input getNet]
+set leaf_net $best_net
 set best [tcl::mathfunc::max {*}[lmap offset [shift_offset $ahb_pins $core_pins] {expr {abs($offset)}}]]
 set net $best_net
 while {1} {
@@ -204,8 +205,32 @@ while {1} {
   }
 }
 connect_pin $ahb_input $best_net
+
+# Remove the tree buffers that the climb left without a load
+set removed 0
+set net $leaf_net
+while {$net ne $best_net} {
+  set driver {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq {} || [$driver isDoNotTouch]} {
+    break
+  }
+  set dead $net
+  set net [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $dead
+  incr removed
+}
 estimate_parasitics -placement
 lassign [shift_offset $ahb_pins $core_pins] slow fast
+puts "clock structure: $removed tree buffers left without a load removed"
 puts [format "clock arrivals: AHB registers in shift %+.1f ps slow, %+.1f ps fast from the core registers, fed from %s" \
   $slow $fast [$best_net getName]]
 
