@@ -30,15 +30,15 @@ handoff-level: $(handoff_dir)/MANIFEST
 $(handoff_dir)/MANIFEST: $(addprefix $(handoff_dir)/,$(handoff_files)) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --level $(LEVEL) --folder $(handoff_dir) --output $@ $(handoff_files)
 
-$(handoff_dir)/$(LEVEL_TOP).odb: $(results)/6_final.odb
+$(handoff_dir)/$(LEVEL_TOP).odb: $(results)/final.def
+	@mkdir -p $(handoff_dir)
+	cp $(results)/final.odb $@
+
+$(handoff_dir)/$(LEVEL_TOP).def: $(results)/final.def
 	@mkdir -p $(handoff_dir)
 	cp $< $@
 
-$(handoff_dir)/$(LEVEL_TOP).def: $(results)/6_final.odb
-	@mkdir -p $(handoff_dir)
-	cp $(results)/6_final.def $@
-
-$(handoff_dir)/$(LEVEL_TOP).gds: $(results)/6_final.odb
+$(handoff_dir)/$(LEVEL_TOP).gds: $(results)/final.def
 	@mkdir -p $(handoff_dir)
 	cp $(results)/final.gds $@
 
@@ -87,7 +87,7 @@ hold-reports-level:
 	    rm -f $$report.rpt $$report.crossings.tsv; \
 	    if [ $$corner = SS ]; then libs='$(check_libs_SS)'; else libs='$(check_libs_FF)'; fi; \
 	    HOLD_LEVEL=$(LEVEL) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIBS="$$libs" \
-	    HOLD_DATABASE=$(results)/6_final.odb HOLD_SPEF=$(results)/6_final.spef HOLD_SDC=constraints/$(LEVEL).$$mode.sdc \
+	    HOLD_DATABASE=$(results)/final.odb HOLD_SPEF=$(results)/final.spef HOLD_SDC=constraints/$(LEVEL).$$mode.sdc \
 	    HOLD_EXTRA_SDC='$(HOLD_EXTRA_SDC)' HOLD_LIMIT_PS=$(HOLD_LIMIT_PS) HOLD_PHASE_MARGIN_PS=$(HOLD_PHASE_MARGIN_PS) \
 	    HOLD_REPORT=$$report.rpt HOLD_CROSSINGS=$$report.crossings.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_COMMAND) scripts/hold_report.tcl > $$report.log 2>&1; code=$$?; \
@@ -112,7 +112,7 @@ hold-reports-bad:
 
 # Write the top's pin and clock tables into the integration notes
 PIN_TABLE_DEF ?= $(BUILD)/xbar/results/3_place.def
-PIN_TABLE_FINAL_DEF ?= $(BUILD)/xbar/results/6_final.def
+PIN_TABLE_FINAL_DEF ?= $(BUILD)/xbar/results/final.def
 
 pin-table:
 	python3 scripts/pin_table.py --def $(PIN_TABLE_DEF) --final-def $(PIN_TABLE_FINAL_DEF) \

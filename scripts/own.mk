@@ -6,12 +6,12 @@ OWN_LEVELS ?= xbar_tile xbar
 OWN_SEED ?= 1
 
 # Inputs of the checks: the final layouts of both levels
-OWN_TILE_NETLIST ?= $(BUILD)/xbar_tile/results/6_final.v
-OWN_TOP_NETLIST ?= $(BUILD)/xbar/results/6_final.v
+OWN_TILE_NETLIST ?= $(BUILD)/xbar_tile/results/final.v
+OWN_TOP_NETLIST ?= $(BUILD)/xbar/results/final.v
 OWN_TILE_CHAINS ?= $(BUILD)/xbar_tile/results/scan_chains.tsv
 OWN_TOP_CHAINS ?= $(BUILD)/xbar/results/scan_chains.tsv
-OWN_TILE_DEF ?= $(BUILD)/xbar_tile/results/6_final.def
-OWN_TOP_DEF ?= $(BUILD)/xbar/results/6_final.def
+OWN_TILE_DEF ?= $(BUILD)/xbar_tile/results/final.def
+OWN_TOP_DEF ?= $(BUILD)/xbar/results/final.def
 
 # Views of every threshold flavour, so that a netlist with any of them can be read
 own_cell_lefs := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -100,8 +100,8 @@ slvt-share-bad hold-buffers-bad:
 	@$(call own_expect_failure,$(@:-bad=) OWN_LEVELS=xbar_tile OWN_TILE_NETLIST=$(OWN_BUILD)/bad/xbar_tile_$@.v,$(@:-bad=): FAIL xbar_tile,the faulty netlist)
 
 # Flat timing of the top with every tile copy's netlist and parasitics
-OWN_TOP_SPEF ?= $(BUILD)/xbar/results/6_final.spef
-OWN_TILE_SPEF ?= $(BUILD)/xbar_tile/results/6_final.spef
+OWN_TOP_SPEF ?= $(BUILD)/xbar/results/final.spef
+OWN_TILE_SPEF ?= $(BUILD)/xbar_tile/results/final.spef
 FLAT_COMMAND ?= $(PNR_COMMAND)
 own_cell_libs_SS := $(foreach vt,RVT LVT SLVT,$(call slow_libs,$(vt)))
 own_libs_SS := $(own_cell_libs_SS) $(PLATFORM_LIB_DIR)/fakeregfile_128x64.lib

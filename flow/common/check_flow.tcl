@@ -91,10 +91,14 @@ if {$routed} {
       lappend failures "$markers router DRC violations"
     }
   }
-  # Hand the extracted wires to the timer through a parasitics file
+  # Read the wires that OpenROAD extracted from the stage's DEF, as sign-off extracts them
+  # The router's own extraction reads about 11% more capacitance, and put the row bus into tile 4 at -5.5 ps where
+  # sign-off met it by 4.7 ps.
   set spef $::env(CHECK_SPEF)
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
+  if {![file exists $spef]} {
+    puts "flow check: FAIL no parasitics file $spef"
+    exit 1
+  }
   read_spef $spef
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -113,6 +117,9 @@ foreach line [split $sdc_output "\n"] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
+
+  # Read the wires again, since a load that the constraints set is timed wrongly until then
+  read_spef $spef
 }
 
 # Find unconstrained endpoints

@@ -6,7 +6,7 @@ LEVEL_FILES := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_clock_mux.sv rtl/
 LEVEL_SDC := constraints/xbar.func.sdc
 LEVEL_MODES := func shift
 LEVEL_BLACKBOXES := xbar_tile fakeregfile_128x64
-LEVEL_CI_DATABASE := 5_route.odb
+LEVEL_CI_DATABASE := final.odb
 LEVEL_IMAGE_GROUPS := $(foreach input,0 1 2 3 4 5 6 7,^gen_input.$(input).)
 LEVEL_IMAGE_RESOLUTION := 0.4
 
@@ -48,3 +48,6 @@ early-ir: $(BUILD)/xbar/results/2_floorplan.odb
 # Hold on the ingress and reset ports has a window of about 100 ps at SS for about 40 ps at FF. A low-threshold
 # buffer gives 1.9 ps at SS for each picosecond at FF against 2.1 for the regular one, so hold cells eat less of it.
 LEVEL_DONT_USE := BUF*_ASAP7_75t_R
+
+# Timing ECO settings, which only the ECO stage reads
+include $(dir $(lastword $(MAKEFILE_LIST)))eco.mk
