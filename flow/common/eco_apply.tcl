@@ -18,9 +18,12 @@ while {[gets $handle line] >= 0} {
   if {$inst eq "NULL" || $master eq "NULL"} {
     utl::error FLW 846 "The ECO names $name and $twin, which the database does not hold"
   }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {![$inst swapMaster $master]} {
     utl::error FLW 847 "$twin does not fit in place of [[$inst getMaster] getName] at $name"
   }
+  $inst setDoNotTouch $touch
   incr count
 }
 close $handle

@@ -94,7 +94,10 @@ proc cell_of {inst} {
 set swaps [read_table $::env(ECO_SWAPS)]
 foreach row $swaps {
   lassign $row inst cell
+  set touch [[$block findInst $inst] isDoNotTouch]
+  [$block findInst $inst] setDoNotTouch 0
   swap $inst $cell
+  [$block findInst $inst] setDoNotTouch $touch
 }
 puts "eco $step: $kind pass, $::env(ECO_MODE) at $::env(ECO_CORNER), [llength $swaps] swaps applied"
 
@@ -102,7 +105,95 @@ puts "eco $step: $kind pass, $::env(ECO_MODE) at $::env(ECO_CORNER), [llength $s
 set own [expr {$kind eq "hold" ? "min" : "max"}]
 set other [expr {$kind eq "hold" ? "max" : "min"}]
 
+# Return the mean of the early and late arrival of the rising clock edge at a pin
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 849 "No clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Read a block's insertion delay from its timing model, the middle of its early and late clock tree paths
+proc block_insertion {master} {
+  foreach lib $::env(ECO_LIBS) {
+    if {![string match */${master}_$::env(ECO_CORNER).lib $lib]} {
+      continue
+    }
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(\w+\)\s*.\s*values\("([0-9.]+)}]
+      if {![regexp $pattern $text -> value]} {
+        utl::error FLW 850 "No $kind in $lib"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+  }
+  utl::error FLW 851 "No $::env(ECO_CORNER) timing model of $master among the libraries"
+}
+
+# Return the mean clock arrival at every twentieth register of a clock, and at the registers inside the blocks
+proc clock_means {clock} {
+  set pins {}
+  set index 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    if {[incr index] % 20 == 0} {
+      lappend pins $pin
+    }
+  }
+  set top [expr {[tcl::mathop::+ {*}[lmap pin $pins {clock_arrival $pin}]] / [llength $pins]}]
+  set blocks {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst isBlock] && ![string match fakeram* $master] && ![string match fakeregfile* $master]} {
+      lappend blocks [expr {[clock_arrival [get_pins [$inst getName]/clk]] + [block_insertion $master]}]
+    }
+  }
+  set tiles [expr {[llength $blocks] ? [tcl::mathop::+ {*}$blocks] / [llength $blocks] : 0.0}]
+  return [list $top $tiles]
+}
+
 switch $step {
+  clock {
+    # Swap the groups of clock cells one after another, and measure the top's and the tiles' mean arrival each time
+    # A group is a list of cells joined by plus signs. The twins are faster, or slower in a hold pass. Clock cells
+    # are held by the tree's dont-touch, which the swap lifts for them alone.
+    set rows {}
+    set changes {}
+    set groups $::env(ECO_CLOCK_GROUPS)
+    for {set count 0} {$count <= [llength $groups]} {incr count} {
+      if {$count > 0} {
+        foreach inst [split [lindex $groups $count-1] +] {
+          if {[$block findInst $inst] eq "NULL"} {
+            utl::error FLW 853 "No clock cell $inst"
+          }
+          set touch [[$block findInst $inst] isDoNotTouch]
+          [$block findInst $inst] setDoNotTouch 0
+          set cell [cell_of $inst]
+          set twin [twin $cell]
+          if {$twin eq ""} {
+            utl::error FLW 852 "Clock cell $inst ($cell) has no twin to swap to"
+          }
+          swap $inst $twin
+          [$block findInst $inst] setDoNotTouch $touch
+          lappend changes [list $count $inst $twin $cell]
+        }
+      }
+      lassign [clock_means $::env(ECO_CLOCK)] top tiles
+      lappend rows [list $count [format %.2f $top] [format %.2f $tiles]]
+      puts [format "eco clock: %s, %d groups swapped, top registers %.1f ps, tile registers %.1f ps" \
+        $::env(ECO_CLOCK) $count $top $tiles]
+    }
+    write_table $::env(ECO_OUT) $rows
+    write_table $::env(ECO_OUT).swaps $changes
+  }
   find {
     # List each end short of the target and the cells on its worst path, nearest the end first
     set rows {}
@@ -213,6 +304,7 @@ switch $step {
     set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
     foreach row [lreverse $swaps] {
       lassign $row inst twin original
+      [$block findInst $inst] setDoNotTouch 0
       swap $inst $original
     }
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
