@@ -1,63 +1,8 @@
 # Column tile sign-off configuration
 
-include = "signoff/xbar_tile.limits.toml"
-design = "designs/xbar_tile.json"
+include = "signoff/xbar_tile.common.toml"
 
-[files]
-synth = "build/xbar_tile/results/1_synth.v"
-def = "build/xbar_tile/results/final.def"
-gds = "build/xbar_tile/results/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xbar_tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xbar_tile.shift.sdc"]
-
-# Port budgets of the tile, derived in the implementation plan
-[[timing.port]]
-name = ["row_*", "cfg_*", "rst_n"]
-input_ns = [0.0, 0.42]
-
-[[timing.port]]
-name = ["xp_credit*", "stat_cell_sent"]
-output_ns = [0.0, 0.42]
-
-[[timing.port]]
-name = ["out_*"]
-input_ns = [0.0, 0.39]
-output_ns = [0.0, 0.39]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.32]
-output_ns = [0.0, 0.32]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Every pin is driven by a buffer of the top and loads one
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
-
+# Power at the functional peak: the opening burst of the broadcast workload, in which all eight row buses stream
 [power]
 mode = "func"
 from_ns = "power_from_ns"
