@@ -14,6 +14,7 @@ all: test
 -include scripts/checks.mk
 -include scripts/own.mk
 -include scripts/handoff.mk
+-include scripts/ir_maps.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
