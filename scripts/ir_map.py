@@ -79,9 +79,10 @@ def read_nodes(path, rail, volts):
                 except ValueError:
                     fail(f"{path} line {number} is not read: {','.join(row)[:80]}")
                 drop = volts - voltage if rail == "VDD" else voltage
-                # A node more than 0.1 mV past its rail's level means a wrong supply or a swapped file
-                if drop < -1e-4:
-                    fail(f"{path} line {number} lies {-drop * 1e3:.2f} mV beyond the {rail} level of {volts} V")
+                # A node past its rail's level, or halfway to the other rail, means a wrong level or a swapped file
+                if drop < -1e-4 or drop > volts / 2:
+                    fail(f"{path} line {number} lies {drop * 1e3:.2f} mV from the {rail} level of "
+                         f"{volts if rail == 'VDD' else 0} V")
                 nodes.append((x, y, drop, f"{row[0]}/{row[1]}".replace("\\", "")))
     except OSError as error:
         fail(f"cannot read {path}: {error}")

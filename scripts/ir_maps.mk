@@ -39,15 +39,17 @@ ir-maps:
 	if [ $$status -eq 0 ]; then echo "ir-maps: PASS"; else echo "ir-maps: FAIL"; fi; \
 	exit $$status
 
-# Show the map failing on a voltage file cut short in a line, and on one that is missing
+# Show the map failing on a voltage file cut short in a line, on a missing one, and on VSS nodes solved at the supply
+# Arguments: the VDD and VSS files, and a text that the failure prints.
 ir_map_bad = log=$(BUILD)/ir_maps/bad.log; \
-  if python3 scripts/ir_map.py --vdd $(1) --vss $(1) --def $(BUILD)/xbar_tile/results/6_final.def --name bad \
-    --output $(BUILD)/ir_maps/bad.png > $$log 2>&1; then cat $$log; echo "ir-maps-bad: FAIL, $(1) was mapped"; exit 1; fi; \
+  if python3 scripts/ir_map.py --vdd $(1) --vss $(2) --def $(BUILD)/xbar_tile/results/6_final.def --name bad \
+    --output $(BUILD)/ir_maps/bad.png > $$log 2>&1; then cat $$log; echo "ir-maps-bad: FAIL, $(2) was mapped"; exit 1; fi; \
   cat $$log; \
-  grep -q '$(2)' $$log || { echo "ir-maps-bad: FAIL, $(1) failed for another reason"; exit 1; }
+  grep -q '$(3)' $$log || { echo "ir-maps-bad: FAIL, $(2) failed for another reason"; exit 1; }
 
 ir-maps-bad:
 	@mkdir -p $(BUILD)/ir_maps
-	@$(call ir_map_bad,tests/cases/ir_voltage_cut.csv,line 5 is not read)
-	@$(call ir_map_bad,$(BUILD)/ir_maps/missing.csv,cannot read $(BUILD)/ir_maps/missing.csv)
-	@echo "ir-maps-bad: PASS, the cut and the missing file failed, as they must"
+	@$(call ir_map_bad,tests/cases/ir_voltage_cut.csv,tests/cases/ir_voltage_cut.csv,line 5 is not read)
+	@$(call ir_map_bad,$(BUILD)/ir_maps/missing.csv,$(BUILD)/ir_maps/missing.csv,cannot read $(BUILD)/ir_maps/missing.csv)
+	@$(call ir_map_bad,tests/cases/ir_vss_at_supply/VDD.voltage.csv,tests/cases/ir_vss_at_supply/VSS.voltage.csv,VSS.voltage.csv line 2 lies 700.42 mV from the VSS level)
+	@echo "ir-maps-bad: PASS, the cut, the missing and the VSS file at the supply failed, as they must"
