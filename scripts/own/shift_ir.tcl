@@ -67,7 +67,21 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 set worst 0.0
 foreach net {VDD VSS} {
   if {$::env(IR_SOURCES) ne ""} {
-    set feed [list -vsrc [file join [file dirname [lindex $::env(IR_SOURCES) 0]] $net.vsrc]]
+    # Hold each net's sources at its own level, because the bump files give the VSS squares the supply voltage too,
+    # which leaves the drop right but writes every VSS node near 0.7 V.
+    set rail_volts [expr {$net eq "VDD" ? $volts : 0.0}]
+    set given [open [file join [file dirname [lindex $::env(IR_SOURCES) 0]] $net.vsrc]]
+    set held [open $out/$net.vsrc w]
+    foreach line [split [string trim [read $given]] "\n"] {
+      if {[llength [set fields [split $line ,]]] != 4} {
+        puts "shift_ir: source line not read: $line"
+        exit 2
+      }
+      puts $held [join [list {*}[lrange $fields 0 2] $rail_volts] ,]
+    }
+    close $given
+    close $held
+    set feed [list -vsrc $out/$net.vsrc]
   } else {
     set feed [list -source_type STRAPS]
   }
