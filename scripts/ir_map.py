@@ -103,9 +103,10 @@ def read_power(path):
             return float(json.loads(content)["checks"]["power"]["figures"]["power_mw"]["value"])
         except (ValueError, KeyError, TypeError):
             fail(f"{path} gives no power_mw")
-    if match := re.search(r"^shift_ir: \S+ shift power ([0-9.]+) mW", content, re.M):
+    # Take the power that the grid carries, which at the top includes the tiles
+    if match := re.search(r"^shift_ir: \S+ VDD carries ([0-9.]+) mW", content, re.M):
         return float(match[1])
-    fail(f"{path} gives no shift power")
+    fail(f"{path} gives no power on VDD")
 
 
 def colour(fraction):
