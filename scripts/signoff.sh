@@ -34,7 +34,8 @@ step top-layout make final LEVEL=xbar THREADS="${threads}"
 step signoff-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}"
 step signoff-xbar signoff run signoff/xbar.toml -j "${threads}"
 
-# Power and static drop of the top under sustained permutation unicast
+# Power and static drop of both levels under sustained permutation unicast
+step signoff-xbar_tile-unicast signoff run signoff/xbar_tile_unicast.toml -j "${threads}" --only power,ir --out build/signoff/xbar_tile_unicast
 step signoff-xbar-unicast signoff run signoff/xbar_unicast.toml -j "${threads}" --only power,ir --out build/signoff/xbar_unicast
 
 # Run the project's own checks
