@@ -271,7 +271,10 @@ layer resistances. The tile is fed along its M6 supply pins, and the top at
 its own bump sites from ``build/xbar/bumps/``, with each tile given the shift
 power of the tile's run. The drop must be at most 0.5% in the tile and 1.9%
 in the top. Current density is not judged, and the memories draw only what
-their views give for the activity.
+their views give for the activity. The bump files give every square the
+supply voltage, so the check holds the VSS squares at 0 V itself. It writes
+the voltage of every node to ``build/checks/ir/LEVEL/``, which ``make
+ir-maps`` draws (*Hand-off to chip integration*, section IR drop).
 
 Sign-off can compute this drop itself from a second configuration of the
 same design with ``[power] mode = "shift"`` and a workload that shifts. That

@@ -143,10 +143,11 @@ specification and has its test.
      - Power is taken over the opening burst of the broadcast load, when
        all eight row buses stream into empty crosspoints. Sustained
        permutation unicast is checked against the same limit.
-     - ``workload`` window (29.76 to 45.12 ns); unicast power run of the
-       top (run 13: 220.5 mW over 113.6 to 441.3 ns, worst drop 1.81%
-       against 1.9%). The tile's own drop is judged over the broadcast
-       burst only, in which all eight row buses write into it.
+     - ``workload`` window (29.76 to 45.12 ns); unicast power runs of both
+       levels over 113.6 to 441.3 ns on the layouts of runs 22 and 29 (tile
+       12.96 mW, worst drop 0.34% against 0.5%; top 235.4 mW, 1.47%
+       against 1.9%). The tile draws more under unicast than over the
+       broadcast burst (11.94 mW).
 
 Findings of the layout runs
 ---------------------------

@@ -40,7 +40,8 @@ stand in `signoff/pending` with their reasons.
 | tile registers from that mean, SS / FF | within 10 ps | n/a | -1.2 ps / +5.7 ps (flow, tile view) | 29 |
 | top clock figures (own check) | as above | port registers 4.4 ps from the mean | not measured (fails) | 29 |
 | static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.31% | 1.43% | 22, 29 |
-| static IR drop under sustained unicast | 1.9% top | not run at the tile | 1.81%, on an earlier layout; not rerun | 13 |
+| static IR drop under sustained unicast | 0.5% tile, 1.9% top | 0.34% | 1.47% | 22, 29 |
+| static IR drop at the shift peak (own check) | 0.5% tile, 1.9% top | 0.07% | 0.44% | 22, 29 |
 | SLVT share of cells | at most 25% | 0% | 0% | 29 |
 | hold buffers, share of cell area | under 7% | 3.02% | 4.72% | 29 |
 | scan chains within 10% of each other | 10% | 1,352 to 1,353 | 59 chains, 1,352 to 1,403 (3.8%) | 29 |
@@ -73,7 +74,8 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
 | `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
-| `make signoff` | both levels from a clean build, the sign-off command at each level, the top's power and drop under sustained unicast (`signoff/xbar_unicast.toml`), and the own checks |
+| `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), and the own checks |
+| `make ir-maps` | maps of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
 The checks that `signoff` does not make (scan shift simulation, four-state
