@@ -32,7 +32,7 @@ ir-maps:
 	      *) echo "ir-maps: no mode $$mode"; status=1; continue ;; \
 	    esac; \
 	    python3 scripts/ir_map.py --vdd $$folder/VDD.voltage.csv --vss $$folder/VSS.voltage.csv \
-	      --def $(BUILD)/$$level/results/6_final.def --volts $(IR_MAP_VOLTS) --share-pct $$share --power $$power \
+	      --def $(BUILD)/$$level/results/final.def --volts $(IR_MAP_VOLTS) --share-pct $$share --power $$power \
 	      --width $$width --name "$$level $$mode" --output $(IR_MAP_IMAGES)/ir_$${level}_$$mode.png || status=1; \
 	  done; \
 	done; \
@@ -42,7 +42,7 @@ ir-maps:
 # Show the map failing on a voltage file cut short in a line, on a missing one, and on VSS nodes solved at the supply
 # Arguments: the VDD and VSS files, and a text that the failure prints.
 ir_map_bad = log=$(BUILD)/ir_maps/bad.log; \
-  if python3 scripts/ir_map.py --vdd $(1) --vss $(2) --def $(BUILD)/xbar_tile/results/6_final.def --name bad \
+  if python3 scripts/ir_map.py --vdd $(1) --vss $(2) --def $(BUILD)/xbar_tile/results/final.def --name bad \
     --output $(BUILD)/ir_maps/bad.png > $$log 2>&1; then cat $$log; echo "ir-maps-bad: FAIL, $(2) was mapped"; exit 1; fi; \
   cat $$log; \
   grep -q '$(3)' $$log || { echo "ir-maps-bad: FAIL, $(2) failed for another reason"; exit 1; }

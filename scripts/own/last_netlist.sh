@@ -8,7 +8,7 @@ here=$(dirname "$0")
 
 # Take the newest of the final netlist and the layout databases
 # A rerun that has not reached the final stage leaves an older final netlist behind, which no longer counts.
-newest=$(ls -t "$results"/6_final.v "$results"/5_route.odb "$results"/4_cts.odb "$results"/3_place.odb 2> /dev/null | head -n 1 || true)
+newest=$(ls -t "$results"/final.v "$results"/6_final.v "$results"/5_route.odb "$results"/4_cts.odb "$results"/3_place.odb 2> /dev/null | head -n 1 || true)
 if [ -z "$newest" ]; then
   echo "last netlist: $results holds no final netlist and no layout database"
   exit 1
