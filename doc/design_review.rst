@@ -229,6 +229,36 @@ plan had raised.
      - After the tree is built, its input climbs the core tree to the depth
        that meets the core registers (within 11 ps at SS and 2 ps at FF).
      - run 23; own clock-figure check
+   * - L7
+     - The router's own extraction reads about 13% more capacitance and
+       less coupling than OpenROAD's, which sign-off runs. The routed
+       repair therefore saw hold at FF 1.5 ps better and setup at SS up to
+       10 ps worse than sign-off, left eight ingress ends 1.4 ps short of
+       hold, and the flow check read the row bus into tile 4 at -5.5 ps
+       where sign-off met it.
+     - Every step after the final stage reads parasitics that OpenROAD
+       extracts from the DEF with the platform's via resistance. They match
+       sign-off's file exactly. A timing ECO of threshold swaps then mends
+       the last hold and setup misses on those wires.
+     - run 29 found it; run 33 (``runs/013_routed_eco``)
+   * - L8
+     - The clock tree stage levels the top's registers with the tiles' on
+       estimated wires. On the routed top the top's registers came out
+       31 ps behind the tiles' at SS and 7 ps at FF (mean 387 ps at SS
+       against 380), since the tile pins hang on M6 and M7 wires whose
+       delay does not scale with the corner, while the top's branch is
+       mostly buffers. Flat timing, which counts the port budgets from all
+       registers, failed by 28 ps of setup and 12 ps of hold.
+     - The ECO swaps the top's root stages, root and half buffers for
+       faster twins, which gain about three times as much at SS as at FF,
+       and keeps the count that meets the tiles best at both corners.
+     - run 33; own clock-figure and flat timing checks
+   * - L9
+     - The AHB multiplexer's climb up the core tree (L6) left the leaf
+       buffer that had fed it without a load. Its net had no wire, so the
+       clock-figure check stopped on a clock net without parasitics.
+     - The climb removes the buffers that it leaves without a load.
+     - run 33; own clock-figure check
 
 Review of the second revision
 -----------------------------

@@ -109,7 +109,7 @@ $(results)/6_final.odb: $(stamps)/final.sha
 	$(orfs) do-finish do-gds
 
 # Extract the final wires as sign-off does
-# The router's own extraction reads about 11% more capacitance than OpenROAD's, which sign-off runs, so the ECO and
+# The router's own extraction reads about 13% more capacitance than OpenROAD's, which sign-off runs, so the ECO and
 # every check after the final stage read parasitics that OpenROAD extracts from the DEF.
 EXTRACT_COMMAND ?= openroad -no_init -threads $(NUM_CORES) -exit
 extract_scripts := flow/common/extract.tcl flow/common/via_resistance.tcl

@@ -92,7 +92,7 @@ if {$routed} {
     }
   }
   # Read the wires that OpenROAD extracted from the stage's DEF, as sign-off extracts them
-  # The router's own extraction reads about 11% more capacitance, and put the row bus into tile 4 at -5.5 ps where
+  # The router's own extraction reads about 13% more capacitance, and put the row bus into tile 4 at -5.5 ps where
   # sign-off met it by 4.7 ps.
   set spef $::env(CHECK_SPEF)
   if {![file exists $spef]} {
