@@ -118,8 +118,8 @@ extract = EXTRACT_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' EXT
 
 # Mend the last timing misses by an ECO on the routed database, at the levels that ask for one
 eco_dir := $(level_build)/eco
-eco_inputs := flow/common/eco_swap.sh flow/common/eco_swap.tcl flow/common/eco_apply.tcl $(extract_scripts) $(wildcard flow/$(LEVEL)/eco.mk) \
-              $(foreach mode,$(LEVEL_MODES),constraints/$(LEVEL).$(mode).sdc)
+eco_inputs := $(extract_scripts) $(if $(LEVEL_ECO),flow/common/eco_swap.sh flow/common/eco_swap.tcl flow/common/eco_apply.tcl \
+              $(wildcard flow/$(LEVEL)/eco.mk) $(foreach mode,$(LEVEL_MODES),constraints/$(LEVEL).$(mode).sdc))
 
 $(stamps)/eco.sha: $(results)/6_final.odb FORCE
 	@flow/common/stamp.sh $@ $(results)/6_final.odb $(eco_inputs)
