@@ -337,51 +337,40 @@ was given its slew margin:
 Both levels
 -----------
 
-The top is described in *Crossbar top layout*. From a clean build, both
-levels reach routed GDS in about three minutes on 8 threads, the tile's views
-included. The slack below is the flow check's, on extracted wires, one corner
-a session.
+From a clean build on 8 threads, both levels reach routed GDS in about
+4.5 minutes, the tile's views included, and the top's timing ECO takes about
+1.5 minutes (run 34). The top's results by stage, around its ECO, at
+sign-off and in the project's own checks are given in *Crossbar top layout*,
+section Results. The table below sets the sign-off figures of the two levels
+side by side.
 
-.. list-table:: What each level reached
+.. list-table:: Sign-off of each level
    :header-rows: 1
 
    * - figure
-     - ``xbar_tile``
-     - ``xbar``
-   * - setup WNS, TNS (``func``, SS)
-     - +17.8 ps, 0
-     - -197.1 ps, -82.2 ns
-   * - setup WNS (``func``, FF)
-     - +107.9 ps
-     - +24.3 ps
-   * - hold WNS (``func``, SS and FF)
-     - +30.5 ps, +2.8 ps
-     - +25.6 ps, +8.6 ps
-   * - hold WNS (``shift``, SS and FF)
-     - +30.5 ps, +2.8 ps
-     - +25.6 ps, +8.6 ps
-   * - cells, cell area
-     - 20,658, 4,730 um\ :sup:`2`
-     - 30,420, 3,850 um\ :sup:`2`
-   * - utilization of the rows
-     - 76.1%
-     - 9.7%
-   * - hold buffers, share of cell area
-     - 4.0%
-     - 9.1% (4,736 cells)
-   * - global routing overflow
-     - none
-     - 15 tracks over the reduced capacity, none over the real one
-   * - router violations
-     - 0
-     - 0
-   * - run time to GDS
-     - 40 s
-     - 2 to 3 minutes, after the tile
-
-The top misses setup at SS only on paths from its ports and into the tiles,
-as *Crossbar top layout* explains: ``rst_n`` by 197 ps, the ingress links by
-up to 143 ps, the row buses into the tiles by up to 104 ps and the egress
-links by up to 61 ps. The sign-off command agrees (-195 ps at SS, -50 ps at
-TT), and passes the top's hold, clock, electrical, routing, parasitics,
-placement, macro, grid, constraint and exception checks.
+     - ``xbar_tile`` (run 22)
+     - ``xbar`` (run 34)
+   * - worst setup slack, ``func`` at SS
+     - +20.3 ps
+     - +2.1 ps
+   * - worst hold slack at FF
+     - +3.3 ps in both modes
+     - +1.7 ps in ``func``, +6.9 ps in ``shift``
+   * - clock skew
+     - 9.8 ps
+     - 12.4 ps
+   * - port-register skew
+     - 4.4 ps
+     - 6.9 ps
+   * - static drop at the functional peak
+     - 0.31% (limit 0.5%)
+     - 1.48%, 10.4 mV (limit 1.9%)
+   * - placed cells
+     - 19,810
+     - 29,209
+   * - cell area
+     - 4,757.7 um\ :sup:`2`
+     - 3,739.8 um\ :sup:`2`
+   * - wire length
+     - 141,896 um
+     - 643,609 um
