@@ -352,3 +352,25 @@ that measures them. Area is standard-cell area without fill or taps.
      - 28,027
      - 3,651 to 3,661
      - ``011_clock_rebuild``
+   * - 33
+     - ``xbar``
+     - OpenROAD extraction after the final stage, ECO of hold and setup swaps; sign-off ``--only timing``: slack passes
+     - +3.1 (ECO)
+     - 0
+     - +0.9 (ECO)
+     - 0
+     - 0
+     - 28,673
+     - 3,711
+     - ``013_routed_eco``
+   * - 34
+     - ``xbar``
+     - ECO with its clock pass; whole sign-off: 28 passed, ``levels`` and ``record`` failed (tile GDS rewritten, figures moved); own clock figures and flat timing pass
+     - +2.1 (sign-off)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 28,689
+     - 3,740
+     - ``013_routed_eco``
