@@ -131,7 +131,7 @@ puts [format "clock arrivals: east half %+.1f ps behind the west half" [half_off
 # Deepen the top's tree at its root until its registers meet the tiles' registers
 # The tile branch carries the tile's insertion delay below its pins, which the top's tree makes up with buffers
 # between its multiplexer and the tree builder's root. Each stage is kept only while it brings the worse of the two
-# corners closer, and a fifth would mean that the tree needs another shape.
+# corners closer, and more than eight would mean that the tree needs another shape.
 proc balance_error {pins} {
   expr {max(abs([tile_register_arrival slow] - [mean_arrival $pins slow]),
     abs([tile_register_arrival fast] - [mean_arrival $pins fast]))}
