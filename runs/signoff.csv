@@ -8,19 +8,19 @@ xbar,bench_unicast_power_to_ns,441.28
 xbar,bench_workload_cycles_per_cell,8
 xbar,bench_workload_from_ns,45.12
 xbar,bench_workload_to_ns,527.68
-xbar,cell_area_um2,3647.25
+xbar,cell_area_um2,3739.83
 xbar,core_area_um2,94527.9
 xbar,die_area_um2,95232
-xbar,excepted_endpoints,4966
+xbar,excepted_endpoints,4970
 xbar,exceptions,10
-xbar,hold_slack_ns,-0.001425
+xbar,hold_slack_ns,0.001749
 xbar,max_delays_ns,3.78
 xbar,period_ns,0.64
-xbar,power_mw,222.021
-xbar,setup_slack_ns,0.004704
-xbar,synth_cells,14744
+xbar,power_mw,223.021
+xbar,setup_slack_ns,0.002082
+xbar,synth_cells,14714
 xbar,timed_endpoints,28094
-xbar,wire_length_um,636056
+xbar,wire_length_um,643609
 xbar_tile,bench_broadcast_cycles_per_cell,8
 xbar_tile,bench_power_from_ns,29.76
 xbar_tile,bench_power_to_ns,45.12
