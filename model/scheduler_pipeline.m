@@ -6,11 +6,20 @@ const
   BEATS: 2;
   LIMIT: 1;
 
-  -- One slot, one queue cell and two cells an input are what fits in five
-  -- minutes. The second cell of a flow still reuses the slot of the first.
+  -- The run at the design's depth of 2 is made from a copy with this line
+  -- changed.
   XP_DEPTH: 1;
   QUEUE_CELLS: 1;
-  TRAFFIC: 2;
+
+  -- Input 0 offers a third cell, so that at depth 2 it reuses a slot and can
+  -- find its multicast remainder ready behind its own last beat.
+  TRAFFIC_0: 3;
+  TRAFFIC_1: 2;
+
+  -- A cell left in the queue may wait one credit loop of 8 cycles for its
+  -- credit, and its own credit is home 8 cycles after its decision.
+  DRAIN_CYCLES: 16;
+
   CELLS: QUEUE_CELLS + OUTPUTS * XP_DEPTH;
 
 type
@@ -58,19 +67,17 @@ type
     source: input_t;
     slot: slot_t;
     beat: beat_t;
-    discard: boolean;
   end;
 
 var
   cells: array [input_t] of array [cell_t] of cell_record;
   live: array [input_t] of cell_count_t;
-  remaining: array [input_t] of 0..TRAFFIC;
+  queue_count: array [input_t] of 0..QUEUE_CELLS;
+  remaining: array [input_t] of 0..TRAFFIC_0;
 
   address: array [input_t] of stage_record;
   launch: array [input_t] of stage_record;
   tile_input: array [input_t] of stage_record;
-  ready_1: array [input_t] of boolean;
-  ready_2: array [input_t] of boolean;
 
   credits: array [input_t] of array [output_t] of xp_count_t;
   tile_credit: array [input_t] of port_set;
@@ -79,7 +86,6 @@ var
 
   egress: array [output_t] of egress_record;
   round_robin: array [output_t] of input_t;
-  out_enable: array [output_t] of boolean;
   outstanding: array [output_t] of link_count_t;
   neighbor_held: array [output_t] of link_count_t;
   out_credit: array [output_t] of boolean;
@@ -146,6 +152,12 @@ begin
   end;
 end;
 
+function in_stage(stage: stage_record; j: output_t): boolean;
+begin
+  if stage.valid then return stage.dest[j]; end;
+  return false;
+end;
+
 procedure idle(var stage: stage_record);
 begin
   undefine stage;
@@ -159,12 +171,10 @@ begin
   for i: input_t do
     undefine cells[i];
     live[i] := 0;
-    remaining[i] := TRAFFIC;
+    queue_count[i] := 0;
     idle(address[i]);
     idle(launch[i]);
     idle(tile_input[i]);
-    ready_1[i] := false;
-    ready_2[i] := false;
     for j: output_t do
       credits[i][j] := XP_DEPTH;
       tile_credit[i][j] := false;
@@ -177,11 +187,12 @@ begin
       end;
     end;
   end;
+  remaining[0] := TRAFFIC_0;
+  remaining[1] := TRAFFIC_1;
   for j: output_t do
     undefine egress[j];
     egress[j].valid := false;
     round_robin[j] := 0;
-    out_enable[j] := true;
     outstanding[j] := 0;
     neighbor_held[j] := 0;
     out_credit[j] := false;
@@ -209,7 +220,7 @@ begin
   return xp[i][j].data[xp[i][j].pending[0].slot][0];
 end;
 
-procedure egress_cycle();
+procedure egress_cycle(enable: port_set);
 var winner: input_t;
     found: boolean;
     c: cell_t;
@@ -231,7 +242,7 @@ begin
 
     -- grant the next cell for the following cycle
     found := false;
-    if !egress[j].valid & (!out_enable[j] | outstanding[j] < LIMIT) then
+    if !egress[j].valid & (!enable[j] | outstanding[j] < LIMIT) then
       for step: 0..INPUTS - 1 do
         if !found & waiting((round_robin[j] + step) % INPUTS, j) then
           winner := (round_robin[j] + step) % INPUTS;
@@ -254,8 +265,7 @@ begin
       egress[j].source := winner;
       egress[j].slot := xp[winner][j].pending[0].slot;
       egress[j].beat := 0;
-      egress[j].discard := !out_enable[j];
-      if out_enable[j] then
+      if enable[j] then
         outstanding[j] := outstanding[j] + 1;
         neighbor_held[j] := neighbor_held[j] + 1;
       end;
@@ -305,20 +315,22 @@ end;
 
 -- Issue decision and row stream
 
-function can_send(i: input_t; h: cell_t): boolean;
+function can_send(i: input_t; h: cell_t; enable: port_set): boolean;
 begin
   return exists j: output_t do
-    cells[i][h].residue[j] & out_enable[j] & credits[i][j] > 0
+    cells[i][h].residue[j] & enable[j] & credits[i][j] > 0
   end;
 end;
 
-procedure issue_cycle(i: input_t; returned: port_set);
+procedure issue_cycle(i: input_t; returned: port_set; enable: port_set);
 var h: cell_count_t;
     next: stage_record;
+    ready: boolean;
 begin
   -- row stream moves on
   tile_input[i] := launch[i];
   launch[i] := address[i];
+  if launch[i].valid then undefine launch[i].retire; end;
 
   -- sequencer steps to the next beat
   idle(next);
@@ -332,6 +344,7 @@ begin
         if k < live[i] then
           if cells[i][k].retiring then
             cells[i][k].queued := false;
+            queue_count[i] := queue_count[i] - 1;
             cells[i][k].retiring := false;
           end;
         end;
@@ -339,16 +352,15 @@ begin
     end;
   end;
 
-  -- check that a ready head is never held back
-  ready_2[i] := ready_1[i];
+  -- note whether the head could be sent now
   h := head(i);
-  ready_1[i] := false;
-  if h < CELLS then ready_1[i] := can_send(i, h); end;
+  ready := false;
+  if h < CELLS then ready := can_send(i, h, enable); end;
 
   -- decide while the sequencer is free in the next cycle
   if !next.valid & h < CELLS then
     for j: output_t do
-      if cells[i][h].residue[j] & !out_enable[j] then
+      if cells[i][h].residue[j] & !enable[j] then
         cells[i][h].residue[j] := false;
         cells[i][h].owed[j] := false;
       end;
@@ -370,9 +382,16 @@ begin
       if next.retire then cells[i][h].retiring := true; end;
     else
       undefine next.dest;
-      if !any(cells[i][h].residue) then cells[i][h].queued := false; end;
+      if !any(cells[i][h].residue) then
+        cells[i][h].queued := false;
+        queue_count[i] := queue_count[i] - 1;
+      end;
     end;
   end;
+
+  -- The row launch register takes the address stage in the next cycle, so
+  -- an empty stage here would leave the row bus idle two cycles on.
+  assert !ready | next.valid "no idle row bus cycle while the head can be sent";
   address[i] := next;
 
   -- credits from the top credit register count from the next cycle
@@ -389,6 +408,7 @@ begin
   assert live[i] < CELLS "cell table too small";
   remaining[i] := remaining[i] - 1;
   cells[i][live[i]].queued := true;
+  queue_count[i] := queue_count[i] + 1;
   cells[i][live[i]].retiring := false;
   cells[i][live[i]].residue[0] := bitmap != 2;
   cells[i][live[i]].residue[1] := bitmap != 1;
@@ -396,47 +416,73 @@ begin
   live[i] := live[i] + 1;
 end;
 
+-- Idle crosspoints
+
+-- An empty crosspoint with no beat on its way and none being read has two
+-- alike slots, so its write pointer is set back to slot 0 to avoid a copy
+-- of every state for each pointer value.
+procedure rewind(i: input_t; j: output_t);
+begin
+  if xp[i][j].held != 0 then return; end;
+  if exists s: slot_t do exists b: beat_t do xp[i][j].data[s][b] end end then return; end;
+  if in_stage(address[i], j) | in_stage(launch[i], j) | in_stage(tile_input[i], j) then return; end;
+  if egress[j].valid then
+    if egress[j].source = i then return; end;
+  end;
+  xp[i][j].write_slot := 0;
+end;
+
 -- One clock cycle
 
--- Only output 1 is ever disabled, which keeps the run within its time
--- limit while output 0 still carries traffic past a disabled neighbor.
+procedure clock_cycle(arrival_0: 0..3; arrival_1: 0..3; free: port_set; enable: port_set);
+var returned: array [input_t] of port_set;
+begin
+  -- credit registers take the grant of this cycle
+  returned := top_credit;
+  top_credit := tile_credit;
+  for i: input_t do
+    for j: output_t do tile_credit[i][j] := false; end;
+  end;
+  for j: output_t do
+    if egress[j].valid & egress[j].beat = 0 then
+      tile_credit[egress[j].source][j] := true;
+    end;
+  end;
+
+  neighbor_cycle(free);
+  egress_cycle(enable);
+  write_cycle();
+  for i: input_t do
+    issue_cycle(i, returned[i], enable);
+  end;
+
+  arrive(0, arrival_0);
+  arrive(1, arrival_1);
+  for i: input_t do
+    compact(i);
+    for j: output_t do rewind(i, j); end;
+  end;
+end;
+
+-- Software may write an enable in any cycle, so each cycle takes its own
+-- enables and none is kept in the state. Output 0 is never disabled, which
+-- keeps the run short while it still carries traffic past a disabled output.
 ruleset arrival_0: 0..3; arrival_1: 0..3; free_0: boolean; free_1: boolean;
         enable_1: boolean do
   rule "clock"
-    (arrival_0 = 0 | queued_cells(0) < QUEUE_CELLS & remaining[0] > 0)
-    & (arrival_1 = 0 | queued_cells(1) < QUEUE_CELLS & remaining[1] > 0)
+    (arrival_0 = 0 | queue_count[0] < QUEUE_CELLS & remaining[0] > 0)
+    & (arrival_1 = 0 | queue_count[1] < QUEUE_CELLS & remaining[1] > 0)
     & (!free_0 | neighbor_held[0] > 0)
     & (!free_1 | neighbor_held[1] > 0)
   ==>
   var free: port_set;
-      returned: array [input_t] of port_set;
+      enable: port_set;
   begin
     free[0] := free_0;
     free[1] := free_1;
-
-    -- credit registers take the grant of this cycle
-    returned := top_credit;
-    top_credit := tile_credit;
-    for i: input_t do
-      for j: output_t do tile_credit[i][j] := false; end;
-    end;
-    for j: output_t do
-      if egress[j].valid & egress[j].beat = 0 then
-        tile_credit[egress[j].source][j] := true;
-      end;
-    end;
-
-    neighbor_cycle(free);
-    egress_cycle();
-    write_cycle();
-    for i: input_t do
-      issue_cycle(i, returned[i]);
-    end;
-
-    arrive(0, arrival_0);
-    arrive(1, arrival_1);
-    out_enable[1] := enable_1;
-    for i: input_t do compact(i); end;
+    enable[0] := true;
+    enable[1] := enable_1;
+    clock_cycle(arrival_0, arrival_1, free, enable);
   end;
 end;
 
@@ -458,29 +504,68 @@ begin
   return 0;
 end;
 
-invariant "crosspoint credit conservation"
-  forall i: input_t do forall j: output_t do
-    credits[i][j] + xp[i][j].held
-      + (tile_credit[i][j] ? 1 : 0) + (top_credit[i][j] ? 1 : 0)
-      + in_pipe(address[i], j) + in_pipe(launch[i], j) + in_pipe(tile_input[i], j)
-      + at_grant(i, j)
-      = XP_DEPTH
-  end end;
+function credits_conserved(): boolean;
+begin
+  return forall i: input_t do forall j: output_t do
+      credits[i][j] + xp[i][j].held
+        + (tile_credit[i][j] ? 1 : 0) + (top_credit[i][j] ? 1 : 0)
+        + in_pipe(address[i], j) + in_pipe(launch[i], j) + in_pipe(tile_input[i], j)
+        + at_grant(i, j)
+        = XP_DEPTH
+    end end;
+end;
 
-invariant "egress outstanding count matches the neighbor"
-  forall j: output_t do
-    outstanding[j] = neighbor_held[j] + (out_credit[j] ? 1 : 0)
-    & neighbor_held[j] <= LIMIT
+function queue_counted(): boolean;
+begin
+  return forall i: input_t do queue_count[i] = queued_cells(i) end;
+end;
+
+function link_counted(): boolean;
+begin
+  return forall j: output_t do
+      outstanding[j] = neighbor_held[j] + (out_credit[j] ? 1 : 0)
+      & neighbor_held[j] <= LIMIT
+    end;
+end;
+
+invariant "crosspoint credit conservation" credits_conserved();
+invariant "queue count matches the cell table" queue_counted();
+invariant "egress outstanding count matches the neighbor" link_counted();
+
+-- Drain
+
+function drained(): boolean;
+begin
+  return forall i: input_t do
+      live[i] = 0 & !address[i].valid & !launch[i].valid & !tile_input[i].valid
+      & forall j: output_t do credits[i][j] = XP_DEPTH end
+    end
+    & forall j: output_t do !egress[j].valid & outstanding[j] = 0 end;
+end;
+
+-- Traffic stops, both outputs are enabled and each neighbor frees its cell
+-- at once. Everything must then leave within DRAIN_CYCLES.
+rule "drain"
+  !drained()
+==>
+var free: port_set;
+    enable: port_set;
+    cycles: 0..DRAIN_CYCLES;
+begin
+  cycles := 0;
+  while !drained() do
+    assert cycles < DRAIN_CYCLES "drain: a cell or a credit is stuck after traffic stops";
+    for j: output_t do
+      free[j] := neighbor_held[j] > 0;
+      enable[j] := true;
+    end;
+    clock_cycle(0, 0, free, enable);
+    cycles := cycles + 1;
+
+    -- The search may not have reached this state yet, so it is held to the
+    -- invariants here.
+    assert credits_conserved() "crosspoint credit conservation";
+    assert queue_counted() "queue count matches the cell table";
+    assert link_counted() "egress outstanding count matches the neighbor";
   end;
-
-invariant "no idle row bus cycle while the head can be sent"
-  forall i: input_t do ready_2[i] -> launch[i].valid end;
-
--- Progress
-
-liveness "every cell can drain and every credit come home"
-  forall i: input_t do
-    live[i] = 0 & !address[i].valid & !launch[i].valid & !tile_input[i].valid
-    & forall j: output_t do credits[i][j] = XP_DEPTH end
-  end
-  & forall j: output_t do !egress[j].valid & outstanding[j] = 0 end;
+end;
