@@ -7,8 +7,6 @@ const
   QUEUE_CELLS: 2;
   LIMIT: 1;
 
-  -- The design's depth of 2, with three cells an input, takes about nine
-  -- minutes on three threads.
   XP_DEPTH: 2;
 
   -- Each input offers this many cells in a run, which keeps the state
@@ -67,7 +65,6 @@ var
   credits_returning: array [input_t] of array [output_t] of xp_count_t;
   xp: array [input_t] of array [output_t] of crosspoint_record;
 
-  out_enable: array [output_t] of boolean;
   outstanding: array [output_t] of link_count_t;
   neighbor_held: array [output_t] of link_count_t;
   out_credits_returning: array [output_t] of link_count_t;
@@ -160,7 +157,6 @@ begin
     end;
   end;
   for j: output_t do
-    out_enable[j] := true;
     outstanding[j] := 0;
     neighbor_held[j] := 0;
     out_credits_returning[j] := 0;
@@ -203,18 +199,26 @@ end;
 
 -- Issue decision
 
-function head_can_move(i: input_t): boolean;
+function enabled(j: output_t; off: output_t; disabled: 0..2): boolean;
+begin
+  return disabled = 0 | disabled = 1 & j != off;
+end;
+
+function head_can_move(i: input_t; off: output_t; disabled: 0..2): boolean;
 var h: cell_t;
 begin
   h := head(i);
   return exists j: output_t do
-    cells[i][h].residue[j] & (!out_enable[j] | credits[i][j] > 0)
+    cells[i][h].residue[j] & (!enabled(j, off, disabled) | credits[i][j] > 0)
   end;
 end;
 
-ruleset i: input_t do
+-- Software may write the enables at any time, so each decision and each
+-- grant takes any enables and none is kept in the state. A decision sees
+-- no output disabled, only output off, or both.
+ruleset i: input_t; off: output_t; disabled: 0..2 do
   rule "scheduler issues head cell"
-    !row[i].busy & head(i) < CELLS & head_can_move(i)
+    !row[i].busy & head(i) < CELLS & head_can_move(i, off, disabled)
   ==>
   var h: cell_t;
       dest: port_set;
@@ -223,7 +227,7 @@ ruleset i: input_t do
 
     -- mask disabled outputs
     for j: output_t do
-      if cells[i][h].residue[j] & !out_enable[j] then
+      if cells[i][h].residue[j] & !enabled(j, off, disabled) then
         cells[i][h].residue[j] := false;
         cells[i][h].owed[j] := false;
       end;
@@ -293,10 +297,10 @@ end;
 -- Any waiting crosspoint may win, which covers every arbitration order.
 -- A grant takes the whole cell, since cut-through and the slot reads are
 -- timed in the scheduler pipeline model.
-ruleset j: output_t; i: input_t do
+ruleset j: output_t; i: input_t; enable: boolean do
   rule "arbiter grants crosspoint"
     xp[i][j].held > 0 & xp[i][j].pending[0].beats = BEATS
-    & (!out_enable[j] | outstanding[j] < LIMIT)
+    & (!enable | outstanding[j] < LIMIT)
   ==>
   var c: cell_t;
   begin
@@ -312,7 +316,7 @@ ruleset j: output_t; i: input_t do
     cells[i][c].owed[j] := false;
 
     -- start, or discard on a disabled output
-    if out_enable[j] then
+    if enable then
       outstanding[j] := outstanding[j] + 1;
       neighbor_held[j] := neighbor_held[j] + 1;
     end;
@@ -372,17 +376,6 @@ ruleset j: output_t do
   begin
     neighbor_held[j] := 0;
     outstanding[j] := 0;
-  end;
-end;
-
--- Register writes
-
-ruleset j: output_t do
-  rule "output enable toggles"
-    true
-  ==>
-  begin
-    out_enable[j] := !out_enable[j];
   end;
 end;
 
