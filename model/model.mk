@@ -2,15 +2,15 @@
 
 MODEL_DIR := $(BUILD)/model
 MODEL_NAMES := credit_protocol scheduler_pipeline scheduler_pipeline_depth2
-MODEL_THREADS := 3
-MODEL_TIMEOUT := 1500
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
 MODEL_BINS := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 
 # Traffic is finite, so every run ends in a state with nothing left to do.
 # The deadlock check would report it, and the drain and liveness checks
 # cover progress instead.
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection off
-MODEL_CC := cc -O2 -mcx16
+MODEL_CC := cc -O3 -mcx16
 
 .PHONY: model model-mutants
 
