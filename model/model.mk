@@ -23,10 +23,11 @@ $(MODEL_DIR)/%.c: model/%.m model/model.mk | $(MODEL_DIR)
 	$(MODEL_RUMUR) --output $@ $<
 
 # The scheduler pipeline also runs at the design's crosspoint depth of 2,
-# from a run-time copy of the model
+# from a run-time copy of the model with one queue cell
 $(MODEL_DIR)/scheduler_pipeline_depth2.m: model/scheduler_pipeline.m model/model.mk | $(MODEL_DIR)
-	sed 's/^  XP_DEPTH: 1;$$/  XP_DEPTH: 2;/' $< > $@
-	@grep -q '^  XP_DEPTH: 2;$$' $@ || { echo "model: the depth of scheduler_pipeline was not set to 2"; exit 1; }
+	sed -e 's/^  XP_DEPTH: 1;$$/  XP_DEPTH: 2;/' -e 's/^  QUEUE_CELLS: 2;$$/  QUEUE_CELLS: 1;/' $< > $@
+	@grep -q '^  XP_DEPTH: 2;$$' $@ && grep -q '^  QUEUE_CELLS: 1;$$' $@ \
+		|| { echo "model: the depth-2 copy of scheduler_pipeline has the wrong depth or queue"; rm -f $@; exit 1; }
 
 $(MODEL_DIR)/scheduler_pipeline_depth2.c: $(MODEL_DIR)/scheduler_pipeline_depth2.m
 	@echo "model scheduler_pipeline_depth2: generating the verifier"

@@ -6,19 +6,19 @@ const
   BEATS: 2;
   LIMIT: 1;
 
-  -- The run at the design's depth of 2 is made from a copy with this line
-  -- changed.
+  -- The run at the design's depth of 2 is made from a copy with these two
+  -- lines changed. A second queue cell there would not finish in time.
   XP_DEPTH: 1;
-  QUEUE_CELLS: 1;
+  QUEUE_CELLS: 2;
 
   -- Input 0 offers a third cell, so that at depth 2 it reuses a slot and can
   -- find its multicast remainder ready behind its own last beat.
   TRAFFIC_0: 3;
   TRAFFIC_1: 2;
 
-  -- A cell left in the queue may wait one credit loop of 8 cycles for its
-  -- credit, and its own credit is home 8 cycles after its decision.
-  DRAIN_CYCLES: 16;
+  -- Each cell left in the queue may wait one credit loop of 8 cycles for a
+  -- credit, and the last credit is home 8 cycles after its decision.
+  DRAIN_CYCLES: (QUEUE_CELLS + 1) * 8;
 
   CELLS: QUEUE_CELLS + OUTPUTS * XP_DEPTH;
 
