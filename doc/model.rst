@@ -13,64 +13,75 @@ Running the models
 
 You run the models with ``make model``: the credit protocol, the scheduler
 pipeline at depth 1 and the scheduler pipeline at depth 2. Each is turned into
-C by Rumur, compiled with ``cc -O2 -mcx16``, and run on 3 threads under a
-limit of 1,500 s.
-The generated files and logs go to ``build/model/``. A model passes only when
-its verifier exits 0, prints "No error found" and reports a state count, so a
-missing tool, a parse error, a violated property, a failed liveness check or a
-timeout fails the target. The last line reads ``model: N passed, N failed``.
+C by Rumur, compiled with ``cc -O3 -mcx16``, and run on 4 threads under a
+limit of 300 s. The generated files and logs go to ``build/model/``. A model
+passes only when its verifier exits 0, prints "No error found" and reports a
+state count, so a missing tool, a parse error, a violated property, a failed
+liveness or drain check or a timeout fails the target. The last line reads
+``model: N passed, N failed``.
+
+Rumur's deadlock check is off. Every run offers a finite number of cells, so
+it ends in a state where nothing is left to do, which that check would
+report. Progress is checked by the liveness property of the message model and
+by the drain check of the pipeline model instead.
 
 ``make model-mutants`` plants one bug in a copy of a model under
-``build/model/mutants/`` and expects the named check to report it.
+``build/model/mutants/`` and expects the named check to report it. The
+depth-2 mutants start from the run-time copy of the pipeline model.
 
-.. list-table:: Results on 3 threads
+.. list-table:: Results of ``make model`` on 4 threads
    :header-rows: 1
 
    * - model
      - depth
      - queue cells
-     - cells per input
+     - cells offered by inputs 0 and 1
      - states
      - rules fired
      - time
    * - ``credit_protocol``
      - 2
      - 2
-     - 3
-     - 8,462,787
-     - 77,991,259
-     - 462 s
+     - 3 and 3
+     - 2,120,250
+     - 23,485,245
+     - 150 s
    * - ``scheduler_pipeline``
      - 1
-     - 1
      - 2
-     - 519,526
-     - 3,192,288
-     - 138 s
+     - 3 and 2
+     - 1,290,501
+     - 12,180,696
+     - 93 s
    * - ``scheduler_pipeline_depth2``
      - 2
      - 1
-     - 2
-     - 1,472,538
-     - 8,149,160
-     - 424 s
+     - 3 and 2
+     - 3,043,229
+     - 21,909,406
+     - 156 s
 
-All three pass. The credit protocol model runs at the design's crosspoint
-depth of 2 (at depth 1 it had 1,773,909 states in 93 s on 2 threads; depth 2
-did not finish within the first limit of 300 s, which is now 1,500 s). The
-scheduler pipeline model runs at depth 1, where the second cell of a flow
-reuses the slot of the first, and again at depth 2 from a run-time copy
-(``build/model/scheduler_pipeline_depth2.m``), where each of the two cells
-of an input has a slot of its own.
+All three pass. The depth-2 pipeline run is made from a copy of the model
+(``build/model/scheduler_pipeline_depth2.m``) with ``XP_DEPTH`` set to 2 and
+``QUEUE_CELLS`` to 1. Input 0 offers a third cell, so that at depth 2 it
+writes a slot again after its first cell was read from it, and it can find
+the rest of a multicast cell ready while the sequencer sends its last beat.
+With two cells an input, the depth-2 model reached neither case and missed
+two of the planted bugs. At depth 1 the queue holds two cells, so an input
+can also issue two different cells back to back. At depth 2 a second queue
+cell had passed 5.3 million states after 300 s, and was left out.
 
-The planted bugs run on the committed models: the credit protocol's at depth
-2 and the scheduler pipeline's at depth 1, where all six are caught. At
-depth 2 the scheduler pipeline model misses two of them: the read that keeps
-its beat (``read_keeps_beat``), because with two cells an input no slot is
-ever reused, and the decision that waits for a free address stage
-(``decide_when_idle``), whose idle row bus cycle that model did not reach.
-Both were seen surviving in a run of the planted bugs against the depth-2
-copy, and they are why the depth-1 run stays.
+Two changes keep the runs within the limit without leaving out any
+behaviour. Software may write an output enable at any time, so the models no
+longer keep the enables in the state. Each decision and each grant of the
+message model, and each cycle of the pipeline model, takes any setting of
+them, which covers every sequence of writes. This alone took the message
+model from 8,462,787 to 2,120,250 states. In the pipeline model, an empty
+crosspoint with no beat on its way and none being read has its write pointer
+set back to slot 0, because its two slots are then alike. The pipeline model
+also replaces Rumur's liveness check by the drain check below. Rumur proves
+liveness in a single thread after the search, and in the depth-2 model with
+two cells an input that pass took 332 s of a 401 s run on 4 threads.
 
 Credit protocol model
 ---------------------
@@ -85,7 +96,8 @@ every arbitration order. A grant on an enabled output starts the cell on the
 egress link if the outstanding count is below the limit, and a grant on a
 disabled output discards it. Either way a credit message is sent back, and it
 may arrive at any later time. The egress neighbor frees cells and returns
-credits with its own delay. Output enables toggle at any time.
+credits with its own delay. Each decision and each grant sees any setting of
+the output enables.
 
 Each live cell records which outputs it is still owed to. The checks are:
 
@@ -122,52 +134,77 @@ cycle 6 and the top credit register in cycle 7, and the counter holds the
 credit in cycle 8. The next decision of an input is taken while the previous
 cell streams its last beat. A queue slot is freed after the last SRAM read of
 its last issue. The arbiter is round-robin and grants the next cell while the
-egress reads the last beat of the current one. A discarded cell is read out
-over 2 cycles with ``out_valid`` low.
+egress reads the last beat of the current one. A cell granted on a disabled
+output is read out over 2 cycles like any other and is not counted on the
+link.
 
 Every cycle the model chooses an arrival (none, unicast to either output, or
 both) at each input, whether each egress neighbor frees a cell, and the enable
-of output 1. It checks the same credit balance, order, exactly-once and
-liveness properties as the message model, and also that:
+of output 1 for that cycle. It checks the same credit balance, order and
+exactly-once properties as the message model, and also that:
 
 - a slot beat is never written while it holds a beat not yet read,
 - a slot beat is never read before it was written,
 - an input whose head cell could be sent in cycle *t* has a beat on its row
   launch register in cycle *t* + 2, so back-to-back issue leaves no idle cycle
-  on the row bus.
+  on the row bus,
+- the queue count of each input matches the cells in its table.
 
-Output 0 is never disabled here, and there is no ingress, no limit write and
-no ``OUT_CREDIT_CLEAR``.
+The drain check stands in for a liveness property. From every reachable
+state, traffic stops, both outputs are enabled and each neighbor frees its
+cell in every cycle that it holds one. Every queue, register and crosspoint
+must then be empty, every credit home and no cell outstanding within
+(``QUEUE_CELLS`` + 1) x 8 cycles, which is 24 cycles at depth 1 and 16 at
+depth 2. Each cell left in the queue may wait one credit loop of 8 cycles for
+a credit, and the last credit is home 8 cycles after its decision. The
+longest drains found are 22 and 14 cycles. The drain passes through states
+that the search may not have reached yet, so it holds each of them to the
+invariants as well. Since it follows one schedule to the end, a pass also
+shows that an empty state can be reached from every state, without an output
+disable.
 
 Planted bugs
 ------------
 
-Each planted bug was caught, and ``make model-mutants`` repeats the runs.
+``make model-mutants`` catches every planted bug below, each at every depth
+listed. A check that the drain repeats can report from there, as an
+assertion with the name of the invariant.
 
 .. list-table:: Planted bugs
    :header-rows: 1
 
    * - model
      - bug
+     - depth
      - reported as
    * - ``credit_protocol``
      - grant returns two credits
+     - 2
      - invariant "crosspoint credit conservation" failed
    * - ``credit_protocol``
      - masking clears the residue bit but not the owed bit
+     - 2
      - assertion "per-flow order: an older cell is still owed"
    * - ``credit_protocol``
      - credit messages are never delivered
+     - 2
      - liveness property violated
    * - ``scheduler_pipeline``
      - counter adds two credits per return
-     - invariant "crosspoint credit conservation" failed
+     - 1 and 2
+     - "crosspoint credit conservation"
    * - ``scheduler_pipeline``
      - decision waits until the sequencer is idle
-     - invariant "no idle row bus cycle while the head can be sent" failed
+     - 1 and 2
+     - assertion "no idle row bus cycle while the head can be sent"
    * - ``scheduler_pipeline``
      - slot read does not clear the beat
+     - 1 and 2
      - assertion "slot write overtakes a read or overflows the crosspoint"
+   * - ``scheduler_pipeline``
+     - arbiter looks only at the input its pointer names
+     - 1 and 2
+     - assertion "drain: a cell or a credit is stuck after traffic stops"
 
 Decisions for the specification
 -------------------------------
@@ -232,12 +269,14 @@ Each case below follows a counterexample of the models.
 Limits
 ------
 
-Both models reach the design's depth 2 (the pipeline model also runs at
-depth 1, for the planted bugs), with at most 3 cells (message model) or 2
-cells (pipeline model) offered by each input. At depth 2 the pipeline model
-never reuses a slot and misses two of its planted bugs (above). The
-liveness check asks only that an empty state can be reached. It does not show
-that round-robin arbitration is fair, and it may use an output disable to
-empty a queue. Input enables, egress limit writes and beat data are not
-modeled, and the pipeline model never disables output 0. The message model
-uses symmetry reduction over inputs and outputs.
+The message model runs at the design's depth 2 with two queue cells and three
+cells an input. The pipeline model runs at depth 1 with two queue cells and
+at depth 2 with one, and in both, input 0 offers three cells and input 1 two.
+At depth 2, therefore, only input 0 writes a slot a second time, and an input
+never issues two different cells back to back, so the row bus check there
+covers only the rest of a multicast cell. The liveness property of the
+message model asks only that an empty state can be reached, and the drain
+check follows one schedule, so neither shows that round-robin arbitration is
+fair. Input enables, egress limit writes and beat data are not modeled. The
+pipeline model has no ingress and no ``OUT_CREDIT_CLEAR``, and never disables
+output 0. The message model uses symmetry reduction over inputs and outputs.
