@@ -231,8 +231,10 @@ SHIFT_IR_TILE_SOURCES ?=
 
 .PHONY: shift-ir shift-ir-bad
 
+# The top is fed at the bump squares that the early drop analysis of its floorplan writes.
 shift-ir:
 	@$(MAKE) --no-print-directory shift-activity
+	@if echo " $(OWN_LEVELS) " | grep -q ' xbar '; then $(MAKE) --no-print-directory LEVEL=xbar early-ir; fi
 	@status=0; \
 	for level in $(OWN_LEVELS); do \
 	  dir=$(OWN_BUILD)/ir/$$level; \
