@@ -13,7 +13,7 @@ Running the models
 
 You run the models with ``make model``: the credit protocol, the scheduler
 pipeline at depth 1 and the scheduler pipeline at depth 2. Each is turned into
-C by Rumur, compiled with ``cc -O3 -mcx16``, and run on 4 threads under a
+C by Rumur, compiled with ``cc -O2 -mcx16``, and run on 4 threads under a
 limit of 300 s. The generated files and logs go to ``build/model/``. A model
 passes only when its verifier exits 0, prints "No error found" and reports a
 state count, so a missing tool, a parse error, a violated property, a failed
@@ -45,23 +45,24 @@ depth-2 mutants start from the run-time copy of the pipeline model.
      - 3 and 3
      - 2,120,250
      - 23,485,245
-     - 150 s
+     - 204 s
    * - ``scheduler_pipeline``
      - 1
      - 2
      - 3 and 2
      - 1,290,501
      - 12,180,696
-     - 93 s
+     - 142 s
    * - ``scheduler_pipeline_depth2``
      - 2
      - 1
      - 3 and 2
      - 3,043,229
      - 21,909,406
-     - 156 s
+     - 243 s
 
-All three pass. The depth-2 pipeline run is made from a copy of the model
+All three pass, compiled with ``-O2`` while both sign-off runs shared the machine, so the times are
+upper figures. The depth-2 pipeline run is made from a copy of the model
 (``build/model/scheduler_pipeline_depth2.m``) with ``XP_DEPTH`` set to 2 and
 ``QUEUE_CELLS`` to 1. Input 0 offers a third cell, so that at depth 2 it
 writes a slot again after its first cell was read from it, and it can find

@@ -10,7 +10,7 @@ MODEL_BINS := $(addprefix $(MODEL_DIR)/,$(MODEL_NAMES))
 # The deadlock check would report it, and the drain and liveness checks
 # cover progress instead.
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection off
-MODEL_CC := cc -O3 -mcx16
+MODEL_CC := cc -O2 -mcx16
 
 .PHONY: model model-mutants
 
