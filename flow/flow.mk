@@ -162,9 +162,9 @@ endif
 # Draw the placed and the routed level
 layout-image: $(reports)/$(LEVEL)_place.png $(reports)/$(LEVEL)_routed.png
 
-$(reports)/$(LEVEL)_routed.png: $(results)/6_final.odb scripts/layout_image.tcl flow/$(LEVEL)/level.mk
+$(reports)/$(LEVEL)_routed.png: $(results)/final.def scripts/layout_image.tcl flow/$(LEVEL)/level.mk
 	@echo "picture: $(LEVEL) routed"
-	IMAGE_LEFS='$(PLATFORM_LEFS) $(LEVEL_LEFS)' IMAGE_DEF=$(results)/6_final.def IMAGE_FILE=$@ IMAGE_ROUTING=1 \
+	IMAGE_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' IMAGE_DEF=$(results)/final.def IMAGE_FILE=$@ IMAGE_ROUTING=1 \
 	IMAGE_GROUPS='$(LEVEL_IMAGE_GROUPS)' IMAGE_RESOLUTION=$(or $(LEVEL_IMAGE_RESOLUTION),0.2) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(reports)/layout_image_routed.log 2>&1 \
 	  || { tail -20 $(reports)/layout_image_routed.log; exit 1; }
