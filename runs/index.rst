@@ -374,3 +374,25 @@ that measures them. Area is standard-cell area without fill or taps.
      - 28,689
      - 3,740
      - ``013_routed_eco``
+   * - 35
+     - both
+     - whole sign-off of run 34's layouts with ``--record``: SIGNOFF PASS ``xbar_tile`` (27 checks) and ``xbar`` (29 checks)
+     - +2.1 (sign-off)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 28,689
+     - 3,740
+     - ``014_clean_signoff``
+   * - 36
+     - both
+     - ``make signoff`` on a clean checkout of ``c20b617``: SIGNOFF PASS at both levels; own checks pass once rerun with ``a9194ea``
+     - +2.1 (sign-off)
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 28,689
+     - 3,740
+     - ``014_clean_signoff``

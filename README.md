@@ -15,42 +15,41 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
-The tile is **signed off**: its whole sign-off run with seven scan chains
-and the shorter clock tree (run 22) ends `SIGNOFF PASS xbar_tile` with 27
-checks passed. The top's clock distribution was rebuilt as the plan's second
-revision has it ([record](runs/011_clock_rebuild.rst)): `clk` on the north
-edge, a trunk to the root at the die centre, the five multiplexers there, an
-H to the tile pins and the top's own H with trees below. The top is **not signed off**: on its routed layout (run 29) sign-off meets
-setup in every mode and corner and the static drop, and misses hold at FF in
-`func` by 1.4 ps on eight ingress registers (whole run: `SIGNOFF OPEN xbar`,
-28 checks passed, slack open); the project's own flat timing
-and top clock-figure checks also miss. Each stands in `signoff/pending`.
-Each figure names its run in the [run table](runs/index.rst); open items
-stand in `signoff/pending` with their reasons.
+Both levels are **signed off**. A clean checkout's `make signoff` (run 36,
+commit `c20b617`, [record](runs/014_clean_signoff.rst)) rebuilt both levels and gave `SIGNOFF PASS xbar_tile` and
+`SIGNOFF PASS xbar` in `func` and `shift` at SS, TT and FF, and the
+project's own checks passed on the same layouts, once the drop check in
+shift was made to write the top's bump files itself (commit `a9194ea`). The top's timing is closed
+by a timing ECO of threshold swaps on its routed database, which also levels
+its registers with the tiles' on the routed wires
+([record](runs/013_routed_eco.rst)). The pending list is empty. Each figure
+names its run in the [run table](runs/index.rst).
 
 ![Routed top, coloured by input](doc/images/xbar_routed.png)
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-| whole sign-off | `SIGNOFF PASS` | PASS, 27 checks | OPEN: 28 checks pass, slack open (hold) | 22, 29 |
-| setup slack, routed, sign-off (SS) | 0 | +20.3 ps | +4.7 ps | 22, 29 |
-| hold slack, routed, sign-off, both modes | 0 | +3.3 ps | -1.4 ps at FF in `func`, 8 ends (fails) | 22, 29 |
-| flat timing across the hierarchy (own check) | 0 | n/a | setup -23.0 ps at SS, hold -5.3 ps (fails) | 29 |
-| mean clock arrival at the top's registers, SS | at most 380 ps | n/a | 353.5 ps (flow) | 29 |
-| tile registers from that mean, SS / FF | within 10 ps | n/a | -1.2 ps / +5.7 ps (flow, tile view) | 29 |
-| top clock figures (own check) | as above | port registers 4.4 ps from the mean | not measured (fails) | 29 |
-| static IR drop at the functional peak | 0.5% tile, 1.9% top | 0.31% | 1.43% | 22, 29 |
-| static IR drop under sustained unicast | 0.5% tile, 1.9% top | 0.34% | 1.47% | 22, 29 |
-| static IR drop at the shift peak (own check) | 0.5% tile, 1.9% top | 0.07% | 0.44% | 22, 29 |
-| SLVT share of cells | at most 25% | 0% | 0% | 29 |
-| hold buffers, share of cell area | under 7% | 3.02% | 4.72% | 29 |
-| scan chains within 10% of each other | 10% | 1,352 to 1,353 | 59 chains, 1,352 to 1,403 (3.8%) | 29 |
+| whole sign-off, clean checkout | `SIGNOFF PASS` | PASS, 28 checks | PASS, 30 checks | 36 |
+| setup slack, routed, sign-off (SS) | 0 | +20.3 ps | +2.1 ps | 36 |
+| hold slack, routed, sign-off, `func` / `shift` (FF) | 0 | +3.3 / +3.3 ps | +1.7 / +6.9 ps | 36 |
+| flat timing across the hierarchy, setup (SS) / hold (FF), own check | 0 | n/a | +4.6 / +1.4 ps | 36 |
+| mean clock arrival at the top's registers, SS | at most 380 ps | n/a | 364.2 ps | 36 |
+| tile registers from that mean, SS / FF | within 10 ps | n/a | -6.4 to +6.0 / -1.7 to +8.0 ps | 36 |
+| port registers from the mean, SS / FF | within 10 ps | 4.4 ps | 6.7 / 5.8 ps | 36 |
+| shift latency over the functional one, FF | within 40 ps | n/a | 38.1 ps | 36 |
+| static IR drop at the functional peak, worse rail | 0.5% tile, 1.9% top | 0.31% | 1.52% | 36 |
+| static IR drop under sustained unicast, worse rail | 0.5% tile, 1.9% top | 0.34% | 1.64% | 36 |
+| static IR drop at the shift peak, worse rail (own check) | 0.5% tile, 1.9% top | 0.07% | 0.48% | 36 |
+| both levels at 1.25 times the peak, functional / unicast | 3% | 2.29% / 2.47% | | 36 |
+| SLVT share of cells | at most 25% | 0% | 0.04% (11 cells of the ECO) | 36 |
+| hold buffers, share of cell area | under 7% | 3.02% | 5.13% | 36 |
+| scan chains within 10% of each other | 10% | 1,352 to 1,353 | 59 chains, 1,352 to 1,403 (3.8%) | 36 |
 | unicast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
 | broadcast cycles per cell | at most 8.0 | 8.0 | 8.0 | bench |
-| coverage, lines and branches | 90% | 100%, 97.9% | 99.5%, 98.6% | 22, 29 |
-| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 22, 29 |
-| power over the power window, tiles included at the top | | 11.94 mW | 222.0 mW | 22, 29 |
-| die | 6,561 um2, 95,232 um2 | 81 x 81 um | 372 x 256 um | 22, 29 |
+| coverage, lines and branches | 90% | 100%, 97.9% | 99.5%, 98.6% | 36 |
+| mutants caught, all and control | 85%, 70% | 93.3%, 90% | 93.3%, 100% | 36 |
+| power over the power window, tiles included at the top | | 11.94 mW | 223.0 mW | 36 |
+| die | 6,561 um2, 95,232 um2 | 81 x 81 um | 372 x 256 um | 36 |
 
 RTL freeze: the RTL was frozen at commit `e55ba31`. One later change, in
 commit `4efb41b`, comes from the plan's second revision: seven scan chains a
@@ -73,6 +72,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make model` | the Murphi models of the credit protocol and the scheduler pipeline |
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
 | `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
+| `make ir-maps` | pictures and figures of the static drop of both levels in every mode |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), and the own checks |
 | `make ir-maps` | maps of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
@@ -89,6 +89,7 @@ balance, clock figures and IR drop in shift) are the project's own scripts.
 - [Design review](doc/design_review.rst): faults found in the plan and the tests that cover them.
 - [Integration notes](doc/integration.rst).
 - [Hand-off to chip integration](doc/handoff.rst).
+- [Release 1.0](doc/release.rst).
 - [Flow](doc/flow.rst).
 - [Protocol models](doc/model.rst).
 - [Own checks](doc/checks.rst).
