@@ -61,4 +61,9 @@ on the same layouts:
 
 .. code-block:: text
 
-   RELEASE_RESULT
+   signoff run signoff/xbar_tile.toml --release   SIGNOFF PASS xbar_tile: 28 passed
+signoff run signoff/xbar.toml --release        SIGNOFF PASS xbar: 30 passed
+
+``make handoff hold-reports ir-maps`` then filled both hand-off folders on
+the same clone, each with its manifest, and every hold report and drop map
+passed.

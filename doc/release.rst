@@ -1,0 +1,84 @@
+Release 1.0
+===========
+
+Release 1.0 is the crossbar as two hardened levels, the column tile
+``xbar_tile`` and the top ``xbar``, in ASAP7 at 640 ps, built from commit
+``c20b617``, with the own-check fix of ``a9194ea``. You rebuild every file of it from that commit with ``make signoff``
+followed by ``make handoff hold-reports ir-maps``.
+
+Contents
+--------
+
+- The RTL of both levels and its testbench, the protocol models and the
+  constraints of the ``func`` and ``shift`` modes.
+- The flow of both levels: synthesis, scan, floorplan, power grid,
+  placement, clock tree, routing, the routed repair and the top's timing
+  ECO, as scripts, with the sign-off configuration of each level.
+- For each level, in ``build/handoff/LEVEL/``: the routed database, DEF,
+  GDS, LEF abstract, timing models at SS, TT and FF, netlist, parasitics and
+  the constraints of both modes, with a manifest of checksums
+  (*Hand-off to chip integration*).
+- Hold reports of both modes at SS and FF, and maps of the static drop of
+  both levels in every mode (*Hand-off to chip integration*, section IR
+  drop).
+- The integration notes (*Integration notes*) and this page.
+
+Sign-off
+--------
+
+The sign-off command judged both levels in ``func`` and ``shift`` at SS, TT
+and FF, on layouts that a clean checkout rebuilt with ``make signoff``
+(run 36), and the project's own checks passed on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``xbar_tile``
+     - ``xbar``
+   * - verdict
+     - ``SIGNOFF PASS``, 27 checks
+     - ``SIGNOFF PASS``, 29 checks
+   * - setup slack at SS
+     - +20.3 ps
+     - +2.1 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +3.3 and +3.3 ps
+     - +1.7 and +6.9 ps
+   * - static drop at the functional peak
+     - 0.31%
+     - 1.52%
+   * - power over the power window
+     - 11.94 mW
+     - 223.0 mW with the tiles
+   * - cell area, placed cells
+     - 4,758 um\ :sup:`2`, 19,810
+     - 3,740 um\ :sup:`2`, 29,209
+   * - coverage (lines, branches), mutants caught (all, control)
+     - 100%, 97.9%; 93.3%, 90%
+     - 99.5%, 98.6%; 93.3%, 100%
+
+``signoff run --release`` then gave ``SIGNOFF PASS`` at both levels on the
+same layouts, with nothing open (*Run 36*, ``runs/014_clean_signoff.rst``).
+
+Open items
+----------
+
+The pending list is empty. These limits of the release stand:
+
+- The memory ``fakeregfile_128x64`` has a typical view only, so every
+  figure on a memory path and every power and drop figure at the top is an
+  estimate (*Hand-off to chip integration*, Caveats).
+- At 1.25 times its peak, the top's VSS rail alone reaches 1.90% at the
+  functional peak and 2.05% under unicast, above the 1.9% share that the top
+  holds at the measured peak. The specification's 3% for both levels
+  together holds at 2.29% and 2.47%.
+- The tile draws 8.6% more under sustained unicast than over the broadcast
+  burst that the specification names as the functional peak.
+- Sign-off reads the first ingress registers up to 3.8 ps worse in setup
+  than the timing ECO does, so those ends hold 2.1 ps of setup at SS where
+  the ECO aimed at 3 ps.
+- Only TT was solved for static drop. No dynamic drop or current density is
+  judged.
+- The protocol models run at 2 inputs by 2 outputs with 2-beat cells; what
+  they leave out is listed in *Protocol models*, Limits.
