@@ -2,9 +2,12 @@ Release 1.0
 ===========
 
 Release 1.0 is the crossbar as two hardened levels, the column tile
-``xbar_tile`` and the top ``xbar``, in ASAP7 at 640 ps, built from commit
-``c20b617``, with the own-check fix of ``a9194ea``. You rebuild every file of it from that commit with ``make signoff``
-followed by ``make handoff hold-reports ir-maps``.
+``xbar_tile`` and the top ``xbar``, in ASAP7 at 640 ps. Its layouts are those
+that ``make signoff`` built from a clean checkout of commit ``c20b617``
+(run 36). The commits after it change the project's own checks, the protocol
+models and the documents, not the design or its flow, so you rebuild the same
+layouts from the release commit with ``make signoff``, followed by
+``make handoff hold-reports ir-maps``.
 
 Contents
 --------
@@ -59,7 +62,8 @@ and FF, on layouts that a clean checkout rebuilt with ``make signoff``
      - 99.5%, 98.6%; 93.3%, 100%
 
 ``signoff run --release`` then gave ``SIGNOFF PASS`` at both levels on the
-same layouts, with nothing open (*Run 36*, ``runs/014_clean_signoff.rst``).
+same layouts, with nothing open (run record *Clean-checkout sign-off of
+both levels*).
 
 Open items
 ----------
