@@ -5,7 +5,8 @@ Release 1.0 is the crossbar as two hardened levels, the column tile
 ``xbar_tile`` and the top ``xbar``, in ASAP7 at 640 ps. Its layouts are those
 that ``make signoff`` built from a clean checkout of commit ``c20b617``
 (run 36). The commits after it change the project's own checks, the protocol
-models and the documents, not the design or its flow, so you rebuild the same
+models, the layout picture and the documents, not the design or its layout
+stages, so you rebuild the same
 layouts from the release commit with ``make signoff``, followed by
 ``make handoff hold-reports ir-maps``.
 
