@@ -66,8 +66,8 @@ Equivalence
 
 ``make equivalence LEVEL=xbar_tile`` (or ``LEVEL=xbar``) proves the last netlist
 of the level's flow equal to the level's RTL. The last netlist is the newest
-of ``6_final.v`` and the layout databases of the clock tree, routing and
-placement stages, so in CI it is the one that the flow has just made. A
+of ``final.v``, ``6_final.v`` and the layout databases of the clock tree,
+routing and placement stages, so in CI it is the one that the flow has just made. A
 netlist from a database is written by the router, with any net that carries
 a port's name without reaching that port renamed, since the Verilog writer
 would otherwise join the two.
@@ -285,14 +285,9 @@ power window inside it. Until that run exists, this check stands in.
 Results
 -------
 
-The figures below were measured on the routed tile and the routed top, with
-their final netlists, layouts and parasitics. The equivalence, scan shift and
-chain figures come from the layouts with seven chains a tile and three in
-the top, the scan shift with the testbench's scan ports at 7 and 59. The
-other figures come from the layouts before that change, with four chains a
-tile and two in the top. Their clock rows come from the clock distribution
-before its rebuild, and were judged against the earlier limit of 30 ps on
-every port register.
+The figures below were measured in run 36, on the layouts that ``make
+signoff`` built from a clean checkout, with the levels' final netlists,
+layouts and parasitics. Every check passed.
 
 .. list-table:: Tile
    :header-rows: 1
@@ -301,7 +296,7 @@ every port register.
      - figure
      - verdict
    * - equivalence
-     - proved in 5 s
+     - proved
      - pass
    * - scan shift
      - 7 chains of 1,352 and 1,353 flops; 1,595 flops captured, the rest
@@ -311,28 +306,27 @@ every port register.
      - 78 checks, one a cycle
      - pass
    * - SLVT share
-     - 0 of 20,587 cells (RVT 97.5%, LVT 2.5%)
+     - 0 of 19,810 cells
      - pass
    * - hold buffers
-     - 2,436 buffers, 190.4 um\ :sup:`2`, 4.06% of 4,692.7 um\ :sup:`2`
+     - 1,594 buffers, 143.5 um\ :sup:`2`, 3.02% of 4,757.7 um\ :sup:`2`
      - pass
    * - chains
-     - 7 in list order, all on ``clk``, 1,352 and 1,353 flops (0.1%
-       apart), mean hop 1.4 um against a flop spacing of 0.83 um
+     - 7 in list order, all on ``clk``, 1,352 and 1,353 flops
      - pass
    * - utilization
-     - 75.5% of the rows in cells
+     - 76.5% of the rows in cells
      -
    * - clock at SS
-     - insertion 188.5 to 204.1 ps (mean 195.8), skew 15.6 ps, port
-       registers within 6.3 ps of the mean
+     - insertion 173.7 to 183.5 ps (mean 178.8), skew 9.8 ps, port
+       registers within 4.4 ps of the mean
      - pass
    * - clock at FF
-     - insertion 106.2 to 120.5 ps (mean 113.9), skew 14.3 ps, port
-       registers within 5.2 ps of the mean
+     - insertion 102.1 to 110.7 ps (mean 106.8), skew 8.6 ps, port
+       registers within 3.9 ps of the mean
      - pass
    * - drop in shift
-     - 5.85 mW; VDD 1.15 mV (0.16%), VSS 0.91 mV (0.13%)
+     - 6.30 mW; VDD 0.50 mV (0.072%), VSS 0.47 mV (0.067%)
      - pass
 
 .. list-table:: Top
@@ -342,67 +336,62 @@ every port register.
      - figure
      - verdict
    * - equivalence
-     - proved in 4 s, tiles and memories at their pins
+     - proved, tiles and memories at their pins
      - pass
    * - scan shift
-     - 59 chains of 1,352 to 1,403 flops; 16,199 flops captured, 192 of
+     - 59 chains of 1,352 to 1,403 flops; 16,199 flops captured, 64 of
        them unknown, one edge a shift on every chain
      - pass
    * - reset from an unknown state
      - 96 checks on the top netlist and on the RTL
      - pass
    * - flat timing, ``func``
-     - setup -192.3 ps (TNS -78.8 ns) at SS, +26.0 ps at FF; hold +18.5 ps
-       at SS, +2.0 ps at FF
-     - fail
+     - setup +4.6 ps at SS, +89.9 ps at FF; hold +23.7 ps at SS, +1.4 ps
+       at FF
+     - pass
    * - flat timing, ``shift``
-     - setup +395.5 ps at SS, +506.4 ps at FF; hold +26.7 ps at SS,
-       -13.0 ps at FF (TNS -73.6 ps)
-     - fail
+     - setup +105.4 ps at SS, +343.4 ps at FF; hold +19.7 ps at SS,
+       +2.5 ps at FF
+     - pass
    * - SLVT share
-     - 0 of 29,028 cells (RVT 63.0%, LVT 37.0%)
+     - 11 of 29,209 cells (0.04%), all from the timing ECO
      - pass
    * - hold buffers
-     - 3,224 buffers, 225.0 um\ :sup:`2`, 6.15% of 3,658.5 um\ :sup:`2`
+     - 2,326 buffers, 191.9 um\ :sup:`2`, 5.13% of 3,739.8 um\ :sup:`2`
      - pass
    * - chains
      - all 59 in list order and on their phases; lengths 1,352 to 1,403,
        3.8% apart
      - pass
    * - utilization
-     - 12.5% of the rows in cells, 61.5% of the die in cells, taps and
+     - 12.8% of the rows in cells, 61.5% of the die in cells, taps and
        macros
      -
    * - clock ``clk`` at SS
-     - insertion 410.2 to 521.6 ps (mean 490.8), skew 111.5 ps, port
-       registers within 29.4 ps of the mean; tile clock pins at 270 to
-       344 ps
+     - mean arrival 364.2 ps (insertion 286.3 to 369.9 ps); tiles' registers
+       -6.4 to +6.0 ps from the mean; port registers within 6.7 ps
      - pass
    * - clock ``clk`` at FF
-     - insertion 229.3 to 316.2 ps (mean 287.3), skew 86.8 ps, port
-       registers within 27.2 ps of the mean
+     - mean arrival 225.5 ps (170.3 to 231.7 ps); tiles' registers -1.7 to
+       +8.0 ps from the mean; port registers within 5.8 ps
+     - pass
+   * - shift latency at FF
+     - 263.6 ps, 38.1 ps over the functional mean
      - pass
    * - clock ``hclk``
-     - skew 3.9 ps at SS and 3.2 ps at FF, port registers within 2.7 ps
+     - skew 1.9 ps at SS and 2.1 ps at FF, port registers within 1.1 ps
      - pass
    * - drop in shift
-     - 62.6 mW with each tile at 5.85 mW; VDD 1.99 mV (0.28%), VSS 1.92 mV
-       (0.27%)
+     - 66.6 mW with each tile at its own shift power; VDD 3.37 mV (0.48%),
+       VSS 3.35 mV (0.48%)
      - pass
 
-The worst setup path at SS runs from ``rst_n`` to ``reset_first``, whose
-input carries six hold buffers (275 ps). The top timed alone with the tile's
-timing view gives -187.6 ps on the same path, so the miss is the top's own.
-The hold miss in shift at FF is at ``in_credit[4]``, and it comes from the
-flat view: the mean arrival of ``shift_clk0`` now takes in the registers of
-tiles 0 and 1, which arrive about 75 ps after the top's own, and the top
-timed alone holds +8.5 ps there. In ``func`` at FF, hold is 6.5 ps worse
-flat than alone. The top's three chains hold its 4,207 flops as 1,402, 1,402
-and 1,403, which is 3.8% above the tile chains' 1,352 and 1,353.
-
-The checks also reported one loaded net without parasitics in the top, the
-tie net of the phase gates' test enables, which the parasitics name
-``scan_out[32]`` while the netlist calls it ``net_scan_out_32_``.
+Flat timing and the clock figures failed on the layouts before the timing
+ECO (run 29): the top's registers ran 31 ps behind the tiles' at SS on the
+routed wires, and flat timing, which counts the port budgets from the mean
+arrival of all registers, tiles included, read the ports that far off. The
+ECO's clock pass closed both (*Implementation flow*, Final wires and the
+ECO).
 
 Bad inputs
 ----------
