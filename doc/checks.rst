@@ -386,9 +386,9 @@ layouts and parasitics. Every check passed.
        VSS 3.35 mV (0.48%)
      - pass
 
-Flat timing and the clock figures failed on the layouts before the timing
-ECO (run 29): the top's registers ran 31 ps behind the tiles' at SS on the
-routed wires, and flat timing, which counts the port budgets from the mean
+Flat timing and the clock figures failed on the layouts before the ECO's
+clock pass (runs 29 and 33): in run 33 the top's registers ran 31 ps behind
+the tiles' at SS on the routed wires, and flat timing, which counts the port budgets from the mean
 arrival of all registers, tiles included, read the ports that far off. The
 ECO's clock pass closed both (*Implementation flow*, Final wires and the
 ECO).
