@@ -17,6 +17,7 @@ all: test
 -include scripts/ir_maps.mk
 -include tools/sim.mk
 -include tools/checks.mk
+-include eco/drops/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

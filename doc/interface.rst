@@ -326,7 +326,14 @@ not used, and each beat of a burst is served as a single access.
      - WO
      - 0
      - write 1 to bit *i* to clear ``IN_CELLS[i]``, to bit 8+j to clear
-       ``OUT_CELLS[j]``; reads 0
+       ``OUT_CELLS[j]``, and from release 1.1 to bit 16+i to clear
+       ``IN_DROPS[i]``; reads 0
+   * - 0x0A0 + 4i
+     - ``IN_DROPS[i]`` (from release 1.1)
+     - RO
+     - 0
+     - bits 15..0: cells dropped at input *i*, stopping at 0xFFFF; bits
+       31..16 read 0 (see Drop counters)
 
 .. list-table:: Responses
    :header-rows: 1
@@ -347,6 +354,46 @@ a counter cleared in the cycle in which it counts reads 0 afterwards; the
 outstanding count follows the table above. A counter is read as it stands in
 the core cycle that serves the read. Accesses are served one at a time, in
 order.
+
+Drop counters
+~~~~~~~~~~~~~
+
+From release 1.1, ``IN_DROPS[i]`` counts every cell of input *i* that the
+ingress drops with its credit returned at once: the rows of the fate table
+(Ingress links) for an input disabled at beat 0, a zero bitmap, ``eop``
+before beat 7 or beat 7 without ``eop``, a new ``sop`` while a cell is open
+(the open cell), and no free slot. A beat without ``sop`` while no cell is
+open starts no cell and is not counted. In release 1.0 the addresses 0x0A0
+to 0x0BC are unmapped and give ERROR, and bits 23..16 of ``COUNTER_CLEAR``
+are ignored.
+
+- Up to two cells can drop at one input in one cycle: a ``sop`` that is
+  refused (disabled input, zero bitmap, ``eop`` on beat 0 or no free slot)
+  while a cell is open drops both the open cell and the new one. Each
+  counts.
+- The count stops at 0xFFFF however many drops arrive in a cycle: two drops
+  at 0xFFFE give 0xFFFF, and drops at 0xFFFF leave it there. Only a clear
+  or ``rst_n`` brings it back.
+- Lag: let the beat that decides a drop be sampled from the pins at the
+  ``clk`` edge *n*. The drop is registered in the ingress at edge *n*\ +1,
+  beside the register block at edge *n*\ +2, and counted at edge *n*\ +3,
+  two edges later than a counter fed at once by the ingress decision. A
+  read served by the core at edge *n*\ +3 or earlier does not see it; one
+  served at edge *n*\ +4 or later does. Edges are those of ``clk`` at which
+  the core is out of reset.
+- Clear: a write of ``COUNTER_CLEAR`` with bit 16+i set clears
+  ``IN_DROPS[i]`` at the core edge that serves the write. A drop counted at
+  that same edge is lost, so the counter reads 0 afterwards, as for the
+  other counters. Drops counted at later edges count from 0.
+- Reset: ``rst_n`` clears the counters and both registers of the count in
+  flight, so a drop decided in the last cycles before the core reset acts
+  is not counted. ``hresetn`` alone leaves the counters as they stand and
+  drops go on being counted.
+- The first access after each reset ends follows the table First accepting
+  edge after reset: after ``rst_n`` an ``IN_DROPS`` read reads 0 until a
+  drop of a cell whose beat 0 came at edge 3 or later is counted (earlier
+  beats are ignored and cost nothing); after ``hresetn`` alone the first
+  served read gives the count as it stands.
 
 Resets
 ------
