@@ -2,7 +2,7 @@
 # signoff/xbar.toml adds the power run of the functional peak, and signoff/xbar_unicast.toml that of sustained
 # permutation unicast.
 
-include = "signoff/xbar.limits.toml"
+include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml"]
 design = "design.json"
 
 [files]
@@ -10,100 +10,8 @@ synth = "build/xbar/results/1_synth.v"
 def = "build/xbar/results/final.def"
 gds = "build/xbar/results/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/xbar.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xbar.shift.sdc"]
-
-# Budgets of the ports that the specification leaves to the implementation
-[[timing.port]]
-name = ["hresetn"]
-modes = ["func"]
-input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.416]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["test_phase*"]
-modes = ["shift"]
-output_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 0.29]
-output_ns = [0.0, 0.29]
-
-# Every port is driven by a buffer and loads one
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "xbar_tile"
-lef = "build/xbar_tile/views/xbar_tile.lef"
-gds = "build/xbar_tile/results/final.gds"
-lib = { slow = "build/xbar_tile/views/xbar_tile_SS.lib", typical = "build/xbar_tile/views/xbar_tile_TT.lib", fast = "build/xbar_tile/views/xbar_tile_FF.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
-
 # AHB-Lite inputs that the register interface does not use (specification, Register interface)
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells from IDLE and BUSY; every register is a single word, so bursts are served beat by beat and the protection bits change nothing; writes use only the low 16 data bits"
-
-# Clock-domain crossings between hclk and clk (specification, Register interface; plan, Clocks and resets)
-[[crossing]]
-scheme = "synchroniser"
-from = ["hresetn"]
-to = ["u_regs.u_host_ready_sync.meta"]
-reason = "the AHB reset is released at an hclk edge and timed against hclk; its copy into the core domain passes the two-register host-ready synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_reset_n"]
-to = ["u_regs.u_core_ready_sync.meta"]
-reason = "the retimed core reset reaches the AHB side only through the two-register core-ready synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge"]
-reason = "request and acknowledge toggle once an access (a two-phase handshake), each through a two-register synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.address_word", "u_regs.access_data", "u_regs.access_write"]
-reason = "the access is held from the request toggle until the acknowledge returns; the core reads it only while the synchronized request differs from the acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.serve_data", "u_regs.serve_error"]
-reason = "the core writes the read value and error once per request, before it toggles the acknowledge; the AHB side reads them only when the synchronized acknowledge equals the request"

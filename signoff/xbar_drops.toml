@@ -1,0 +1,48 @@
+# Crossbar top, release 1.1: drop counters as a functional ECO
+# Run make drops-sources first, which writes the patched sources and their design file under the build folder.
+
+name = "xbar_drops"
+include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml"]
+design = "build/eco/drops/src/design.json"
+
+[files]
+synth = "build/eco/drops/synth/xbar.v"
+def = "build/eco/drops/results/final.def"
+gds = "build/eco/drops/results/final.gds"
+
+# Power at the functional peak, as for release 1.0
+[power]
+mode = "func"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+macro_mw.fakeregfile_128x64 = 3.0
+
+# AHB-Lite inputs that the register interface does not use (specification, Register interface)
+# Bits 23..16 of the write data are read from release 1.1 on, as the drop counters' clear bits.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells from IDLE and BUSY; every register is a single word, so bursts are served beat by beat and the protection bits change nothing; writes use only the low 24 data bits"
+
+# Layout of release 1.0 held in place
+[frozen]
+start = "build/xbar/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is an ECO on the routed top of release 1.0: the chip keeps its pins and outline, and every released cell stays where it was, so the counters go into free sites and only the nets they touch are routed again"
+# Released cells that the ECO takes out, by name as the frozen check prints them
+# except = []
+
+# ECO size
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Synthesis of the patched top has 904 cells more than that of release 1.0 (15,634 against 14,730)
+# The ECO replaces this bound with an estimate of its own.
+[[goal]]
+figure = "cells_added"
+max = 904
