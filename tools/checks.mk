@@ -3,7 +3,11 @@
 EQCHECK ?= eqcheck
 EQ_BUDGET_S ?= 1800
 EQ_NETLIST ?=
-EQ_DIR = $(OWN_BUILD)/equivalence/$(LEVEL)$(if $(EQ_NETLIST),_given)
+EQ_NAME ?= $(LEVEL)
+EQ_DIR = $(OWN_BUILD)/equivalence/$(EQ_NAME)$(if $(EQ_NETLIST),_given)
+EQ_SOURCES ?=
+EQ_HINTS ?= $(level_build)/synth/stages
+eq_files = $(if $(EQ_SOURCES),$(patsubst rtl/%,$(EQ_SOURCES)/rtl/%,$(LEVEL_FILES)),$(LEVEL_FILES))
 eq_libs = $(realpath $(own_cell_libs_SS) $(LEVEL_LIBS))
 eq_quote = [$(subst $(eval) ,$(comma) ,$(foreach item,$(1),'$(item)'))]
 comma := ,
@@ -20,19 +24,19 @@ eqcheck eqcheck-bad: NUM_CORES = $(OWN_THREADS)
 # The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder
 # with every input one folder below. The scan outputs leave both designs, since the RTL ties them to zero.
 eqcheck:
-	@command -v $(EQCHECK) > /dev/null || { echo "eqcheck: $(EQCHECK) not found"; echo "eqcheck: FAIL $(LEVEL)"; exit 1; }
-	@for lib in $(own_cell_libs_SS) $(LEVEL_LIBS); do [ -f $$lib ] || { echo "eqcheck: $$lib is missing"; echo "eqcheck: FAIL $(LEVEL)"; exit 1; }; done
+	@command -v $(EQCHECK) > /dev/null || { echo "eqcheck: $(EQCHECK) not found"; echo "eqcheck: FAIL $(EQ_NAME)"; exit 1; }
+	@for lib in $(own_cell_libs_SS) $(LEVEL_LIBS); do [ -f $$lib ] || { echo "eqcheck: $$lib is missing"; echo "eqcheck: FAIL $(EQ_NAME)"; exit 1; }; done
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	@echo "eqcheck: $(LEVEL) against its RTL"
+	@echo "eqcheck: $(EQ_NAME) against its RTL"
 	@if [ -n "$(EQ_NETLIST)" ]; then cp $(EQ_NETLIST) $(EQ_DIR)/in/last.v && echo "eqcheck: netlist $(EQ_NETLIST)"; \
 	  else DATABASE_COMMAND='$(PNR_COMMAND)' bash scripts/own/last_netlist.sh $(results) $(EQ_DIR)/in/last.v; fi \
-	  || { echo "eqcheck: FAIL $(LEVEL), no netlist"; exit 1; }
+	  || { echo "eqcheck: FAIL $(EQ_NAME), no netlist"; exit 1; }
 	@python3 scripts/own/drop_ports.py $(EQ_DIR)/in/last.v $(LEVEL_TOP) $(EQ_DIR)/in/net.v scan_out \
-	  || { echo "eqcheck: FAIL $(LEVEL), netlist unread"; exit 1; }
+	  || { echo "eqcheck: FAIL $(EQ_NAME), netlist unread"; exit 1; }
 	@$(SYNTH_EXE) ref --top $(LEVEL_TOP) $(addprefix --lib ,$(eq_libs)) $(addprefix --blackbox ,$(LEVEL_BLACKBOXES)) \
 	  --remove-port scan_out --threads $(OWN_THREADS) --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
-	  $(LEVEL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; echo "eqcheck: FAIL $(LEVEL), no reference"; exit 1; }
-	@if [ -d $(level_build)/synth/stages ]; then cp -r $(level_build)/synth/stages $(EQ_DIR)/in/stages; fi
+	  $(eq_files) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; echo "eqcheck: FAIL $(EQ_NAME), no reference"; exit 1; }
+	@if [ -d "$(EQ_HINTS)" ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages; fi
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -52,8 +56,8 @@ eqcheck:
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_DIR)/job.yaml
 	@cd $$(cd $(EQ_DIR) && pwd -P) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h 'Verdict' run.log | sed 's/^.*\] //'; \
-	  if [ $$status -eq 0 ]; then echo "eqcheck: PASS $(LEVEL) (exit 0)"; \
-	  else tail -5 run.log; echo "eqcheck: FAIL $(LEVEL) (exit $$status)"; exit 1; fi
+	  if [ $$status -eq 0 ]; then echo "eqcheck: PASS $(EQ_NAME) (exit 0)"; \
+	  else tail -5 run.log; echo "eqcheck: FAIL $(EQ_NAME) (exit $$status)"; exit 1; fi
 
 # Show the proof failing on a netlist with one gate changed
 eqcheck-bad:
@@ -61,6 +65,22 @@ eqcheck-bad:
 	@DATABASE_COMMAND='$(PNR_COMMAND)' bash scripts/own/last_netlist.sh $(results) $(OWN_BUILD)/bad/$(LEVEL)_last.v
 	@python3 scripts/own/corrupt_netlist.py gate $(OWN_BUILD)/bad/$(LEVEL)_last.v $(OWN_BUILD)/bad/$(LEVEL)_gate.v
 	@$(call own_expect_failure,eqcheck LEVEL=$(LEVEL) EQ_NETLIST=$(OWN_BUILD)/bad/$(LEVEL)_gate.v,NOT-EQUIVALENT,the changed gate)
+
+# Prove a netlist of release 1.1 equal to the patched RTL
+DROPS_NETLIST ?= $(BUILD)/eco/drops/results/final.v
+
+.PHONY: drops-equivalence drops-equivalence-bad
+
+drops-equivalence: drops-sources
+	@$(MAKE) --no-print-directory eqcheck LEVEL=xbar EQ_NAME=xbar_drops EQ_NETLIST=$(DROPS_NETLIST) EQ_SOURCES=$(DROPS_SRC) \
+	  EQ_HINTS=$(DROPS_BUILD)/synth/stages
+
+# Show it failing on the routed netlist of release 1.0, which lacks the counters
+DROPS_RELEASED_NETLIST ?= $(BUILD)/xbar/results/final.v
+
+drops-equivalence-bad: drops-sources
+	@mkdir -p $(OWN_BUILD)/bad
+	@$(call own_expect_failure,drops-equivalence DROPS_NETLIST=$(DROPS_RELEASED_NETLIST),NOT-EQUIVALENT,the netlist of release 1.0)
 
 # Simulation runs of the netlists, in four states from an unknown start
 own_simulate = $(POPPY) sim --timescale 1ns/1ps -nospecify --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
