@@ -41,8 +41,8 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Synthesis of the patched top has 904 cells more than that of release 1.0 (15,634 against 14,730)
-# The ECO replaces this bound with an estimate of its own.
+# Twice the estimate of 1,300 added cells that was made before the first ECO run (Release 1.1: drop counters,
+# Estimate)
 [[goal]]
 figure = "cells_added"
-max = 904
+max = 2600
