@@ -29,6 +29,10 @@ step() {
 step signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_tile_function
 step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_function
 
+# Check the function of release 1.1 on its patched sources
+step drops-sources make drops-sources
+step signoff-function-xbar_drops signoff run signoff/xbar_drops.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_drops_function
+
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
 
@@ -38,6 +42,10 @@ step flow-check-bad-input make flow-check-bad LEVEL=xbar THREADS="${threads}"
 # Prove the last netlist of each level equal to its RTL
 step equivalence-xbar_tile make equivalence LEVEL=xbar_tile THREADS="${threads}"
 step equivalence-xbar make equivalence LEVEL=xbar THREADS="${threads}"
+
+# Apply the drop counters to the routed top through detailed routing, and prove the result
+step drops-layout make drops-layout THREADS="${threads}"
+step drops-equivalence make drops-equivalence THREADS="${threads}"
 
 # Check constraints and taps on each placed level
 step early-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --early build/xbar_tile/results/3_place.def --out build/signoff/ci_xbar_tile_early
