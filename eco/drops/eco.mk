@@ -40,3 +40,23 @@ drops-synth-level:
 	SYNTH_EFFORT='$(or $(LEVEL_SYNTH_EFFORT),medium)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_OUT='$(DROPS_BUILD)/synth' \
 	$(SYNTH_COMMAND) > $(DROPS_BUILD)/synth/synth.log 2>&1 || { tail -30 $(DROPS_BUILD)/synth/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack)' $(DROPS_BUILD)/synth/results.txt
+
+# Registers of release 1.0 whose next state the change alters: the read value of IN_DROPS, and the AHB state bit
+# that tells a mapped address from an unmapped one
+DROPS_CHANGED := u_regs\.state\[1\] u_regs\.serve_data\[([0-9]|1[0-5])\]
+
+# Find what the change adds to the released top, and write it as a patch of its routed database
+.PHONY: drops-patch
+drops-patch: $(DROPS_BUILD)/patch/patch.tcl
+
+$(DROPS_BUILD)/patch/patch.tcl: $(DROPS_BUILD)/synth/xbar.v flow/common/functional_patch.py scripts/own/netlist.py
+	@$(MAKE) --no-print-directory LEVEL=xbar final
+	@mkdir -p $(dir $@)
+	$(MAKE) --no-print-directory LEVEL=xbar drops-patch-level
+
+.PHONY: drops-patch-level
+drops-patch-level:
+	python3 flow/common/functional_patch.py --new $(DROPS_BUILD)/synth/xbar.v --placed $(results)/final.v --top xbar \
+	  $(addprefix --lib ,$(PLATFORM_ECO_SLOW_LIBS) $(LEVEL_LIBS)) --constant scan_en=0 --constant test_mode=0 \
+	  --clock clk --clock hclk --clock test_clk $(foreach pattern,$(DROPS_CHANGED),--changed '$(pattern)') --ignore-port scan_out \
+	  --prefix eco_drops_ --out $(DROPS_BUILD)/patch/patch.tcl --report $(DROPS_BUILD)/patch/report.tsv
