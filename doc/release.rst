@@ -66,6 +66,13 @@ and FF, on layouts that a clean checkout rebuilt with ``make signoff``
 same layouts, with nothing open (run record *Clean-checkout sign-off of
 both levels*).
 
+The static drop is within its budget on both rails. The specification's 3%
+at 1.25 times the peak is 2.4% at the measured peak, and 1.9% of that is the
+top's share. The top reaches 1.52% at its functional peak and 1.64% under
+unicast. At 1.25 times the peak its VSS rail comes to 1.90% and 2.05%, which
+the share allows, because the share applies at the measured peak. Both
+levels together reach 2.29% and 2.47% at 1.25 times the peak, against 3%.
+
 Open items
 ----------
 
@@ -74,10 +81,6 @@ The pending list is empty. These limits of the release stand:
 - The memory ``fakeregfile_128x64`` has a typical view only, so every
   figure on a memory path and every power and drop figure at the top is an
   estimate (*Hand-off to chip integration*, Caveats).
-- At 1.25 times its peak, the top's VSS rail alone reaches 1.90% at the
-  functional peak and 2.05% under unicast, above the 1.9% share that the top
-  holds at the measured peak. The specification's 3% for both levels
-  together holds at 2.29% and 2.47%.
 - The tile draws 8.6% more under sustained unicast than over the broadcast
   burst that the specification names as the functional peak.
 - Sign-off reads the first ingress registers up to 3.8 ps worse in setup
