@@ -32,7 +32,11 @@ Sign-off
 
 The sign-off command judged both levels in ``func`` and ``shift`` at SS, TT
 and FF, on layouts that a clean checkout rebuilt with ``make signoff``
-(run 36), and the project's own checks passed on the same layouts.
+(run 36), and the project's own checks passed on the same layouts. Run 36
+had the lock folder beside the checkout, so the lock check judged the locked
+limits and the count is 28 checks at the tile and 30 at the top. A clean
+checkout with no lock folder beside it passes 27 and 29 checks, because the
+lock check then has nothing to judge.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +45,8 @@ and FF, on layouts that a clean checkout rebuilt with ``make signoff``
      - ``xbar_tile``
      - ``xbar``
    * - verdict
-     - ``SIGNOFF PASS``, 27 checks
-     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 28 checks
+     - ``SIGNOFF PASS``, 30 checks
    * - setup slack at SS
      - +20.3 ps
      - +2.1 ps

@@ -2,9 +2,13 @@ Clean-checkout sign-off of both levels
 ======================================
 
 Run 36 is ``make signoff`` on a fresh clone of commit ``c20b617``, with an
-empty home folder and an empty build folder, on 8 threads. It rebuilt both
-levels to GDS, the top's ECO included, and ran the sign-off command at each
-level and the project's own checks. It took 68 minutes.
+empty home folder and an empty build folder, on 8 threads. The lock folder
+stood beside the clone, so the lock check judged the locked limits and the
+counts below are 28 checks at the tile and 30 at the top. A clone with no
+lock folder beside it passes 27 and 29, the lock check having nothing to
+judge. The run rebuilt both levels to GDS, the top's ECO included, and ran
+the sign-off command at each level and the project's own checks. It took
+68 minutes.
 
 .. list-table::
    :header-rows: 1

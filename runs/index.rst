@@ -376,7 +376,7 @@ that measures them. Area is standard-cell area without fill or taps.
      - ``013_routed_eco``
    * - 35
      - both
-     - whole sign-off of run 34's layouts with ``--record``: SIGNOFF PASS ``xbar_tile`` (27 checks) and ``xbar`` (29 checks)
+     - whole sign-off of run 34's layouts with ``--record``: SIGNOFF PASS ``xbar_tile`` (27 checks) and ``xbar`` (29 checks). The lock folder stood beside the checkout, and under ``--record`` the record check writes the figures without judging them, so one check fewer passes than in run 36
      - +2.1 (sign-off)
      - 0
      - +1.7 (FF)

@@ -19,7 +19,10 @@ Both levels are **signed off**. A clean checkout's `make signoff` (run 36,
 commit `c20b617`, [record](runs/014_clean_signoff.rst)) rebuilt both levels and gave `SIGNOFF PASS xbar_tile` and
 `SIGNOFF PASS xbar` in `func` and `shift` at SS, TT and FF, and the
 project's own checks passed on the same layouts, once the drop check in
-shift was made to write the top's bump files itself (commit `a9194ea`). The top's timing is closed
+shift was made to write the top's bump files itself (commit `a9194ea`).
+Run 36 had the lock folder beside the checkout, so the lock check took part
+and 28 and 30 checks passed. Without that folder a clean checkout passes 27
+and 29, because the lock check has nothing to judge. The top's timing is closed
 by a timing ECO of threshold swaps on its routed database, which also levels
 its registers with the tiles' on the routed wires
 ([record](runs/013_routed_eco.rst)). The pending list is empty. Each figure
@@ -29,7 +32,7 @@ names its run in the [run table](runs/index.rst).
 
 | target | limit | `xbar_tile` | `xbar` | run |
 |---|---|---|---|---|
-| whole sign-off, clean checkout | `SIGNOFF PASS` | PASS, 28 checks | PASS, 30 checks | 36 |
+| whole sign-off, clean checkout with the lock folder beside it | `SIGNOFF PASS` | PASS, 28 checks | PASS, 30 checks | 36 |
 | setup slack, routed, sign-off (SS) | 0 | +20.3 ps | +2.1 ps | 36 |
 | hold slack, routed, sign-off, `func` / `shift` (FF) | 0 | +3.3 / +3.3 ps | +1.7 / +6.9 ps | 36 |
 | flat timing across the hierarchy, setup (SS) / hold (FF), own check | 0 | n/a | +4.6 / +1.4 ps | 36 |
