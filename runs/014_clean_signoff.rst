@@ -50,15 +50,15 @@ checks were then run again on the same layouts, at commit ``56bb777``:
 .. code-block:: text
 
    eqcheck: PASS xbar_tile, PASS xbar
-scan-sim: PASS 7 chains of 1352 to 1353 flops (tile), 59 chains of 1352 to 1403 flops (top)
-four-state: PASS rtl, tile-netlist, top-netlist
-flat-timing: PASS, no negative slack in func and shift at SS and FF
-slvt-share: PASS xbar_tile 0.0%, xbar 0.0% of cells (limit 25%)
-hold-buffers: PASS xbar_tile 3.02%, xbar 5.13% of cell area (limit under 7%)
-chains: PASS xbar_tile, PASS xbar
-clock-figures: PASS, every figure within its limit
-shift_ir: PASS xbar_tile 0.072%, xbar 0.481%
-own-checks: PASS
+   scan-sim: PASS 7 chains of 1352 to 1353 flops (tile), 59 chains of 1352 to 1403 flops (top)
+   four-state: PASS rtl, tile-netlist, top-netlist
+   flat-timing: PASS, no negative slack in func and shift at SS and FF
+   slvt-share: PASS xbar_tile 0.0%, xbar 0.0% of cells (limit 25%)
+   hold-buffers: PASS xbar_tile 3.02%, xbar 5.13% of cell area (limit under 7%)
+   chains: PASS xbar_tile, PASS xbar
+   clock-figures: PASS, every figure within its limit
+   shift_ir: PASS xbar_tile 0.072%, xbar 0.481%
+   own-checks: PASS
 
 With both levels signed off, ``signoff run --release`` was run at each level
 on the same layouts:
@@ -66,7 +66,7 @@ on the same layouts:
 .. code-block:: text
 
    signoff run signoff/xbar_tile.toml --release   SIGNOFF PASS xbar_tile: 28 passed
-signoff run signoff/xbar.toml --release        SIGNOFF PASS xbar: 30 passed
+   signoff run signoff/xbar.toml --release        SIGNOFF PASS xbar: 30 passed
 
 ``make handoff hold-reports ir-maps`` then filled both hand-off folders on
 the same clone, each with its manifest, and every hold report and drop map
