@@ -49,7 +49,7 @@ checks were then run again on the same layouts, at commit ``56bb777``:
 
 .. code-block:: text
 
-   eqcheck: PASS xbar_tile, PASS xbar
+   equivalence: PASS xbar_tile, PASS xbar
    scan-sim: PASS 7 chains of 1352 to 1353 flops (tile), 59 chains of 1352 to 1403 flops (top)
    four-state: PASS rtl, tile-netlist, top-netlist
    flat-timing: PASS, no negative slack in func and shift at SS and FF
