@@ -75,10 +75,9 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make model` | the Murphi models of the credit protocol and the scheduler pipeline |
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
 | `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
-| `make ir-maps` | pictures and figures of the static drop of both levels in every mode |
+| `make ir-maps` | pictures and figures of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), and the own checks |
-| `make ir-maps` | maps of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
 The checks that `signoff` does not make (scan shift simulation, four-state
