@@ -326,3 +326,98 @@ the tiles, the egress and AHB-Lite windows, the chain arithmetic (59 chains
 of 1,352 to 1,403 flops, 1,403 shift cycles), the shift paths between phases
 with no chain crossing a phase, and the pin counts of the east and west
 edges.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the per-input drop counters ``IN_DROPS`` as a functional
+ECO on the released top (*Interface*, Drop counters), with the sign-off
+configuration ``xbar_drops``. The change was given one independent reading
+against the specification and the layouts and sign-off of release 1.0. Each
+finding below gives its failing case, the fix taken into the change and the
+test or run that covers it. Tests and runs marked "to come" do not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - high
+     - A drop is decided combinationally from the ingress beat registers,
+       which lie in the west 20 um of the spine, while the counters sit
+       beside the register block at the east end, about 320 um away. A
+       ``sop`` refused at input 0 would have to cross the die and pass a
+       saturating 16-bit add within 640 ps. The first synthesis's credit
+       return, over 165 um and through a 6-bit adder, missed setup by 90 to
+       163 ps.
+     - Each drop is registered in the ingress and again beside the register
+       block, so a counter moves two cycles after the drop. The interface
+       and the bench's reference model both state this lag. The ingress-side
+       flops hang on a new clock leaf buffer and not on the leaves of the
+       ingress registers, whose ports hold by 1.7 ps at FF.
+     - placed and routed timing of the ECO at SS and FF; whole sign-off of
+       ``xbar_drops``; a bench read of ``IN_DROPS`` right after a drop (all
+       to come)
+   * - E2
+     - medium
+     - The ECO's repair would read other parasitics than sign-off does. Run
+       29 met hold in the flow and missed it by 1.4 ps in sign-off, and
+       sign-off and the swap pass still differ by up to 3.8 ps at the
+       ingress ends. New cells and rerouted wires land beside ends that hold by
+       1.7 ps and meet setup by 2.1 ps, and the shift latency stands at
+       38.1 ps against 40 ps.
+     - After the incremental route the top is extracted as sign-off
+       extracts it, the threshold-swap passes of the release are run again
+       on that extraction, and the top is then extracted once more.
+     - run record of the ECO, with the slack before and after each step;
+       own clock-figure check on the ECO's top (both to come)
+   * - E3
+     - medium
+     - A count written as "add unless at 0xFFFF" passes a single drop at
+       saturation and two drops in one cycle when each is tested alone. A
+       refused ``sop`` that aborts an open cell at 0xFFFE adds two and wraps
+       the count to 0x0000.
+     - The count stops at 0xFFFF for any number of drops in a cycle.
+     - bench: a double drop at 0xFFFE and another at 0xFFFF (to come)
+   * - E4
+     - medium
+     - The design file already lists twelve bench runs, which is the most
+       that sign-off's ``design`` check accepts, so a run of its own for
+       saturation would fail that check. Saturation needs at least 65,536
+       cycles, and gate-level simulation and every surviving mutant run
+       them again.
+     - Saturation is tested inside the ``malformed`` run, with all eight
+       inputs dropping together, so one stretch of traffic saturates every
+       counter.
+     - simulation time of the bench and CI time, before and after the
+       change, in the ECO's records (to come)
+   * - E5
+     - low
+     - Bits 23..16 of ``COUNTER_CLEAR`` reach the core through
+       ``access_data``, an ``hclk`` register whose upper bits synthesis had
+       removed, so the change adds eight ``hclk`` flops. Clocked on ``clk``,
+       they would sample the write data outside the handshake and break the
+       scheme listed for that crossing.
+     - The eight flops hang on ``hclk`` leaves, shift on phase 0 through the
+       ``hclk`` multiplexer and are kept away from the chain ends.
+     - sign-off ``crossings`` of ``xbar_drops``; scan shift simulation
+       through every chain (both to come)
+
+The reading also checked these and found them sound:
+
+- At most two cells drop at one input in a cycle, because a beat that
+  carries ``sop`` aborts the open cell and never also counts as its
+  malformed end.
+- The frozen check passes over filler cells.
+- A removed release cell passes only when it is listed with its reason.
+- The lock check accepts ``xbar_drops`` when its configuration includes the
+  top's locked limits.
+- With the counters beside the register block, the read multiplexer fits in
+  the cycle.
+- The chains come to about 1,455 flops, within 10% of the tiles' 1,352.
