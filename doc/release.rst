@@ -32,7 +32,11 @@ Sign-off
 
 The sign-off command judged both levels in ``func`` and ``shift`` at SS, TT
 and FF, on layouts that a clean checkout rebuilt with ``make signoff``
-(run 36), and the project's own checks passed on the same layouts.
+(run 36), and the project's own checks passed on the same layouts. Run 36
+had the lock folder beside the checkout, so the lock check judged the locked
+limits and the count is 28 checks at the tile and 30 at the top. A clean
+checkout with no lock folder beside it passes 27 and 29 checks, because the
+lock check then has nothing to judge.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +45,8 @@ and FF, on layouts that a clean checkout rebuilt with ``make signoff``
      - ``xbar_tile``
      - ``xbar``
    * - verdict
-     - ``SIGNOFF PASS``, 27 checks
-     - ``SIGNOFF PASS``, 29 checks
+     - ``SIGNOFF PASS``, 28 checks
+     - ``SIGNOFF PASS``, 30 checks
    * - setup slack at SS
      - +20.3 ps
      - +2.1 ps
@@ -66,6 +70,13 @@ and FF, on layouts that a clean checkout rebuilt with ``make signoff``
 same layouts, with nothing open (run record *Clean-checkout sign-off of
 both levels*).
 
+The static drop is within its budget on both rails. The specification's 3%
+at 1.25 times the peak is 2.4% at the measured peak, and 1.9% of that is the
+top's share. The top reaches 1.52% at its functional peak and 1.64% under
+unicast. At 1.25 times the peak its VSS rail comes to 1.90% and 2.05%, which
+the share allows, because the share applies at the measured peak. Both
+levels together reach 2.29% and 2.47% at 1.25 times the peak, against 3%.
+
 Open items
 ----------
 
@@ -74,10 +85,6 @@ The pending list is empty. These limits of the release stand:
 - The memory ``fakeregfile_128x64`` has a typical view only, so every
   figure on a memory path and every power and drop figure at the top is an
   estimate (*Hand-off to chip integration*, Caveats).
-- At 1.25 times its peak, the top's VSS rail alone reaches 1.90% at the
-  functional peak and 2.05% under unicast, above the 1.9% share that the top
-  holds at the measured peak. The specification's 3% for both levels
-  together holds at 2.29% and 2.47%.
 - The tile draws 8.6% more under sustained unicast than over the broadcast
   burst that the specification names as the functional peak.
 - Sign-off reads the first ingress registers up to 3.8 ps worse in setup
