@@ -396,3 +396,47 @@ that measures them. Area is standard-cell area without fill or taps.
      - 28,689
      - 3,740
      - ``014_clean_signoff``
+   * - 37
+     - ``xbar`` (release 1.1 ECO)
+     - ECO patch placed (no released cell moved); incremental route: 17,885 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,885
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 38
+     - ``xbar`` (release 1.1 ECO)
+     - same, padding 6: 15,072 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,072
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 39
+     - ``xbar`` (release 1.1 ECO)
+     - same, padding 24: 13,562 to 15,991 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,991
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 40
+     - ``xbar`` (release 1.1 ECO)
+     - same, every net routed again: 72,273 violations, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,273
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``

@@ -60,3 +60,32 @@ drops-patch-level:
 	  $(addprefix --lib ,$(PLATFORM_ECO_SLOW_LIBS) $(LEVEL_LIBS)) --constant scan_en=0 --constant test_mode=0 \
 	  --clock clk --clock hclk --clock test_clk $(foreach pattern,$(DROPS_CHANGED),--changed '$(pattern)') --ignore-port scan_out \
 	  --prefix eco_drops_ --out $(DROPS_BUILD)/patch/patch.tcl --report $(DROPS_BUILD)/patch/report.tsv
+
+# Apply the patch to the released top's final database, and route the changed nets
+DROPS_CLOCK_CLUSTER ?= 20
+DROPS_CHAIN_SLACK ?= 4
+DROPS_MAX_DISPLACEMENT ?= 80
+DROPS_PADDING ?= 24
+DROPS_ROUTE_CALLS ?= 2
+DROPS_ROUTE_ALL ?= 0
+
+.PHONY: drops-place drops-route drops-place-level drops-route-level
+drops-place: $(DROPS_BUILD)/patch/patch.tcl
+	$(MAKE) --no-print-directory LEVEL=xbar drops-place-level
+
+drops-place-level:
+	@mkdir -p $(DROPS_BUILD)/apply
+	ECO_DATABASE=$(results)/final.odb ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_PREFIX=eco_drops_ ECO_OUT=$(DROPS_BUILD)/apply \
+	ECO_PATCH=$(DROPS_BUILD)/patch/patch.tcl ECO_CLOCK_CLUSTER=$(DROPS_CLOCK_CLUSTER) ECO_CHAINS=$(results)/scan_chains.tsv \
+	ECO_CHAIN_SLACK=$(DROPS_CHAIN_SLACK) ECO_MAX_DISPLACEMENT=$(DROPS_MAX_DISPLACEMENT) ECO_PADDING=$(DROPS_PADDING) \
+	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
+	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
+
+drops-route: drops-place
+	$(MAKE) --no-print-directory LEVEL=xbar drops-route-level
+
+drops-route-level:
+	ECO_OUT=$(DROPS_BUILD)/apply PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 ECO_ROUTING_ADJUSTMENT=flow/xbar/global_route.tcl \
+	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
+	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
+	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log

@@ -1,0 +1,516 @@
+# Functional ECO on a routed database
+
+read_db $::env(ECO_DATABASE)
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach lef $::env(ECO_LEFS) {
+  if {[$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
+set prefix $::env(ECO_PREFIX)
+set out $::env(ECO_OUT)
+file mkdir $out
+
+# Note where every released cell stands
+set released {}
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Take the fillers out, keeping their masters for later
+set filler_masters {}
+set fillers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    if {[lsearch -exact $filler_masters [$master getName]] < 0} {
+      lappend filler_masters [$master getName]
+    }
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "functional eco: $fillers fillers taken out"
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 860 "functional eco: no instance $name"
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 861 "functional eco: no net $name"
+  }
+  return $net
+}
+
+proc find_master {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 862 "functional eco: no master $name"
+  }
+  return $master
+}
+
+# Procedures that the patch calls
+set added {}
+set new_nets {}
+set touched {}
+set old_nets {}
+set registers {}
+set clock_groups {}
+set clock_of {}
+
+proc patch_cell {name master} {
+  set inst [odb::dbInst_create $::block [find_master $master] $name]
+  lappend ::added $inst
+}
+
+# A new register takes its scan twin, as the released ones did
+proc patch_register {name master} {
+  regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
+  set inst [odb::dbInst_create $::block [find_master SDFHx1_ASAP7_75t_$flavour] $name]
+  lappend ::added $inst
+  lappend ::registers $inst
+}
+
+proc patch_output {name pin reference} {
+  set net [odb::dbNet_create $::block "$::prefix[dict size $::new_nets]"]
+  dict set ::new_nets $reference $net
+  [[find_inst $name] findITerm $pin] connect $net
+}
+
+proc patch_clock_group {group peers} {
+  dict set ::clock_groups $group $peers
+}
+
+proc patch_clock {name group} {
+  dict set ::clock_of $name $group
+}
+
+# Take a port's buffered copy where the port feeds one buffer
+proc port_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 863 "functional eco: no port $port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+proc patch_connect {name pin kind args} {
+  switch $kind {
+    port { set net [port_net [lindex $args 0]] }
+    pin { set net [[[find_inst [lindex $args 0]] findITerm [lindex $args 1]] getNet] }
+    net { set net [find_net [lindex $args 0]] }
+    new { set net [dict get $::new_nets [lindex $args 0]] }
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 864 "functional eco: $kind $args has no net"
+  }
+  set iterm [[find_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    dict set ::old_nets [$old getName] $old
+    dict set ::touched [$old getName] 1
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+source $::env(ECO_PATCH)
+puts "functional eco: [llength $added] cells added by the patch, [llength $registers] of them registers"
+
+# Remove the released cells that drive nothing any more
+proc holds_state {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]}]
+}
+
+set removed {}
+set queue [dict keys $old_nets]
+while {[llength $queue] > 0} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "NULL" || [holds_state $driver]} {
+    continue
+  }
+  set busy 0
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || [$other isSpecial]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$other getITerms] {
+        if {![$load isOutputSignal]} {
+          set busy 1
+        }
+      }
+      if {[llength [$other getBTerms]] > 0} {
+        set busy 1
+      }
+    } else {
+      lappend inputs $other
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    dict unset touched [$output getName]
+    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach input $inputs {
+    dict set touched [$input getName] 1
+    lappend queue [$input getName]
+  }
+}
+puts "functional eco: [llength $removed] released cells removed, driving nothing after the change"
+
+# Place each new cell at the mean of what it connects to, released cells first
+proc position {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set die [$block getDieArea]
+set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]]
+set is_new {}
+foreach inst $added {
+  dict set is_new [$inst getName] 1
+}
+set place {}
+foreach inst $added {
+  dict set place [$inst getName] $centre
+}
+for {set round 0} {$round < 40} {incr round} {
+  set next {}
+  foreach inst $added {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] eq "CLK" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pins [$net getITerms]
+      if {[llength $pins] > 40} {
+        continue
+      }
+      foreach other $pins {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $is_new [$neighbour getName]]} {
+          if {$round == 0} {
+            continue
+          }
+          lassign [dict get $place [$neighbour getName]] x y
+        } else {
+          lassign [position $neighbour] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set next [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    } else {
+      dict set next [$inst getName] [dict get $place [$inst getName]]
+    }
+  }
+  set place $next
+}
+foreach inst $added {
+  lassign [dict get $place [$inst getName]] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Clock each group of new registers from new leaf buffers beside them
+# A new leaf copies the nearest released leaf of the same clock and hangs on its parent net, so the released
+# leaves keep their loads.
+set cluster_size $::env(ECO_CLOCK_CLUSTER)
+set leaf_count 0
+set leaves {}
+dict for {group peers} $clock_groups {
+  set candidates {}
+  foreach peer $peers {
+    set inst [find_inst $peer]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $candidates [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set candidates [$net getName] [$iterm getInst]
+      }
+    }
+  }
+  set members {}
+  dict for {name member_group} $clock_of {
+    if {$member_group == $group} {
+      lappend members [find_inst $name]
+    }
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+
+  # Split the group into clusters along x, then y
+  set sorted [lsort -command {apply {{a b} {
+    lassign [dict get $::place [$a getName]] ax ay
+    lassign [dict get $::place [$b getName]] bx by
+    expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+  }}} $members]
+  set clusters [expr {([llength $sorted] + $cluster_size - 1) / $cluster_size}]
+  for {set index 0} {$index < $clusters} {incr index} {
+    set cluster [lrange $sorted [expr {$index * $cluster_size}] [expr {($index + 1) * $cluster_size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $cluster {
+      lassign [dict get $place [$member getName]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    set best NULL
+    set best_distance 1e18
+    dict for {name driver} $candidates {
+      lassign [position $driver] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      utl::error FLW 865 "functional eco: clock group $group has no released leaf"
+    }
+    set parent NULL
+    foreach iterm [$best getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set parent [$iterm getNet]
+        set input_pin [[$iterm getMTerm] getName]
+      }
+      if {[$iterm isOutputSignal]} {
+        set output_pin [[$iterm getMTerm] getName]
+      }
+    }
+    set leaf [odb::dbInst_create $block [$best getMaster] "${prefix}clock_leaf_$leaf_count"]
+    set leaf_net [odb::dbNet_create $block "${prefix}clock_net_$leaf_count"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm $input_pin] connect $parent
+    [$leaf findITerm $output_pin] connect $leaf_net
+    foreach member $cluster {
+      [$member findITerm CLK] connect $leaf_net
+    }
+    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    $leaf setPlacementStatus PLACED
+    lappend added $leaf
+    dict set is_new [$leaf getName] 1
+    dict set touched [$parent getName] 1
+    dict set touched [$leaf_net getName] 1
+    lappend leaves [list [$leaf getName] [$best getName] [$parent getName] [llength $cluster]]
+    incr leaf_count
+  }
+}
+puts "functional eco: $leaf_count clock leaf buffers added"
+
+# Stitch each new register into a chain of the level, between two released flops and never at an end
+set chains {}
+set handle [open $::env(ECO_CHAINS)]
+gets $handle
+while {[gets $handle line] >= 0} {
+  lassign [split $line "\t"] chain position name
+  dict lappend chains $chain [find_inst [string map {\\[ [ \\] ]} $name]]
+}
+close $handle
+set limit [expr {([llength $registers] + [dict size $chains] - 1) / [dict size $chains] + $::env(ECO_CHAIN_SLACK)}]
+set taken {}
+set counts {}
+foreach chain [dict keys $chains] {
+  dict set counts $chain 0
+}
+set inserted {}
+foreach register $registers {
+  lassign [dict get $place [$register getName]] x y
+  set best {}
+  set best_cost 1e18
+  dict for {chain flops} $chains {
+    if {[dict get $counts $chain] >= $limit} {
+      continue
+    }
+    for {set index 0} {$index < [llength $flops] - 1} {incr index} {
+      if {[dict exists $taken "$chain $index"]} {
+        continue
+      }
+      lassign [position [lindex $flops $index]] ax ay
+      lassign [position [lindex $flops [expr {$index + 1}]]] bx by
+      set cost [expr {abs($ax - $x) + abs($ay - $y) + abs($bx - $x) + abs($by - $y) - abs($ax - $bx) - abs($ay - $by)}]
+      if {$cost < $best_cost} {
+        set best [list $chain $index]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 866 "functional eco: no chain has room for [$register getName]"
+  }
+  lassign $best chain index
+  dict set taken "$chain $index" 1
+  dict incr counts $chain
+  set next [lindex [dict get $chains $chain] [expr {$index + 1}]]
+  set scan_in [$next findITerm SI]
+  set previous_net [$scan_in getNet]
+  $scan_in disconnect
+  [$register findITerm SI] connect $previous_net
+  $scan_in connect [[$register findITerm QN] getNet]
+  [$register findITerm SE] connect [[$next findITerm SE] getNet]
+  dict set touched [$previous_net getName] 1
+  dict set touched [[[$register findITerm QN] getNet] getName] 1
+  dict set touched [[[$next findITerm SE] getNet] getName] 1
+  lappend inserted [list $chain $index $register]
+}
+
+# Write the new chain table, each register after the flop it follows
+set handle [open $out/scan_chains.tsv w]
+puts $handle "chain\tposition\tinstance"
+dict for {chain flops} $chains {
+  set after {}
+  foreach item $inserted {
+    lassign $item item_chain index register
+    if {$item_chain == $chain} {
+      dict set after $index $register
+    }
+  }
+  set position 0
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    foreach inst [concat [list [lindex $flops $index]] [expr {[dict exists $after $index] ? [list [dict get $after $index]] : {}}]] {
+      puts $handle "$chain\t$position\t[string map {[ \\[ ] \\]} [$inst getName]]"
+      incr position
+    }
+  }
+}
+close $handle
+puts "functional eco: chains grow by [join [dict values $counts] {, }]"
+
+# Supply pins of the new cells
+global_connect
+
+# Legalize the new cells alone, with every released cell held where it stands
+dict for {name item} $released {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# Pad the new cells, since the read multiplexer's copy would otherwise pile up where its cones meet
+set_placement_padding -instances $added -left $::env(ECO_PADDING) -right $::env(ECO_PADDING)
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+set_placement_padding -instances $added -left 0 -right 0
+set moved 0
+dict for {name item} $released {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  lassign $item location status
+  $inst setPlacementStatus $status
+  if {[$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  utl::error FLW 867 "functional eco: $moved released cells moved in legalization"
+}
+check_placement
+
+# Record what changed
+set handle [open $out/added.tsv w]
+foreach inst $added {
+  puts $handle "[$inst getName]\t[[$inst getMaster] getName]"
+}
+close $handle
+set handle [open $out/removed.tsv w]
+foreach item $removed {
+  puts $handle [join $item "\t"]
+}
+close $handle
+set handle [open $out/touched_nets.txt w]
+foreach name [dict keys $touched] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $handle $name
+  }
+}
+close $handle
+set handle [open $out/clock_leaves.tsv w]
+foreach item $leaves {
+  puts $handle [join $item "\t"]
+}
+close $handle
+set handle [open $out/fillers.txt w]
+puts $handle $filler_masters
+close $handle
+write_db $out/patched.odb
+puts "functional eco: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets to route again"

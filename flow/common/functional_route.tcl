@@ -1,0 +1,63 @@
+# Route the nets that a functional ECO changed
+
+read_db $::env(ECO_OUT)/patched.odb
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_LAYERS)
+source $::env(ECO_ROUTING_ADJUSTMENT)
+
+# Route the changed nets again, leaving every other wire as it is, or every net where the changed ones alone
+# do not close
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route
+  puts "functional route: every net routed again"
+} else {
+global_route -start_incremental
+set count 0
+set handle [open $::env(ECO_OUT)/touched_nets.txt]
+while {[gets $handle name] >= 0} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr count
+}
+close $handle
+global_route -end_incremental
+puts "functional route: $count nets routed again"
+}
+# Route until the violations are gone, since each call goes on from the wires of the one before
+for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
+  detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+  set count [exec sh -c "grep -c '^violation type' $::env(ECO_OUT)/route_drc.rpt || true"]
+  puts "functional route: call $call leaves $count violations"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Fill the rows again
+set handle [open $::env(ECO_OUT)/fillers.txt]
+set masters [gets $handle]
+close $handle
+foreach master $masters {
+  regsub {_R$} $master _SL twin
+  if {[[ord::get_db] findMaster $twin] ne "NULL" && [lsearch -exact $masters $twin] < 0} {
+    lappend masters $twin
+  }
+}
+filler_placement $masters
+global_connect
+check_placement
+write_db $::env(ECO_OUT)/routed.odb
+write_def $::env(ECO_OUT)/routed.def
+puts "functional route: done"
