@@ -40,3 +40,5 @@ drops-synth-level:
 	SYNTH_EFFORT='$(or $(LEVEL_SYNTH_EFFORT),medium)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_OUT='$(DROPS_BUILD)/synth' \
 	$(SYNTH_COMMAND) > $(DROPS_BUILD)/synth/synth.log 2>&1 || { tail -30 $(DROPS_BUILD)/synth/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack)' $(DROPS_BUILD)/synth/results.txt
+
+-include eco/drops/bench.mk
