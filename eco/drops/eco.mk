@@ -41,6 +41,8 @@ drops-synth-level:
 	$(SYNTH_COMMAND) > $(DROPS_BUILD)/synth/synth.log 2>&1 || { tail -30 $(DROPS_BUILD)/synth/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack)' $(DROPS_BUILD)/synth/results.txt
 
+-include eco/drops/bench.mk
+
 # Registers of release 1.0 whose next state the change alters: the read value of IN_DROPS, and the AHB state bit
 # that tells a mapped address from an unmapped one
 DROPS_CHANGED := u_regs\.state\[1\] u_regs\.serve_data\[([0-9]|1[0-5])\]
