@@ -376,7 +376,7 @@ that measures them. Area is standard-cell area without fill or taps.
      - ``013_routed_eco``
    * - 35
      - both
-     - whole sign-off of run 34's layouts with ``--record``: SIGNOFF PASS ``xbar_tile`` (27 checks) and ``xbar`` (29 checks)
+     - whole sign-off of run 34's layouts with ``--record``: SIGNOFF PASS ``xbar_tile`` (27 checks) and ``xbar`` (29 checks). The lock folder stood beside the checkout, and under ``--record`` the record check writes the figures without judging them, so one check fewer passes than in run 36
      - +2.1 (sign-off)
      - 0
      - +1.7 (FF)
@@ -396,3 +396,47 @@ that measures them. Area is standard-cell area without fill or taps.
      - 28,689
      - 3,740
      - ``014_clean_signoff``
+   * - 37
+     - ``xbar`` (release 1.1 ECO)
+     - ECO patch placed (no released cell moved); incremental route: 17,885 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,885
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 38
+     - ``xbar`` (release 1.1 ECO)
+     - same, padding 6: 15,072 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,072
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 39
+     - ``xbar`` (release 1.1 ECO)
+     - same, padding 24: 13,562 to 15,991 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,991
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``
+   * - 40
+     - ``xbar`` (release 1.1 ECO)
+     - same, every net routed again: 72,273 violations, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,273
+     - 1,158 added, 187 removed
+     - n/a
+     - ``015_drops_eco_first``

@@ -40,3 +40,54 @@ drops-synth-level:
 	SYNTH_EFFORT='$(or $(LEVEL_SYNTH_EFFORT),medium)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_OUT='$(DROPS_BUILD)/synth' \
 	$(SYNTH_COMMAND) > $(DROPS_BUILD)/synth/synth.log 2>&1 || { tail -30 $(DROPS_BUILD)/synth/synth.log; exit 1; }
 	@grep -h -E '^(cells|registers|area|worst slack)' $(DROPS_BUILD)/synth/results.txt
+
+-include eco/drops/bench.mk
+
+# Registers of release 1.0 whose next state the change alters: the read value of IN_DROPS, and the AHB state bit
+# that tells a mapped address from an unmapped one
+DROPS_CHANGED := u_regs\.state\[1\] u_regs\.serve_data\[([0-9]|1[0-5])\]
+
+# Find what the change adds to the released top, and write it as a patch of its routed database
+.PHONY: drops-patch
+drops-patch: $(DROPS_BUILD)/patch/patch.tcl
+
+$(DROPS_BUILD)/patch/patch.tcl: $(DROPS_BUILD)/synth/xbar.v flow/common/functional_patch.py scripts/own/netlist.py
+	@$(MAKE) --no-print-directory LEVEL=xbar final
+	@mkdir -p $(dir $@)
+	$(MAKE) --no-print-directory LEVEL=xbar drops-patch-level
+
+.PHONY: drops-patch-level
+drops-patch-level:
+	python3 flow/common/functional_patch.py --new $(DROPS_BUILD)/synth/xbar.v --placed $(results)/final.v --top xbar \
+	  $(addprefix --lib ,$(PLATFORM_ECO_SLOW_LIBS) $(LEVEL_LIBS)) --constant scan_en=0 --constant test_mode=0 \
+	  --clock clk --clock hclk --clock test_clk $(foreach pattern,$(DROPS_CHANGED),--changed '$(pattern)') --ignore-port scan_out \
+	  --prefix eco_drops_ --out $(DROPS_BUILD)/patch/patch.tcl --report $(DROPS_BUILD)/patch/report.tsv
+
+# Apply the patch to the released top's final database, and route the changed nets
+DROPS_CLOCK_CLUSTER ?= 20
+DROPS_CHAIN_SLACK ?= 4
+DROPS_MAX_DISPLACEMENT ?= 80
+DROPS_PADDING ?= 24
+DROPS_ROUTE_CALLS ?= 2
+DROPS_ROUTE_ALL ?= 0
+
+.PHONY: drops-place drops-route drops-place-level drops-route-level
+drops-place: $(DROPS_BUILD)/patch/patch.tcl
+	$(MAKE) --no-print-directory LEVEL=xbar drops-place-level
+
+drops-place-level:
+	@mkdir -p $(DROPS_BUILD)/apply
+	ECO_DATABASE=$(results)/final.odb ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_PREFIX=eco_drops_ ECO_OUT=$(DROPS_BUILD)/apply \
+	ECO_PATCH=$(DROPS_BUILD)/patch/patch.tcl ECO_CLOCK_CLUSTER=$(DROPS_CLOCK_CLUSTER) ECO_CHAINS=$(results)/scan_chains.tsv \
+	ECO_CHAIN_SLACK=$(DROPS_CHAIN_SLACK) ECO_MAX_DISPLACEMENT=$(DROPS_MAX_DISPLACEMENT) ECO_PADDING=$(DROPS_PADDING) \
+	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
+	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
+
+drops-route: drops-place
+	$(MAKE) --no-print-directory LEVEL=xbar drops-route-level
+
+drops-route-level:
+	ECO_OUT=$(DROPS_BUILD)/apply PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 ECO_ROUTING_ADJUSTMENT=flow/xbar/global_route.tcl \
+	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
+	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
+	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log
