@@ -43,9 +43,9 @@ step flow-check-bad-input make flow-check-bad LEVEL=xbar THREADS="${threads}"
 step equivalence-xbar_tile make equivalence LEVEL=xbar_tile THREADS="${threads}"
 step equivalence-xbar make equivalence LEVEL=xbar THREADS="${threads}"
 
-# Apply the drop counters to the routed top through detailed routing, and prove the result
-step drops-layout make drops-layout THREADS="${threads}"
-step drops-equivalence make drops-equivalence THREADS="${threads}"
+# Apply the drop counters to the routed top, check the patched netlist, and prove it against the patched RTL
+step drops-place make drops-place-check THREADS="${threads}"
+step drops-equivalence make drops-equivalence DROPS_NETLIST=build/eco/drops/apply/patched.v THREADS="${threads}"
 
 # Check constraints and taps on each placed level
 step early-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --early build/xbar_tile/results/3_place.def --out build/signoff/ci_xbar_tile_early

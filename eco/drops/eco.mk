@@ -91,3 +91,20 @@ drops-route-level:
 	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
 	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
 	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log
+
+# Check the patched netlist against the new one by the same simulation, and show the check failing on the released one
+.PHONY: drops-place-check drops-place-check-bad
+drops_check = python3 flow/common/functional_patch.py --check --new $(DROPS_BUILD)/synth/xbar.v --top xbar \
+  $(addprefix --lib ,$(PLATFORM_ECO_SLOW_LIBS) $(LEVEL_LIBS)) --constant scan_en=0 --constant test_mode=0 \
+  --clock clk --clock hclk --clock test_clk --ignore-port scan_out
+
+drops-place-check: drops-place
+	$(MAKE) --no-print-directory LEVEL=xbar drops-place-check-level
+
+.PHONY: drops-place-check-level
+drops-place-check-level:
+	$(drops_check) --placed $(DROPS_BUILD)/apply/patched.v
+	@if $(drops_check) --placed $(results)/final.v > $(DROPS_BUILD)/apply/check_bad.log 2>&1; then \
+	  echo "drops-place-check: the check passed the released netlist, which lacks the counters"; exit 1; fi
+	@grep 'FAIL' $(DROPS_BUILD)/apply/check_bad.log | cut -c1-160
+	@echo "drops-place-check: the check failed on the released netlist, as it must"

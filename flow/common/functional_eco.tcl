@@ -513,4 +513,21 @@ set handle [open $out/fillers.txt w]
 puts $handle $filler_masters
 close $handle
 write_db $out/patched.odb
+
+# Write the netlist without the cells that have no signal pin, for the proof against the changed RTL
+set physical {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {$signals == 0} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out/patched.v
 puts "functional eco: [llength $added] cells added, [llength $removed] removed, [dict size $touched] nets to route again"

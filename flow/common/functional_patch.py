@@ -16,8 +16,9 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts" / "own"))
 import netlist  # noqa: E402
+import numpy  # noqa: E402
 
-WIDTH = 8192
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 
 
@@ -122,14 +123,21 @@ def compile_function(text, inputs):
     return eval(f"lambda v: {code}", {"MASK": MASK})
 
 
+# Biased stretches make patterns such as an all-zero bitmap or a full counter common enough to tell apart
+BIASES = (0.5, 1 / 16, 15 / 16, 1 / 64, 63 / 64, 1 / 4, 3 / 4)
+SEGMENTS = 16
+
+
 def random_word(key):
-    seed = hashlib.sha256(key.encode()).digest()
-    words = bytearray()
-    counter = 0
-    while len(words) * 8 < WIDTH:
-        words += hashlib.sha256(seed + counter.to_bytes(4, "little")).digest()
-        counter += 1
-    return int.from_bytes(words[: WIDTH // 8], "little")
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    generator = numpy.random.default_rng(seed)
+    size = WIDTH // SEGMENTS
+    parts = []
+    for segment in range(SEGMENTS):
+        bias = BIASES[0] if segment < 4 else BIASES[generator.integers(1, len(BIASES))]
+        parts.append(generator.random(size) < bias)
+    bits = numpy.packbits(numpy.concatenate(parts), bitorder="little")
+    return int.from_bytes(bits.tobytes(), "little")
 
 
 def base_name(instance):
@@ -255,9 +263,10 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="clock ports, whose nets are never reused")
     parser.add_argument("--changed", action="append", default=[], help="pattern of released registers that may change")
     parser.add_argument("--ignore-port", action="append", default=[], help="pattern of output ports not compared")
-    parser.add_argument("--prefix", required=True, help="name prefix of the added cells and nets")
-    parser.add_argument("--out", required=True, help="Tcl patch")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_", help="name prefix of the added cells and nets")
+    parser.add_argument("--out", help="Tcl patch")
+    parser.add_argument("--report")
+    parser.add_argument("--check", action="store_true", help="only check that the placed netlist needs no patch")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -329,6 +338,11 @@ def main():
     if unexpected:
         fail(f"{len(unexpected)} endpoints changed that the change does not name: {unexpected[:10]}")
     changed = sorted({name for name, _ in targets if new_state[name] is not None})
+    if arguments.check:
+        if targets:
+            fail(f"the placed netlist still lacks {len(targets)} endpoints of the new one: {[f'{n}/{p}' for n, p in targets[:10]]}")
+        print(f"functional patch: PASS, all {len(new_state)} registers and macros and every output compute the same as the new netlist")
+        return
     print(f"functional patch: {len(changed)} released registers change, {len(targets)} endpoint pins to drive")
 
     # Copy each endpoint's cone until it meets a register, a port, a macro or a placed net of the same value
