@@ -87,6 +87,31 @@ after the change), no released cell moved, and the chains grew by 48, 60
 and 60 flops to 1,450, 1,462 and 1,463 against the tiles' 1,352 to 1,353
 (8.2%, within 10%).
 
+Proof of the patch
+------------------
+
+The patched database's netlist (before routing) was proved equal to the
+patched RTL by the equivalence checker (``make drops-equivalence`` on
+``build/eco/drops/apply/patched.v``). The first proof failed at
+``ahb_hrdata[1]``: the patch had reused a released net for part of the
+``IN_DROPS[1]`` counter's next value because the two computed the same on
+8,192 uniform random patterns, and they differ only on a rare pattern (one
+in several thousand, such as an all-zero bitmap). The simulation now also
+draws stretches in which each source is 1 with a probability of 1/64 to
+63/64, on 16,384 patterns. It then showed the same 16 counter bits differing
+on the failed netlist, chose another patch (984 cells copied, 21 released
+nets reused, 1,161 cells added, 187 removed), and the proof passed:
+
+.. code-block:: text
+
+   functional patch: PASS, all 4403 registers and macros and every output compute the same as the new netlist
+   Verdict: EQUIVALENT (exit 0)
+   equivalence: PASS xbar_drops (exit 0)
+
+``make drops-place-check`` repeats the simulation check on every patched
+netlist and is seen to fail on the released one, which lacks the counters.
+CI runs the patch, this check and the proof.
+
 Cause
 -----
 

@@ -15,6 +15,11 @@ scripts.
      - the RTL change, applied to a copy of ``rtl/`` under the build folder
    * - ``tb.patch``
      - the testbench change, applied to a copy of ``tb/``
+   * - ``bench.mk``
+     - ``make drops-bench``, the testbench's twelve runs on the patched copy
+   * - ``BENCH.rst``
+     - what the testbench change checks, its run times, and the faulty
+       counters that it was seen to catch
    * - ``eco.mk``
      - the make targets of the ECO
    * - ``design_file.py``
@@ -44,7 +49,10 @@ from free register, macro and port values (``flow/common/functional_patch.py``):
   old one that differs from it. The released cells that then drive nothing
   are removed and listed.
 
-Random simulation only chooses the patch. Equivalence of the ECO's netlist
+Uniform random patterns miss differences that need a rare pattern, such
+as an all-zero bitmap, so most of the patterns are drawn in stretches in
+which each source is 1 with a probability between 1/64 and 63/64. Random
+simulation only chooses the patch. Equivalence of the ECO's netlist
 with the patched RTL is proved by the sign-off's equivalence checks and by
 the equivalence checker.
 
@@ -58,3 +66,13 @@ registers, 332 for the read value and the mapped-address bit), about 10 clock
 leaf buffers and about 140 buffers for the 320 um crossing, slew and hold:
 about **1,300 cells added**. The sign-off configuration's goal allows twice
 that, 2,600.
+
+Status
+------
+
+``make drops-place`` applies the patch to the released top's final
+database with no released cell moved, and ``make drops-equivalence``
+proves the patched netlist equal to the patched RTL. The incremental route
+(``make drops-route``) does not close yet; run record 015 gives the
+figures, the cause and the next step. The timing repair, extraction,
+threshold-swap passes, hand-off and sign-off of ``xbar_drops`` have not run.

@@ -15,7 +15,16 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
-Both levels are **signed off**. A clean checkout's `make signoff` (run 36,
+Release 1.0 is signed off, and the table below is release 1.0's, from run
+36. Release 1.1, which adds per-input drop counters (`IN_DROPS`, see the
+[interface](doc/interface.rst), Drop counters) as a functional ECO on
+release 1.0's routed top, is **in progress** and not signed off: its RTL and
+testbench changes are patches in [eco/drops](eco/drops/README.rst), the patch
+is applied to the released top's database with no released cell moved and
+is proved equal to the patched RTL, and its incremental route does not
+close yet ([record](runs/015_drops_eco_first.rst)).
+
+In release 1.0 both levels are **signed off**. A clean checkout's `make signoff` (run 36,
 commit `c20b617`, [record](runs/014_clean_signoff.rst)) rebuilt both levels and gave `SIGNOFF PASS xbar_tile` and
 `SIGNOFF PASS xbar` in `func` and `shift` at SS, TT and FF, and the
 project's own checks passed on the same layouts, once the drop check in
@@ -77,6 +86,7 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
 | `make ir-maps` | pictures and figures of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
+| `make drops-bench`, `make drops-place-check`, `make drops-equivalence` | release 1.1: the testbench on the patched sources, the patch applied to the released top and checked, and its proof against the patched RTL ([eco/drops](eco/drops/README.rst)) |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), and the own checks |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
