@@ -18,26 +18,28 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
    } register_t;
  
    typedef enum int {MUST, MAY, BARRED} need_t;
-@@ -216,6 +220,58 @@
+@@ -216,6 +220,67 @@
      endfunction
    endclass
  
-+  // Drops of one input by the edge that counts them, with the edge of the last clear
++  // Drops of one input by the edge that counts them, with the window of edges in which the last clear acted
 +  class drop_counter;
 +    int edges[$];
 +    bit sure[$];
-+    int cleared;
-+    int lost;
++    int cleared_low;
++    int cleared_high;
++    int raced;
 +
 +    function new();
-+      lost = 0;
++      raced = 0;
 +      reset(0);
 +    endfunction
 +
 +    function void reset(int clock_edge);
 +      edges.delete();
 +      sure.delete();
-+      cleared = clock_edge;
++      cleared_low = clock_edge;
++      cleared_high = clock_edge;
 +    endfunction
 +
 +    function void add(int clock_edge, bit is_sure);
@@ -45,26 +47,33 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
 +      sure.push_back(is_sure);
 +    endfunction
 +
-+    // A clear wins against a drop counted at its own edge
-+    function void clear(int clock_edge);
-+      while (edges.size() > 0 && edges[0] <= clock_edge) begin
-+        if (edges[0] == clock_edge)
-+          lost++;
++    // A clear acts at one edge from low to high and wins against a drop counted there
++    function void clear(int low, int high);
++      while (edges.size() > 0 && edges[0] <= low) begin
 +        void'(edges.pop_front());
 +        void'(sure.pop_front());
 +      end
-+      cleared = clock_edge;
++      foreach (edges[k])
++        if (edges[k] <= high)
++          raced++;
++      cleared_low = low;
++      cleared_high = high;
 +    endfunction
 +
-+    // Values that a read served at an edge may return
-+    function void bounds(int serve_edge, output int low, output int high);
++    // Cut off by hresetn, a clear may have acted up to the abort or not at all
++    function void clear_maybe(int high);
++      cleared_high = high;
++    endfunction
++
++    // Values that a read served at an edge from low to high may return
++    function void bounds(int serve_low, int serve_high, output int low, output int high);
 +      low = 0;
 +      high = 0;
 +      foreach (edges[k]) begin
-+        if (edges[k] <= cleared || edges[k] >= serve_edge)
++        if (edges[k] <= cleared_low || edges[k] >= serve_high)
 +          continue;
 +        high++;
-+        if (sure[k])
++        if (sure[k] && edges[k] > cleared_high && edges[k] < serve_low)
 +          low++;
 +      end
 +      if (low > DROP_COUNT_MAX)
@@ -77,23 +86,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
    class cell_record;
      int source;
      int serial;
-@@ -414,6 +470,7 @@
-     int start_edge;
-     int end_edge;
-     int edges_since_rise;
-+    int serve_edge;
-     realtime start_time;
-     realtime end_time;
-     bit expect_okay;
-@@ -434,6 +491,7 @@
-       done = 0;
-       aborted = 0;
-       waits = 0;
-+      serve_edge = NEVER;
-     endfunction
- 
-     function string name();
-@@ -455,6 +513,7 @@
+@@ -455,6 +520,7 @@
      field limit [PORTS];
      counter in_cells [PORTS];
      counter out_cells [PORTS];
@@ -101,7 +94,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
  
      function new();
        for (int k = 0; k < PORTS; k++) begin
-@@ -463,6 +522,7 @@
+@@ -463,6 +529,7 @@
          limit[k] = new(8);
          in_cells[k] = new(IN_COUNT_LAG, 0);
          out_cells[k] = new(OUT_COUNT_LAG, OUT_COUNT_LEAD);
@@ -109,7 +102,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
        end
      endfunction
  
-@@ -473,6 +533,7 @@
+@@ -473,6 +540,7 @@
          limit[k].reset();
          in_cells[k].reset(clock_edge);
          out_cells[k].reset(clock_edge);
@@ -117,7 +110,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
        end
      endfunction
  
-@@ -502,6 +563,10 @@
+@@ -502,6 +570,10 @@
          index = (address - 12'h060) >> 2;
          return REG_OUT_CELLS;
        end
@@ -128,7 +121,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
        return REG_BAD;
      endfunction
    endclass
-@@ -593,6 +658,7 @@
+@@ -593,6 +665,7 @@
      ingress_link port = model.ingress[item.source];
      item.fate = DROPPED;
      port.dropped++;
@@ -136,7 +129,7 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
      if (!quiet)
        $display("  cycle %0d: input %0d drops %s (%s)", clock_edge, item.source, item.name(), reason);
      if (!item.doubt)
-@@ -681,6 +747,10 @@
+@@ -681,6 +754,10 @@
          item.doomed = 1;
          port.open = 0;
        end
@@ -147,23 +140,18 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
      end else if (port.open) begin
        item = port.current;
        item.data[item.beats] = value.data;
-@@ -924,6 +994,15 @@
+@@ -952,6 +1029,10 @@
+             model.regs.out_cells[k].clear_abort(clock_edge);
+           else if (item.wdata[8 + k])
+             model.regs.out_cells[k].clear_end(served, item.start_edge, clock_edge);
++          if (item.wdata[16 + k] && aborted)
++            model.regs.in_drops[k].clear_maybe(clock_edge);
++          else if (item.wdata[16 + k] && served)
++            model.regs.in_drops[k].clear(item.start_edge + 1, clock_edge);
+         end
+       default: ;
      endcase
-   endfunction
- 
-+  // The core serves an access at one clk edge, and a clear of IN_DROPS acts there
-+  function automatic void model_access_served(crossbar_model model, ahb_transfer item, int clock_edge);
-+    item.serve_edge = clock_edge;
-+    if (item.write && item.kind == REG_COUNTER_CLEAR)
-+      for (int k = 0; k < PORTS; k++)
-+        if (item.wdata[16 + k])
-+          model.regs.in_drops[k].clear(clock_edge);
-+  endfunction
-+
-   // An aborted write leaves its window open until the next write of the field
-   function automatic void model_write_end(crossbar_model model, ahb_transfer item, bit served, bit aborted, int clock_edge);
-     case (item.kind)
-@@ -995,6 +1074,20 @@
+@@ -995,6 +1076,16 @@
            fail($sformatf("%s[%0d] reads %0d, expected %0d..%0d", item.kind == REG_IN_CELLS ? "IN_CELLS" : "OUT_CELLS",
                           item.index, data, low, high));
        end
@@ -172,14 +160,10 @@ diff -ruN a/tb/xbar_model.sv b/tb/xbar_model.sv
 +        int high_drops;
 +        if (data[31:16] != 0)
 +          fail($sformatf("%s reads 0x%08h, bits 31..16 must be 0", item.name(), data));
-+        if (item.serve_edge == NEVER) begin
-+          fail($sformatf("%s ended OKAY, but no core edge served it", item.name()));
-+        end else begin
-+          model.regs.in_drops[item.index].bounds(item.serve_edge, low_drops, high_drops);
-+          if (data[15:0] < low_drops || data[15:0] > high_drops)
-+            fail($sformatf("IN_DROPS[%0d] reads %0d at edge %0d, expected %0d..%0d", item.index, data[15:0],
-+                           item.serve_edge, low_drops, high_drops));
-+        end
++        model.regs.in_drops[item.index].bounds(item.start_edge + 1, item.end_edge, low_drops, high_drops);
++        if (data[15:0] < low_drops || data[15:0] > high_drops)
++          fail($sformatf("IN_DROPS[%0d] reads %0d, served from edge %0d to %0d, expected %0d..%0d", item.index,
++                         data[15:0], item.start_edge + 1, item.end_edge, low_drops, high_drops));
 +      end
        default: ;
      endcase
@@ -195,79 +179,34 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
  
    localparam int RULE_OKAY = 0;
    localparam int RULE_ERROR = 1;
-@@ -96,6 +97,11 @@
-     .test_phase    (test_phase)
-   );
- 
-+  // The interface leaves the core edge that serves an access inside the design, and the drop counters are exact
-+  // against it, so the bench takes that edge from the register block's serve strobe.
-+  logic serve_probe;
-+  assign serve_probe = dut.u_regs.serve;
-+
-   // Bench state
-   crossbar_model model;
-   random_source rng;
-@@ -140,6 +146,9 @@
+@@ -140,6 +141,8 @@
    bit ahb_verbose;
    bit release_armed;
    ahb_transfer first_after_rise;
-+  ahb_transfer serving;
 +  int fall_edge;
 +  int rise_edge;
  
    // Workload window
    bit watch_first;
-@@ -228,6 +237,9 @@
+@@ -228,6 +231,8 @@
      hclk_edges_since_rise = 0;
      release_armed = 0;
      first_after_rise = null;
-+    serving = null;
 +    fall_edge = 0;
 +    rise_edge = 0;
  
      // Random start: the bench drives noise while a reset is asserted
      if (test_name == "reset_min") begin
-@@ -319,6 +331,12 @@
-   task automatic core_cycle();
-     edge_count++;
-     cycle = edge_count;
-+
-+    // Note the edge that serves the access in flight
-+    if (serve_probe === 1'b1 && serving != null) begin
-+      model_access_served(model, serving, edge_count + 1);
-+      serving = null;
-+    end
-     if (!rst_n) begin
-       if (core_high_edges > 0 || !reset_seen) begin
-         core_low_edges = 0;
-@@ -547,6 +565,8 @@
-           data_phase.edges_since_rise = 1;
-         if (data_phase.select)
-           model_access_begin(model, data_phase, coming_edge);
-+        if (data_phase.select && data_phase.trans[1])
-+          serving = data_phase;
-       end
-       error_first = 0;
-       owner_next = 0;
-@@ -632,6 +652,8 @@
-     item.rdata = rdata;
-     item.end_edge = clock_edge;
-     item.end_time = moment;
-+    if (serving == item)
-+      serving = null;
-     if (!item.select)
-       return;
-     if (item.trans[1] == 1'b0) begin
-@@ -657,6 +679,8 @@
+@@ -657,6 +662,8 @@
        model_write_end(model, item, served, 0, clock_edge);
      else if (served && (rule == RULE_OKAY || item.kind == REG_ID))
        model_check_read(model, item);
-+    else if (served && item.kind == REG_IN_DROPS && rise_edge > fall_edge && item.serve_edge > rise_edge)
++    else if (served && item.kind == REG_IN_DROPS && rise_edge > fall_edge && item.start_edge >= rise_edge)
 +      model_check_read(model, item);
    endtask
  
    task automatic ahb_abort(ahb_transfer item, int clock_edge);
-@@ -740,6 +764,21 @@
+@@ -740,6 +747,21 @@
      return item;
    endfunction
  
@@ -289,7 +228,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    task automatic send(int i, send_item item);
      senders[i].items.push_back(item);
    endtask
-@@ -849,11 +888,28 @@
+@@ -849,11 +871,28 @@
        ahb_post(item);
        reads.push_back(item);
      end
@@ -318,7 +257,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    function automatic real cycles_per_cell(int j, int base, int first, int count);
      egress_link link = model.egress[j];
      if (link.starts.size() < base + first + count + 1)
-@@ -884,6 +940,7 @@
+@@ -884,6 +923,7 @@
  
    task automatic core_reset_begin();
      rst_n = 0;
@@ -326,7 +265,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      hclk_edges_since_rise = 0;
      falls.push_back($realtime);
      model.regs.reset(edge_count);
-@@ -891,6 +948,7 @@
+@@ -891,6 +931,7 @@
  
    task automatic core_reset_end();
      rst_n = 1;
@@ -334,7 +273,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      rises.push_back($realtime);
      hclk_edges_since_rise = 0;
      model.regs.reset(edge_count);
-@@ -1213,12 +1271,13 @@
+@@ -1213,12 +1254,13 @@
          5: begin
            bit [11:0] address = rng.chance(50) ? ADDR_IN_CELLS + 12'(4 * port) : ADDR_OUT_CELLS + 12'(4 * port);
            reg_check(address);
@@ -350,7 +289,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
            reg_write(ADDR_COUNTER_CLEAR, data);
          end
          7: begin
-@@ -1307,6 +1366,12 @@
+@@ -1307,6 +1349,12 @@
      item.beats[0].eop = 1;
      send(i, item);
      send(i, cell_item(i, random_dest()));
@@ -363,7 +302,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic run_malformed();
-@@ -1337,7 +1402,10 @@
+@@ -1337,7 +1385,10 @@
      end
      drain("single-beat drops");
  
@@ -375,7 +314,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      reg_write(ADDR_IN_ENABLE, 32'h00);
      for (int i = 0; i < PORTS; i++) begin
        whole[i] = cell_item(i, 8'd1 << ((i + 2) % PORTS));
-@@ -1387,6 +1455,46 @@
+@@ -1387,6 +1438,46 @@
      for (int i = 0; i < PORTS; i++)
        malformed_round(i);
      wait_senders();
@@ -397,7 +336,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    wait_senders(DROP_COUNT_MAX + 1000);
 +    wait_cycles(8);
 +    for (int i = 0; i < PORTS; i++) begin
-+      model.regs.in_drops[i].bounds(edge_count + 1, low, high);
++      model.regs.in_drops[i].bounds(edge_count + 1, edge_count + 1, low, high);
 +      if (low != DROP_COUNT_MAX - 1 || high != low)
 +        fail($sformatf("bench: input %0d stands at %0d..%0d drops, not 0xFFFE", i, low, high));
 +    end
@@ -422,7 +361,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    // Register map
-@@ -1399,7 +1507,7 @@
+@@ -1399,7 +1490,7 @@
  
      note("reset values");
      ahb_verbose = 1;
@@ -431,7 +370,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        item = new(12'(a), 0, 0);
        ahb_post(item);
        batch.push_back(item);
-@@ -1435,14 +1543,17 @@
+@@ -1435,14 +1526,17 @@
      reg_check(ADDR_ID);
      reg_write(ADDR_IN_CELLS + 8, 32'h55);
      reg_write(ADDR_OUT_CELLS + 12, 32'h77);
@@ -450,7 +389,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        foreach (unmapped[k]) begin
          reg_check(unmapped[k]);
          reg_write(unmapped[k], 32'h0);
-@@ -1546,7 +1657,7 @@
+@@ -1546,7 +1640,7 @@
      check_counters("after traffic");
  
      note("COUNTER_CLEAR of single counters");
@@ -459,7 +398,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      check_counters("after a partial clear");
      for (int i = 0; i < PORTS; i++)
        send_cells(i, 8'hFF >> i, 2);
-@@ -1562,14 +1673,81 @@
+@@ -1562,14 +1656,93 @@
      reg_write(ADDR_COUNTER_CLEAR, 32'hFFFF_0000);
      send_cells(5, 8'h21, 3);
      drain("last traffic");
@@ -471,13 +410,14 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +    check_counters("after the drop counter tests");
 +  endtask
 +
-+  // Move one drop a clk cycle at a time against a read, so that across the sweep it is counted at the edge before
-+  // the read is served and at the serving edge itself. The hclk phase moves the serving edge by a cycle between
-+  // reads, so the sweep is wider than the two cases.
++  // Move one drop a clk cycle at a time across a read, from well before its address phase to after its data phase.
++  // Only the ports are seen, so a drop counted before the first edge that can serve the read must be seen and one
++  // counted at or after the last such edge must not. The sweep must meet both cases next to the window.
 +  task automatic drop_lag_sweep();
-+    int ahead = 0;
-+    int same = 0;
-+    for (int offset = 0; offset < 16; offset++) begin
++    int early = 0;
++    int late = 0;
++    int between = 0;
++    for (int offset = 0; offset < 48; offset++) begin
 +      int port = offset % PORTS;
 +      ahb_transfer item = new(ADDR_IN_DROPS + 12'(4 * port), 0, 0);
 +      drop_counter drops = model.regs.in_drops[port];
@@ -485,9 +425,14 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +      int counted;
 +      wait_senders();
 +      @(htick);
-+      ahb_post(item);
-+      wait_cycles(offset);
-+      send(port, drop_run(port, 1));
++      @(tick);
++      for (int c = 0; c < 48; c++) begin
++        if (c == offset)
++          send(port, drop_run(port, 1));
++        if (c == 12)
++          ahb_post(item);
++        @(tick);
++      end
 +      ahb_wait(item);
 +      wait_senders();
 +      if (drops.edges.size() != known + 1) begin
@@ -495,38 +440,44 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
 +        continue;
 +      end
 +      counted = drops.edges[$];
-+      if (counted == item.serve_edge - 1)
-+        ahead++;
-+      if (counted == item.serve_edge)
-+        same++;
++      if (counted == item.start_edge)
++        early++;
++      else if (counted == item.end_edge)
++        late++;
++      else if (counted > item.start_edge && counted < item.end_edge)
++        between++;
 +    end
-+    note($sformatf("drop counted at the edge before the serving edge in %0d reads, at the serving edge in %0d", ahead,
-+                   same));
-+    if (ahead == 0 || same == 0)
-+      fail("bench: the sweep never counted a drop next to the edge that served a read");
++    note($sformatf("drop counted at the edge before the first serving edge in %0d reads, at the last in %0d, between in %0d",
++                   early, late, between));
++    if (early == 0 || late == 0)
++      fail("bench: the sweep never counted a drop at either end of a read's serving window");
 +    read_drops("after the sweep");
 +  endtask
 +
-+  // The clear must meet a drop counted at its own edge on every input
++  // Clear all eight counters again and again while every input drops a cell each cycle. Each clear window holds
++  // counted drops on every input, so a clear that lost to a count would leave one more than the bound allows when
++  // the clear acted at its first possible edge.
 +  task automatic drop_clear_race();
-+    ahb_transfer clear;
-+    int lost [PORTS];
++    int raced [PORTS];
++    int last_edge;
 +    for (int i = 0; i < PORTS; i++) begin
-+      lost[i] = model.regs.in_drops[i].lost;
-+      send(i, drop_run(i, 96));
++      raced[i] = model.regs.in_drops[i].raced;
++      send(i, drop_run(i, 900));
 +    end
 +    wait_cycles(4);
-+    clear = new(ADDR_COUNTER_CLEAR, 1, 32'h00FF_0000);
-+    ahb_post(clear);
-+    ahb_wait(clear);
-+    reg_check(ADDR_IN_DROPS + 12'(4 * 3));
-+    reg_check(ADDR_IN_DROPS + 12'(4 * 6));
++    for (int round = 0; round < 12; round++) begin
++      ahb_transfer clear = new(ADDR_COUNTER_CLEAR, 1, 32'h00FF_0000);
++      ahb_post(clear);
++      ahb_wait(clear);
++      last_edge = clear.end_edge;
++      reg_check(ADDR_IN_DROPS + 12'(4 * (round % PORTS)));
++    end
 +    wait_senders();
 +    for (int i = 0; i < PORTS; i++)
-+      if (model.regs.in_drops[i].lost == lost[i])
-+        fail($sformatf("bench: no drop of input %0d was counted at the edge that served the clear", i));
-+    note($sformatf("clear served at edge %0d, a drop counted there on every input", clear.serve_edge));
-+    read_drops("after the clear");
++      if (model.regs.in_drops[i].raced == raced[i])
++        fail($sformatf("bench: no drop of input %0d was counted inside the window of a clear", i));
++    note($sformatf("12 clears ended by edge %0d with drops counted inside each window", last_edge));
++    read_drops("after the clears");
    endtask
  
    // Core reset and AHB reset alone in mid-traffic
@@ -543,7 +494,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
    endtask
  
    task automatic clear_senders();
-@@ -1583,14 +1761,21 @@
+@@ -1583,14 +1756,21 @@
      ahb_transfer item;
      ahb_transfer during [2];
      ahb_transfer new_set [4];
@@ -568,7 +519,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      item = new(ADDR_ID, 0, 0);
      ahb_post(item);
      while (!item.started)
-@@ -1617,6 +1802,10 @@
+@@ -1617,6 +1797,10 @@
      set_neighbor(2, PROMPT, 2, 2);
      set_neighbor(5, PROMPT, 2, 2);
      send(3, cell_item(3, 8'h24));
@@ -579,7 +530,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      new_set[0] = new(ADDR_LIMIT + 4, 1, 3);
      new_set[0].not_before = 1;
      new_set[1] = new(ADDR_LIMIT + 4, 0, 0);
-@@ -1635,6 +1824,11 @@
+@@ -1635,6 +1819,11 @@
        ahb_wait(new_set[k]);
      if (new_set[2].response || new_set[3].response)
        fail("an access four hclk edges after rst_n rose was not served");
@@ -591,7 +542,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      reg_check(ADDR_IN_ENABLE);
      drain("after core reset");
      reg_write(ADDR_LIMIT + 4, 8);
-@@ -1643,9 +1837,9 @@
+@@ -1643,9 +1832,9 @@
      drain("traffic after core reset");
      check_counters("after core reset");
  
@@ -603,7 +554,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      wait_cycles(100);
      item = new(ADDR_LIMIT + 28, 1, 5);
      ahb_post(item);
-@@ -1653,6 +1847,8 @@
+@@ -1653,6 +1842,8 @@
        @(htick);
      @(htick);
      ahb_reset_begin(6);
@@ -612,7 +563,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      new_set[0] = new(ADDR_LIMIT + 28, 1, 6);
      new_set[1] = new(ADDR_LIMIT + 28, 0, 0);
      ahb_post(new_set[0]);
-@@ -1660,10 +1856,14 @@
+@@ -1660,10 +1851,14 @@
      ahb_reset_end();
      ahb_wait(new_set[0]);
      ahb_wait(new_set[1]);
@@ -629,7 +580,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
      set_neighbor(6, PROMPT, 2, 2);
      release_held(6);
      wait_senders();
-@@ -1684,11 +1884,14 @@
+@@ -1684,11 +1879,14 @@
    task automatic access_served(string label);
      ahb_transfer first = new(ADDR_OUT_ENABLE, 1, 32'hFF);
      ahb_transfer second = new(ADDR_OUT_ENABLE, 0, 0);
@@ -645,7 +596,7 @@ diff -ruN a/tb/xbar_tb.sv b/tb/xbar_tb.sv
        fail({label, ": the access after the reset was not served"});
    endtask
  
-@@ -1773,17 +1976,21 @@
+@@ -1773,17 +1971,21 @@
  
      for (int k = 1; k <= 5; k++) begin
        ahb_transfer late = new(ADDR_OUT_ENABLE, 1, 32'hFF);
