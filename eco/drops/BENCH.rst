@@ -23,24 +23,32 @@ How the model counts
 --------------------
 
 The reference model keeps, for every input, the core edge at which each
-drop is counted and the edge of the last clear. It takes the counting rule,
-lag, saturation, clear and resets from the Drop counters section of the
-Interface document. A read must return the number of drops counted after the
-last clear and before the edge that served the read, limited to 0xFFFF.
+drop is counted. It takes the counting rule, lag, saturation, clear and
+resets from the Drop counters section of the Interface document. The
+testbench sees the design only at its ports, so it works on the netlists
+as well as on the RTL.
 
-The interface does not fix the core edge that serves an access, and the lag
-is exact only against that edge. The bench therefore takes the serving edge
-from the register block's serve strobe (``dut.u_regs.serve``), which is its
-only look inside the design. A clear of ``IN_DROPS`` acts at the serving edge
-of its write, so a drop counted at that edge is lost. With the serving edge
-known, every served read of ``IN_DROPS`` is compared with an exact value. The
-one exception is a cell whose beat 0 arrives while an ``IN_ENABLE`` write is
-in its wait states: it may or may not be dropped at beat 0, so reads after it
-accept a range.
+The interface does not fix the core edge that serves an access. The bench
+therefore takes every clk edge after the hclk edge that sampled the address
+phase, up to the last clk edge before the data phase completes, as a
+possible serving edge. A read must return at least the drops counted
+before the first such edge and at most those counted before the last, both
+counted from the last clear and limited to 0xFFFF. A clear of ``IN_DROPS``
+has the same window, and a drop counted at its serving edge is lost, so a
+drop counted after the window of the clear always counts and one counted
+inside it may. Where no drop is counted inside either window, the read is
+compared with an exact value. A clear cut off by ``hresetn`` may or may not
+have acted, so reads after it accept both. The window of an access is
+about 20 clk edges at the bench's clocks.
+
+A cell whose beat 0 arrives while an ``IN_ENABLE`` write is in its wait
+states may or may not be dropped at beat 0, so reads after it accept a
+range as well.
 
 Reads are compared whenever the core served them and the core was out of
-reset from the last rise of ``rst_n``. A read that ends in ERROR is checked
-only for its response, as for the other registers.
+reset from the last rise of ``rst_n`` before the address phase. A read that
+ends in ERROR is checked only for its response, as for the other
+registers.
 
 Tests
 -----
@@ -63,8 +71,8 @@ carry the drop tests.
    * - ``ahb``
      - Reset values from 0x0A0 to 0x0BC, ERROR at 0x09C and 0x0C0, a
        write to ``IN_DROPS`` ignored and a partial clear. A sweep moves one
-       drop across the serving edge of a read, and all eight counters are
-       cleared while every input drops a cell each cycle.
+       drop across the serving window of a read, and all eight counters
+       are cleared 12 times while every input drops a cell each cycle.
    * - ``reset_core``
      - ``rst_n`` alone while every input drops a cell each cycle, with an
        ``IN_DROPS`` read at ``hclk`` edge 1 after the rise and a drop on the
@@ -79,11 +87,14 @@ carry the drop tests.
      - ``IN_DROPS`` reads and clears of bits 23..16 among the random
        actions.
 
-The sweep moves one drop by a clk cycle at a time against a read. In the
-patched design it counted a drop at the edge before the serving edge in one
-read, which then saw it, and at the serving edge in two reads, which did not.
-The bench fails if either case is missing. The clear test fails unless a drop
-of every input was counted at the edge that served the clear.
+The sweep moves one drop by a clk cycle at a time over 48 offsets, from
+before the address phase of a read to after its data phase. In the patched
+design the drop was counted at the last clk edge before the serving window
+in two reads, which then had to see it, and at the last edge of the window
+in two reads, which then must not. The other 17 counted it inside the
+window, where either value passes. The bench fails if either end is never
+met. The clear test fails unless drops of every input were counted inside
+the window of a clear.
 
 The saturation stretch cannot be shorter. An input takes at most one beat a
 cycle, and two drops in one cycle need an open cell first, so a counter rises
@@ -93,7 +104,8 @@ Bad designs
 -----------
 
 Each variant below was applied to a scratch copy of the patched RTL, and the
-12 runs were built and run on it. None of them is kept.
+12 runs were built and run on it with the bench that sees only the ports.
+None of them is kept.
 
 .. list-table:: Variants of the drop counter
    :header-rows: 1
@@ -104,44 +116,43 @@ Each variant below was applied to a scratch copy of the patched RTL, and the
    * - saturation written as "add unless at 0xFFFF", so two drops at 0xFFFE
        wrap
      - ``malformed``
-     - ``IN_DROPS[0] reads 0 at edge 68316, expected 65535..65535``
-   * - drop counted at edge n+2 (one register less)
-     - ``ahb``, ``reset_core``
-     - ``IN_DROPS[0] reads 2 at edge 6847, expected 1..1`` (sweep)
-   * - drop counted at edge n+4 (one register more)
-     - ``ahb``, ``reset_core``
-     - ``IN_DROPS[7] reads 0 at edge 6820, expected 1..1`` (sweep)
+     - ``IN_DROPS[0] reads 0, served from edge 68310 to 68329, expected
+       65535..65535``
    * - a count in the cycle of a clear wins and the clear is lost
      - ``ahb``
-     - ``IN_DROPS[3] reads 37 at edge 7250, expected 23..23``
-   * - two drops in one cycle counted as one
-     - ``malformed``
-     - ``IN_DROPS[0] reads 48 at edge 2425, expected 58..58``
+     - ``IN_DROPS[1] reads 88, served from edge 9291 to 9309, expected
+       4..41``
    * - counter not cleared by ``rst_n``
      - ``reset_core``
-     - ``IN_DROPS[4] reads 37 at edge 355, expected 1..1``
-   * - counter also cleared by ``hresetn``
-     - ``reset_core``
-     - ``IN_DROPS[5] reads 0 at edge 1316, expected 10..10``
-   * - clear taken from bits 15..8 of ``COUNTER_CLEAR``
-     - ``ahb``, ``malformed``
-     - ``IN_DROPS[2] reads 1 at edge 4976, expected 0..0``
+     - ``IN_DROPS[4] reads 37, served from edge 349 to 368, expected 1..1``
+   * - drop counted at edge n+2 (one register less)
+     - none, a miss
+     -
+   * - drop counted at edge n+4 (one register more)
+     - none, a miss
+     -
+
+Both lag variants pass every run. In the sweep they move the drop by one
+edge into the serving window of the reads at its ends, where either value is
+allowed (see Not covered). The variants of two drops counted as one, a
+counter also cleared by ``hresetn`` and a clear taken from bits 15..8 were
+caught by the earlier bench through reads outside any race and were not run
+again.
 
 The bench's own checks were also seen to fail once, in a scratch copy of the
-patched bench with a sweep of three offsets, a drop stream that ends before
-the clear is served and a saturation stretch one drop short. The
-``ahb`` run then reported ``bench: the sweep never counted a drop next to the
-edge that served a read`` and ``bench: no drop of input 0 was counted at the
-edge that served the clear``, and ``malformed`` reported ``bench: input 0
-stands at 65533..65533 drops, not 0xFFFE``.
+patched bench with a sweep of eight offsets and a drop stream that ends
+before the clears. The ``ahb`` run then reported ``bench: the sweep never
+counted a drop at either end of a read's serving window`` and ``bench: no
+drop of input 0 was counted inside the window of a clear``. The saturation
+check is unchanged and was seen to fail with the earlier bench.
 
 Run times
 ---------
 
 Both columns were measured on the same machine with the release settings of
 ``tb/bench.mk`` (Verilator with ``--threads 1``), each the median of three
-runs. Before is ``make bench`` (release bench on the release RTL), after is
-``make drops-bench``. Other work shared the machine, so the short runs vary by
+runs for before and of one run for after. Before is ``make bench`` (release
+bench on the release RTL), after is ``make drops-bench``. Other work shared the machine, so the short runs vary by
 about 0.1 s. A build takes about 6 minutes in either case and is not counted.
 
 .. list-table:: Simulation time of each run
@@ -154,69 +165,69 @@ about 0.1 s. A build takes about 6 minutes in either case and is not counted.
      - clk cycles after
    * - ``unicast``
      - 0.53
-     - 0.45
+     - 0.46
      - 5,515
      - 5,671
    * - ``broadcast``
      - 0.23
-     - 0.36
+     - 0.24
      - 2,944
      - 3,101
    * - ``workload``
      - 0.09
-     - 0.13
+     - 0.11
      - 1,234
      - 1,390
    * - ``random``, seed 1
      - 0.22
-     - 0.20
+     - 0.22
      - 2,538
      - 2,612
    * - ``random``, seed 2
      - 0.58
-     - 0.76
+     - 0.67
      - 8,300
      - 8,667
    * - ``malformed``
      - 0.19
-     - 6.72
+     - 7.09
      - 2,394
      - 69,316
    * - ``ahb``
      - 0.46
-     - 0.64
+     - 0.80
      - 6,046
-     - 8,456
+     - 11,261
    * - ``reset_core``
      - 0.17
-     - 0.20
+     - 0.22
      - 2,234
      - 2,722
    * - ``reset_min``
      - 0.27
-     - 0.35
+     - 0.33
      - 3,976
      - 4,847
    * - ``egress_credit``
      - 0.54
-     - 0.51
+     - 0.54
      - 6,870
      - 7,026
    * - ``disable``
      - 0.28
-     - 0.38
+     - 0.33
      - 3,937
      - 4,093
    * - ``test_clocks``
      - 0.10
-     - 0.14
+     - 0.13
      - 1,237
      - 1,545
    * - total
      - 3.66
-     - 10.84
+     - 11.14
      - 47,225
-     - 119,446
+     - 122,251
 
 The ``malformed`` run now ends at 44.4 us of simulated time, under the
 bench's 100 us watchdog.
@@ -224,9 +235,13 @@ bench's 100 us watchdog.
 Not covered
 -----------
 
-- The serving edge comes from ``dut.u_regs.serve``. A design that renames
-  that strobe stops the build, and a strobe that is wrong would mislead the
-  exact checks.
+- The lag and the clear against a count in the same cycle are checked only
+  to within the serving window of about 20 clk edges. Seen from the ports,
+  a lag one edge longer or shorter, or a clear that loses to a count, looks
+  like the same design serving the access one edge earlier or later, so
+  such a design fails only when it serves at the very first or last edge of
+  the window. The interface would have to tie the serving edge to the AHB
+  phases for an exact check.
 - A refused ``sop`` for want of a free slot while a cell is open is not
   made. The model counts the open cell's credit as taken, while the queue may
   count only stored cells, so the two could disagree on whether that ``sop``
