@@ -361,9 +361,11 @@ yet.
        and the bench's reference model both state this lag. The ingress-side
        flops hang on a new clock leaf buffer and not on the leaves of the
        ingress registers, whose ports hold by 1.7 ps at FF.
-     - placed and routed timing of the ECO at SS and FF; whole sign-off of
-       ``xbar_drops``; a bench read of ``IN_DROPS`` right after a drop (all
-       to come)
+     - bench reads of ``IN_DROPS`` swept across a drop, passing; seen from
+       the ports they bound the lag only to the read's serving window, and
+       a lag one edge longer or shorter passes (a listed miss, release 1.1
+       testbench notes); placed and routed timing of the ECO at SS and FF
+       and the whole sign-off of ``xbar_drops`` (to come)
    * - E2
      - medium
      - The ECO's repair would read other parasitics than sign-off does. Run
@@ -384,7 +386,9 @@ yet.
        refused ``sop`` that aborts an open cell at 0xFFFE adds two and wraps
        the count to 0x0000.
      - The count stops at 0xFFFF for any number of drops in a cycle.
-     - bench: a double drop at 0xFFFE and another at 0xFFFF (to come)
+     - bench: a double drop at 0xFFFE and another at 0xFFFF in the
+       ``malformed`` run; a counter written as "add unless at 0xFFFF" fails
+       it (release 1.1 testbench notes, Bad designs)
    * - E4
      - medium
      - The design file already lists twelve bench runs, which is the most
@@ -395,8 +399,10 @@ yet.
      - Saturation is tested inside the ``malformed`` run, with all eight
        inputs dropping together, so one stretch of traffic saturates every
        counter.
-     - simulation time of the bench and CI time, before and after the
-       change, in the ECO's records (to come)
+     - simulation time of the bench, before and after: 3.66 s and 11.14 s
+       for the twelve runs, 0.19 s and 7.09 s for ``malformed`` (release 1.1
+       testbench notes, Run times); CI time before and after in the ECO's
+       run records (to come)
    * - E5
      - low
      - Bits 23..16 of ``COUNTER_CLEAR`` reach the core through
