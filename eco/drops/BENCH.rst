@@ -131,10 +131,17 @@ None of them is kept.
    * - drop counted at edge n+4 (one register more)
      - none, a miss
      -
+   * - a clear that keeps the drops counted at its own edge (the counter
+       reads 1 or 2 after it)
+     - none, a miss
+     -
 
-Both lag variants pass every run. In the sweep they move the drop by one
-edge into the serving window of the reads at its ends, where either value is
-allowed (see Not covered). The variants of two drops counted as one, a
+Both lag variants and the clear that keeps a count at its own edge pass
+every run. In the sweep the lag variants move the drop by one edge into the
+serving window of the reads at its ends, where either value is allowed, and
+the extra count after a clear stays inside the window's bound (see Not
+covered). A clear that loses to a count entirely is still caught, because
+drops stream every cycle and the clear then never acts. The variants of two drops counted as one, a
 counter also cleared by ``hresetn`` and a clear taken from bits 15..8 were
 caught by the earlier bench through reads outside any race and were not run
 again.
