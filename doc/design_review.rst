@@ -401,8 +401,9 @@ yet.
        counter.
      - simulation time of the bench, before and after: 3.66 s and 11.14 s
        for the twelve runs, 0.19 s and 7.09 s for ``malformed`` (release 1.1
-       testbench notes, Run times); CI time before and after in the ECO's
-       run records (to come)
+       testbench notes, Run times); CI on a clean clone took 16 min 26 s
+       before the change and 27 min 18 s with the function checks, patch
+       and proof of ``xbar_drops`` (run record 015)
    * - E5
      - low
      - Bits 23..16 of ``COUNTER_CLEAR`` reach the core through

@@ -112,6 +112,23 @@ nets reused, 1,161 cells added, 187 removed), and the proof passed:
 netlist and is seen to fail on the released one, which lacks the counters.
 CI runs the patch, this check and the proof.
 
+CI
+--
+
+A clean clone of commit ``081f827`` ran ``bash .ci/run`` with an empty home
+in 27 min 18 s on 8 threads, 14 of 14 steps passing, against 16 min 26 s
+for release 1.0's ten steps:
+
+.. code-block:: text
+
+   === signoff-function-xbar_tile: passed in 193 s
+   === signoff-function-xbar: passed in 381 s
+   === signoff-function-xbar_drops: passed in 464 s
+   === flow: passed in 393 s
+   === drops-place: passed in 45 s
+   === drops-equivalence: passed in 5 s
+   14 passed, 0 failed
+
 Cause
 -----
 
