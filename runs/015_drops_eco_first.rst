@@ -105,7 +105,6 @@ nets reused, 1,161 cells added, 187 removed), and the proof passed:
 .. code-block:: text
 
    functional patch: PASS, all 4403 registers and macros and every output compute the same as the new netlist
-   Verdict: EQUIVALENT (exit 0)
    equivalence: PASS xbar_drops (exit 0)
 
 ``make drops-place-check`` repeats the simulation check on every patched
