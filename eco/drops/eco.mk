@@ -60,7 +60,7 @@ $(DROPS_BUILD)/patch/patch.tcl: $(DROPS_BUILD)/synth/xbar.v flow/common/function
 drops-patch-level:
 	python3 flow/common/functional_patch.py --new $(DROPS_BUILD)/synth/xbar.v --placed $(results)/final.v --top xbar \
 	  $(addprefix --lib ,$(PLATFORM_ECO_SLOW_LIBS) $(LEVEL_LIBS)) --constant scan_en=0 --constant test_mode=0 \
-	  --clock clk --clock hclk --clock test_clk $(foreach pattern,$(DROPS_CHANGED),--changed '$(pattern)') --ignore-port scan_out \
+	  --clock clk --clock hclk --clock test_clk $(foreach pattern,$(DROPS_CHANGED),--changed '$(pattern)') --released-next 'u_regs\.serve_next\[[0-9]+\]' --ignore-port scan_out \
 	  --prefix eco_drops_ --out $(DROPS_BUILD)/patch/patch.tcl --report $(DROPS_BUILD)/patch/report.tsv
 
 # Apply the patch to the released top's final database, and route the changed nets
@@ -88,6 +88,7 @@ drops-route: drops-place
 
 drops-route-level:
 	ECO_OUT=$(DROPS_BUILD)/apply PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 ECO_ROUTING_ADJUSTMENT=flow/xbar/global_route.tcl \
+	ECO_LIBS='$(check_libs_SS)' ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_SDC=$(results)/6_final.sdc \
 	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
 	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
 	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log

@@ -85,7 +85,20 @@ diff -ruN a/rtl/top/xbar_regs.sv b/rtl/top/xbar_regs.sv
    logic                   request;
    logic                   acknowledge_sync;
    logic                   core_ready;
-@@ -73,13 +76,17 @@
+@@ -64,6 +67,12 @@
+   logic [31:0]            serve_data;
+   logic                   serve_error;
+   logic [31:0]            read_value;
++  logic [15:0]            drops_value;
++  // The next read value of release 1.0's registers and the drop counters' share of it are kept as nets of their
++  // own, so that the routed top of release 1.0 takes the counters' read as one OR at each serve_data flop and keeps
++  // its read multiplexer as it is (drop counters)
++  (* keep *) logic [15:0] serve_next;
++  (* keep *) logic [15:0] serve_drops;
+   logic [PORTS-1:0]       in_enable_register;
+   logic [PORTS-1:0]       out_enable_register;
+   logic [LIMIT_WIDTH-1:0] limit_register [PORTS];
+@@ -73,13 +82,17 @@
    logic [31:0]            out_cells [PORTS];
    logic [PORTS-1:0]       in_cells_clear;
    logic [PORTS-1:0]       out_cells_clear;
@@ -104,7 +117,7 @@ diff -ruN a/rtl/top/xbar_regs.sv b/rtl/top/xbar_regs.sv
  
    xbar_sync u_core_ready_sync (
      .clk (hclk),
-@@ -133,7 +140,7 @@
+@@ -133,7 +146,7 @@
        access_write <= ahb_hwrite;
      end
      if (state == STATE_SEND) begin
@@ -113,17 +126,39 @@ diff -ruN a/rtl/top/xbar_regs.sv b/rtl/top/xbar_regs.sv
      end
      if (state == STATE_WAIT && acknowledge_sync == request) begin
        ahb_hrdata <= serve_data;
-@@ -193,6 +200,9 @@
-           if (address_word == 6'd24 + 6'(index)) begin
-             read_value = out_cells[index];
-           end
-+          if (address_word == WORD_IN_DROPS + 6'(index)) begin
-+            read_value[15:0] = in_drops[index];
-+          end
-         end
-       end
+@@ -168,9 +181,13 @@
+   end
+ 
+   // Latch the read value and whether the core was in reset
++  assign serve_next = serve ? read_value[15:0] : serve_data[15:0];
++  assign serve_drops = serve ? drops_value : '0;
++
+   always_ff @(posedge clk) begin
++    serve_data[15:0] <= serve_next | serve_drops;
+     if (serve) begin
+-      serve_data <= read_value;
++      serve_data[31:16] <= read_value[31:16];
+       serve_error <= ~rst_n;
+     end
+   end
+@@ -198,6 +215,16 @@
      endcase
-@@ -277,5 +287,34 @@
+   end
+ 
++  // Select the drop counter to read; the words of IN_DROPS read 0 in read_value
++  always_comb begin
++    drops_value = '0;
++    for (int index = 0; index < PORTS; index++) begin
++      if (address_word == WORD_IN_DROPS + 6'(index)) begin
++        drops_value = in_drops[index];
++      end
++    end
++  end
++
+   // Write the configuration
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -277,5 +304,34 @@
        end
      end
    end

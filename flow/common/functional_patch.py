@@ -267,6 +267,9 @@ def main():
     parser.add_argument("--out", help="Tcl patch")
     parser.add_argument("--report")
     parser.add_argument("--check", action="store_true", help="only check that the placed netlist needs no patch")
+    parser.add_argument("--released-next", action="append", default=[],
+                        help="pattern of new nets that hold a changed register's released next value, which its cone "
+                             "takes from the placed net of that value")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.lib)
@@ -387,6 +390,10 @@ def main():
         if reuse and not taint and 64 <= ones <= WIDTH - 64 and value in placed_by_value:
             table[net] = ("net", placed_by_value[value][1])
             return table[net]
+        if not reuse and not taint and value in released_next and any(
+                re.fullmatch(pattern, net.lstrip("\\").strip()) for pattern in arguments.released_next):
+            table[net] = ("net", released_next[value])
+            return table[net]
         name = f"{arguments.prefix}{len(copies)}"
         copies[(instance, reuse)] = name
         cell = new.instances[instance][0]
@@ -400,6 +407,22 @@ def main():
             inputs[input_pin] = map_net(input_net, reuse) if input_net is not None else None
         order.append((name, cell, inputs, {output: new.pin_net.get((instance, output)) for output in cells[cell]["outputs"]}))
         return table[net]
+
+    # A changed register's own released next value, where the new netlist keeps it as a net of its own and the
+    # command line names that net, is the one placed net that its cone reuses: the change then adds logic beside the
+    # released cone and removes none of it. A net that only happens to match on the drawn patterns is never taken
+    # (the state bit of the AHB side matched its released value in every pattern, and the proof failed).
+    released_next = {}
+    if arguments.released_next:
+        for name, pin in targets:
+            match = new_state[name]
+            if match is None:
+                continue
+            placed_net = placed.pin_net.get((match, pin))
+            value, taint = placed.value(placed_net) if placed_net else (None, True)
+            ones = bin(value).count("1") if value is not None else 0
+            if not taint and 64 <= ones <= WIDTH - 64:
+                released_next[value] = placed_net
 
     sys.setrecursionlimit(100000)
     endpoints = []

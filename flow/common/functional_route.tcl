@@ -1,7 +1,21 @@
 # Route the nets that a functional ECO changed
 
+# Read the libraries and constraints as the flow's routing stage does
+# The router weighs each net by its slack: without timing it laid the first wires of the changed nets over the
+# released ones, left 48,000 to 58,000 violations after its first pass and gave up (20 random nets alone gave 240
+# against 5 with timing).
+foreach lib $::env(ECO_LIBS) {
+  read_liberty $lib
+}
 read_db $::env(ECO_OUT)/patched.odb
+set db [ord::get_db]
 set block [ord::get_db_block]
+foreach lef $::env(ECO_LEFS) {
+  if {[$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+    read_lef -library $lef
+  }
+}
+read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_LAYERS)
 source $::env(ECO_ROUTING_ADJUSTMENT)
