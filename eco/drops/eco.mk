@@ -26,7 +26,7 @@ $(DROPS_SRC)/design.json: $(drops_stamps)/sources.sha
 # Synthesize the patched top as the top's synthesis does
 drops-synth: $(DROPS_BUILD)/synth/xbar.v
 
-$(DROPS_BUILD)/synth/xbar.v: $(DROPS_SRC)/design.json tools/synth.tcl tools/tools.mk
+$(DROPS_BUILD)/synth/xbar.v: $(DROPS_SRC)/design.json tools/synth.tcl tools/tools.mk eco/drops/synth_extra.sdc
 	@$(MAKE) --no-print-directory LEVEL=xbar tile-views
 	@echo "drops: synthesis of the patched top"
 	@mkdir -p $(DROPS_BUILD)/synth
@@ -34,7 +34,8 @@ $(DROPS_BUILD)/synth/xbar.v: $(DROPS_SRC)/design.json tools/synth.tcl tools/tool
 
 .PHONY: drops-synth-level
 drops-synth-level:
-	SYNTH_TOP=xbar SYNTH_FILES='$(patsubst rtl/%,$(DROPS_SRC)/rtl/%,$(LEVEL_FILES))' SYNTH_SDC='$(LEVEL_SDC)' \
+	@cat $(LEVEL_SDC) eco/drops/synth_extra.sdc > $(DROPS_BUILD)/synth/synth.sdc
+	SYNTH_TOP=xbar SYNTH_FILES='$(patsubst rtl/%,$(DROPS_SRC)/rtl/%,$(LEVEL_FILES))' SYNTH_SDC='$(DROPS_BUILD)/synth/synth.sdc' \
 	SYNTH_BLACKBOXES='$(LEVEL_BLACKBOXES)' SYNTH_LIBS='$(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)' \
 	SYNTH_LEFS='$(PLATFORM_LEFS) $(LEVEL_LEFS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_EFFORT='$(or $(LEVEL_SYNTH_EFFORT),medium)' SYNTH_THREADS='$(NUM_CORES)' SYNTH_OUT='$(DROPS_BUILD)/synth' \
@@ -67,7 +68,13 @@ drops-patch-level:
 DROPS_CLOCK_CLUSTER ?= 20
 DROPS_CHAIN_SLACK ?= 4
 DROPS_MAX_DISPLACEMENT ?= 80
-DROPS_PADDING ?= 24
+DROPS_PADDING ?= 2
+DROPS_GATHER ?= 190 112 290 170 195 88 265 112
+DROPS_REPAIR ?= 1
+DROPS_SETUP_MARGIN ?= 20
+DROPS_SCAN_DELAY ?= BUFx2_ASAP7_75t_R
+DROPS_ISOLATION_CELL ?= BUFx4f_ASAP7_75t_R
+DROPS_ISOLATION_LOADS ?= 2
 DROPS_ROUTE_CALLS ?= 2
 DROPS_ROUTE_ALL ?= 0
 
@@ -80,6 +87,10 @@ drops-place-level:
 	ECO_DATABASE=$(results)/final.odb ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_PREFIX=eco_drops_ ECO_OUT=$(DROPS_BUILD)/apply \
 	ECO_PATCH=$(DROPS_BUILD)/patch/patch.tcl ECO_CLOCK_CLUSTER=$(DROPS_CLOCK_CLUSTER) ECO_CHAINS=$(results)/scan_chains.tsv \
 	ECO_CHAIN_SLACK=$(DROPS_CHAIN_SLACK) ECO_MAX_DISPLACEMENT=$(DROPS_MAX_DISPLACEMENT) ECO_PADDING=$(DROPS_PADDING) \
+	ECO_GATHER='$(DROPS_GATHER)' ECO_REPAIR=$(DROPS_REPAIR) ECO_LIBS='$(check_libs_SS)' ECO_SDC=$(results)/6_final.sdc \
+	ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 \
+	ECO_REPAIR_SCRIPT=tools/functional_repair.tcl ECO_SCAN_DELAY=$(DROPS_SCAN_DELAY) \
+	ECO_ISOLATION_CELL=$(DROPS_ISOLATION_CELL) ECO_ISOLATION_LOADS=$(DROPS_ISOLATION_LOADS) \
 	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
 	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
 
@@ -89,6 +100,7 @@ drops-route: drops-place
 drops-route-level:
 	ECO_OUT=$(DROPS_BUILD)/apply PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 ECO_ROUTING_ADJUSTMENT=flow/xbar/global_route.tcl \
 	ECO_LIBS='$(check_libs_SS)' ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_SDC=$(results)/6_final.sdc \
+	ECO_ROUTED_REPAIR=tools/functional_routed_repair.tcl ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) \
 	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
 	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
 	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log
@@ -109,3 +121,35 @@ drops-place-check-level:
 	  echo "drops-place-check: the check passed the released netlist, which lacks the counters"; exit 1; fi
 	@grep 'FAIL' $(DROPS_BUILD)/apply/check_bad.log | cut -c1-160
 	@echo "drops-place-check: the check failed on the released netlist, as it must"
+
+# Extract the routed ECO as sign-off extracts it, run the release's threshold-swap passes (clock balance, shift
+# latency, hold, setup) on that extraction, write the layout, and extract it once more
+DROPS_ECO := $(DROPS_BUILD)/eco
+DROPS_RESULTS := $(DROPS_BUILD)/results
+
+.PHONY: drops-final drops-final-level
+drops-final: drops-route
+	$(MAKE) --no-print-directory LEVEL=xbar drops-final-level
+
+drops-final-level:
+	@rm -rf $(DROPS_ECO) $(DROPS_RESULTS)
+	@mkdir -p $(DROPS_ECO)/logs $(DROPS_ECO)/objects $(DROPS_RESULTS)
+	$(call extract,$(DROPS_BUILD)/apply/routed.def,$(DROPS_ECO)/routed.spef)
+	ECO_DIR=$(DROPS_ECO) ECO_LEVEL=xbar ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' \
+	ECO_DATABASE=$(DROPS_BUILD)/apply/routed.odb ECO_SPEF=$(DROPS_ECO)/routed.spef ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
+	ECO_LIBS_SS='$(check_libs_SS)' ECO_LIBS_FF='$(check_libs_FF)' \
+	ECO_HOLD_TARGET=$(LEVEL_ECO_HOLD_TARGET) ECO_HOLD_FLOOR=$(LEVEL_ECO_SETUP_FLOOR) ECO_HOLD_COST_RATIO=$(LEVEL_ECO_SS_PER_FF) \
+	ECO_SETUP_TARGET=$(LEVEL_ECO_SETUP_TARGET) ECO_SETUP_FLOOR=$(LEVEL_ECO_HOLD_TARGET) ECO_SETUP_COST_RATIO=$(LEVEL_ECO_FF_PER_SS) \
+	ECO_BALANCE_GROUPS='$(LEVEL_ECO_BALANCE_GROUPS)' ECO_SHIFT_GROUPS='$(LEVEL_ECO_SHIFT_GROUPS)' \
+	ECO_FUNCTION_GROUPS='$(LEVEL_ECO_FUNCTION_GROUPS)' ECO_SHIFT_LATENCY_TARGET=$(LEVEL_ECO_SHIFT_LATENCY_TARGET) \
+	flow/common/eco_swap.sh
+	ECO_DIR=$(DROPS_ECO) ECO_DATABASE=$(DROPS_BUILD)/apply/routed.odb ECO_SWAPS=$(DROPS_ECO)/swaps.tsv ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
+	  $(PNR_COMMAND) flow/common/eco_apply.tcl > $(DROPS_ECO)/apply.log 2>&1 || { tail -20 $(DROPS_ECO)/apply.log; exit 1; }
+	@grep '^eco apply:' $(DROPS_ECO)/apply.log
+	$(orfs) RESULTS_DIR=$(abspath $(DROPS_ECO)) OBJECTS_DIR=$(abspath $(DROPS_ECO))/objects LOG_DIR=$(abspath $(DROPS_ECO))/logs \
+	  ASAP7_USE_VT='$(ECO_VT)' do-gds > $(DROPS_ECO)/gds.log 2>&1 || { tail -20 $(DROPS_ECO)/gds.log; exit 1; }
+	$(call extract,$(DROPS_ECO)/6_final.def,$(DROPS_RESULTS)/final.spef)
+	cp $(DROPS_ECO)/6_final.odb $(DROPS_RESULTS)/final.odb
+	cp $(DROPS_ECO)/6_final.v $(DROPS_RESULTS)/final.v
+	python3 scripts/gds_pins.py $(DROPS_ECO)/6_final.gds --output $(DROPS_RESULTS)/final.gds
+	cp $(DROPS_ECO)/6_final.def $(DROPS_RESULTS)/final.def

@@ -170,17 +170,25 @@ switch $step {
     set groups $::env(ECO_CLOCK_GROUPS)
     for {set count 0} {$count <= [llength $groups]} {incr count} {
       if {$count > 0} {
+        # A group already at its last twin, as on a database that an earlier run of this pass swapped, ends the table
+        set spent {}
         foreach inst [split [lindex $groups $count-1] +] {
           if {[$block findInst $inst] eq "NULL"} {
             utl::error FLW 853 "No clock cell $inst"
           }
+          if {[twin [cell_of $inst]] eq ""} {
+            lappend spent "$inst ([cell_of $inst])"
+          }
+        }
+        if {[llength $spent] > 0} {
+          puts "eco clock: [join $spent {, }] has no twin left, so the table ends at [expr {$count - 1}] groups"
+          break
+        }
+        foreach inst [split [lindex $groups $count-1] +] {
           set touch [[$block findInst $inst] isDoNotTouch]
           [$block findInst $inst] setDoNotTouch 0
           set cell [cell_of $inst]
           set twin [twin $cell]
-          if {$twin eq ""} {
-            utl::error FLW 852 "Clock cell $inst ($cell) has no twin to swap to"
-          }
           swap $inst $twin
           [$block findInst $inst] setDoNotTouch $touch
           lappend changes [list $count $inst $twin $cell]

@@ -1,5 +1,12 @@
 # Functional ECO on a routed database
 
+# Libraries for the repair of the new logic, which the flow's constraints time
+set repair [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+if {$repair} {
+  foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(ECO_DATABASE)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -214,11 +221,73 @@ while {[llength $queue] > 0} {
 }
 puts "functional eco: [llength $removed] released cells removed, driving nothing after the change"
 
-# Place each new cell at the mean of what it connects to, released cells first
 proc position {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
+
+# Give each released net that new cells read one buffer of its own, which drives those cells
+# The released driver then sees one more input, not the new loads and their wire: the counters' resets, read on
+# released reset nets, had slowed the released registers on those nets by up to 46 ps at SS.
+set isolated 0
+set isolation_places {}
+if {$::env(ECO_ISOLATION_CELL) ne ""} {
+  set added_names {}
+  foreach inst $added {
+    dict set added_names [$inst getName] 1
+  }
+  set readers {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict lappend readers [$net getName] $iterm
+    }
+  }
+  dict for {name iterms} $readers {
+    set net [$block findNet $name]
+    set released_driver 0
+    set driver_place {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && ![dict exists $added_names [[$iterm getInst] getName]]} {
+        set released_driver 1
+        set driver_place [position [$iterm getInst]]
+      }
+      if {[[$iterm getMTerm] getName] in {CLK GCLK clk}} {
+        set released_driver 0
+        break
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set released_driver 1
+        set box [$bterm getBBox]
+        set driver_place [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      }
+    }
+    if {!$released_driver || [llength $iterms] < $::env(ECO_ISOLATION_LOADS)} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [find_master $::env(ECO_ISOLATION_CELL)] "${prefix}isolation_$isolated"]
+    set buffer_net [odb::dbNet_create $block "${prefix}isolation_${isolated}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    lappend added $buffer
+    dict set isolation_places [$buffer getName] $driver_place
+    dict set touched [$buffer_net getName] 1
+    dict set touched $name 1
+    incr isolated
+  }
+}
+puts "functional eco: $isolated released nets read through a buffer of their own"
+
+# Place each new cell at the mean of what it connects to, released cells first
 
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]]
@@ -277,6 +346,49 @@ for {set round 0} {$round < 40} {incr round} {
   }
   set place $next
 }
+# Each isolation buffer stands beside the released driver, so that the released net gains no wire
+dict for {name driver_place} $isolation_places {
+  dict set place $name $driver_place
+}
+
+# Cells that drive a released input stay beside it
+set drives_released {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && ![dict exists $is_new [[$other getInst] getName]]} {
+        dict set drives_released [$inst getName] 1
+      }
+    }
+  }
+}
+
+# Move the new cells that would land in a crowded block into free rows beside it
+# ECO_GATHER gives the crowded box and the free one, in microns; a cell whose place falls in the first is mapped into
+# the second, keeping its place relative to the others, so that the cells stay together and the legalizer finds
+# room next to them.
+set gathered 0
+if {[info exists ::env(ECO_GATHER)] && [llength $::env(ECO_GATHER)] == 8} {
+  set unit [$block getDbUnitsPerMicron]
+  lassign [lmap value $::env(ECO_GATHER) {expr {$value * $unit}}] fx0 fy0 fx1 fy1 tx0 ty0 tx1 ty1
+  foreach inst $added {
+    lassign [dict get $place [$inst getName]] x y
+    if {[dict exists $drives_released [$inst getName]] || [dict exists $isolation_places [$inst getName]]} {
+      continue
+    }
+    if {$x >= $fx0 && $x <= $fx1 && $y >= $fy0 && $y <= $fy1} {
+      set x [expr {$tx0 + ($x - $fx0) * ($tx1 - $tx0) / ($fx1 - $fx0)}]
+      set y [expr {$ty0 + ($y - $fy0) * ($ty1 - $ty0) / ($fy1 - $fy0)}]
+      dict set place [$inst getName] [list $x $y]
+      incr gathered
+    }
+  }
+}
+puts "functional eco: $gathered new cells gathered into free rows"
 foreach inst $added {
   lassign [dict get $place [$inst getName]] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -424,7 +536,23 @@ foreach register $registers {
   set scan_in [$next findITerm SI]
   set previous_net [$scan_in getNet]
   $scan_in disconnect
-  [$register findITerm SI] connect $previous_net
+  if {$::env(ECO_SCAN_DELAY) ne ""} {
+    # A delay cell before the new register's scan input, since the released flop ahead of it may sit on a leaf
+    # that the new register's leaf trails (the first stitch missed hold there by up to 5 ps at FF)
+    set delay [odb::dbInst_create $block [find_master $::env(ECO_SCAN_DELAY)] "${prefix}scan_delay_[llength $inserted]"]
+    set delay_net [odb::dbNet_create $block "${prefix}scan_delay_[llength $inserted]_net"]
+    [$delay findITerm A] connect $previous_net
+    [$delay findITerm Y] connect $delay_net
+    lassign [dict get $place [$register getName]] x y
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
+    lappend added $delay
+    dict set is_new [$delay getName] 1
+    [$register findITerm SI] connect $delay_net
+    dict set touched [$delay_net getName] 1
+  } else {
+    [$register findITerm SI] connect $previous_net
+  }
   $scan_in connect [[$register findITerm QN] getNet]
   [$register findITerm SE] connect [[$next findITerm SE] getNet]
   dict set touched [$previous_net getName] 1
@@ -483,6 +611,104 @@ dict for {name item} $released {
 }
 if {$moved > 0} {
   utl::error FLW 867 "functional eco: $moved released cells moved in legalization"
+}
+
+# Repair the new logic alone on placement wires: every released cell and net is dont-touch, so the repair sizes,
+# swaps and buffers only what the patch added. The patch's cells are copies of a netlist that synthesis built for
+# unplaced wires, and its counters' carry missed setup by 340 ps at SS once placed.
+if {$repair} {
+  read_sdc $::env(ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_LAYERS)
+  set held {}
+  set released_masters {}
+  dict for {name item} $released {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict set released_masters $name [[$inst getMaster] getName]
+    }
+  }
+  dict for {name item} $released {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    set fresh 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $is_new [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+        set fresh 1
+      }
+    }
+    if {!$fresh && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  estimate_parasitics -placement
+  puts "functional eco: before repair, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  source $::env(ECO_REPAIR_SCRIPT)
+  set before [llength $added]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  puts "functional eco: repair added [expr {[llength $added] - $before}] cells"
+  # The repair may slide a buffer beside a net that it buffered, even one that it may not touch: every released cell
+  # goes back to its place, and the legalizer makes room among the new cells alone
+  set restored 0
+  dict for {name item} $released {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lassign $item location status
+      if {[$inst getLocation] ne $location} {
+        $inst setLocation {*}$location
+        incr restored
+      }
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "functional eco: $restored released cells put back after the repair"
+  detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set moved 0
+  dict for {name item} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $item location status
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      puts "functional eco: the repair moved released cell $name ([[$inst getMaster] getName]) from $location to [$inst getLocation]"
+    }
+  }
+  set resized 0
+  dict for {name master} $released_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      incr resized
+      if {$resized <= 5} {
+        puts "functional eco: the repair changed released cell $name from $master to [[$inst getMaster] getName]"
+      }
+    }
+  }
+  if {$moved > 0 || $resized > 0} {
+    utl::error FLW 868 "functional eco: the repair moved $moved released cells and changed $resized"
+  }
+  estimate_parasitics -placement
+  puts "functional eco: after repair, setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
 }
 check_placement
 

@@ -59,6 +59,65 @@ for {set call 1} {$call <= $::env(ECO_ROUTE_CALLS)} {incr call} {
   }
 }
 
+# Repair the new logic on extracted wires, with every released cell and net held
+if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
+  set new_names {}
+  set handle [open $::env(ECO_OUT)/added.tsv]
+  while {[gets $handle line] >= 0} {
+    dict set new_names [lindex [split $line "\t"] 0] 1
+  }
+  close $handle
+  set held {}
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]]} {
+      dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    set fresh 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_names [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
+        set fresh 1
+      }
+    }
+    if {!$fresh && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  source $::env(ECO_ROUTED_REPAIR)
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  set moved 0
+  dict for {name item} $places {
+    lassign $item location status
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      puts "functional route: the repair moved released cell $name from $location to [$inst getLocation]"
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 869 "functional route: the repair moved $moved released cells"
+  }
+  puts "functional route: repaired on extracted wires"
+}
+
 # Fill the rows again
 set handle [open $::env(ECO_OUT)/fillers.txt]
 set masters [gets $handle]
