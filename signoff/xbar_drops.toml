@@ -28,18 +28,22 @@ reason = "a transfer is NONSEQ or SEQ, which HTRANS[1] alone tells from IDLE and
 [frozen]
 start = "build/xbar/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is an ECO on the routed top of release 1.0: the chip keeps its pins and outline, and every released cell stays where it was, so the counters go into free sites and only the nets they touch are routed again"
-# Released cells that the ECO takes out, by name as the frozen check prints them
-# except = []
+reason = "release 1.1 is an ECO on the routed top of release 1.0: the chip keeps its pins and outline, and every released cell stays where it was, so the counters go into free sites and only the nets they touch are routed again; the 16 cells under except are the released mapped-address logic of the AHB state bit, which the change replaces and which drives nothing after it"
+# Released cells that the ECO takes out, by name as the frozen check prints them: the released logic that tells a
+# mapped address from an unmapped one for the AHB state bit that drives HRESP, which the change builds anew since
+# IN_DROPS adds the words 0x0A0 to 0x0BC to the mapped ones; after the change these cells drive nothing
+# (eco/drops/README.rst, Removed cells)
+except = ["_24810_", "_24812_", "_24813_", "_24814_", "_24815_", "_24816_", "_24817_", "_24818_", "_24819_", "_24820_", "_24821_", "_24822_", "_24824_", "_24825_", "_24827_", "rebuffer8479"]
 
 # ECO size
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# The listed cells
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 16
 
 # Twice the estimate of 1,300 added cells that was made before the first ECO run (Release 1.1: drop counters,
 # Estimate)

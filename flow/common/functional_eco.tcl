@@ -93,7 +93,8 @@ proc patch_register {name master} {
 }
 
 proc patch_output {name pin reference} {
-  set net [odb::dbNet_create $::block "$::prefix[dict size $::new_nets]"]
+  # Nets take a name of their own, since a net and a cell of one name cannot stand in one Verilog module
+  set net [odb::dbNet_create $::block "${::prefix}net_[dict size $::new_nets]"]
   dict set ::new_nets $reference $net
   [[find_inst $name] findITerm $pin] connect $net
 }
