@@ -66,6 +66,7 @@ drops-patch-level:
 
 # Apply the patch to the released top's final database, and route the changed nets
 DROPS_CLOCK_CLUSTER ?= 20
+DROPS_CLOCK_DIRECT ?= 8
 DROPS_CHAIN_SLACK ?= 4
 DROPS_MAX_DISPLACEMENT ?= 80
 DROPS_PADDING ?= 2
@@ -85,7 +86,7 @@ drops-place: $(DROPS_BUILD)/patch/patch.tcl
 drops-place-level:
 	@mkdir -p $(DROPS_BUILD)/apply
 	ECO_DATABASE=$(results)/final.odb ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_PREFIX=eco_drops_ ECO_OUT=$(DROPS_BUILD)/apply \
-	ECO_PATCH=$(DROPS_BUILD)/patch/patch.tcl ECO_CLOCK_CLUSTER=$(DROPS_CLOCK_CLUSTER) ECO_CHAINS=$(results)/scan_chains.tsv \
+	ECO_PATCH=$(DROPS_BUILD)/patch/patch.tcl ECO_CLOCK_CLUSTER=$(DROPS_CLOCK_CLUSTER) ECO_CLOCK_DIRECT=$(DROPS_CLOCK_DIRECT) ECO_CHAINS=$(results)/scan_chains.tsv \
 	ECO_CHAIN_SLACK=$(DROPS_CHAIN_SLACK) ECO_MAX_DISPLACEMENT=$(DROPS_MAX_DISPLACEMENT) ECO_PADDING=$(DROPS_PADDING) \
 	ECO_GATHER='$(DROPS_GATHER)' ECO_REPAIR=$(DROPS_REPAIR) ECO_LIBS='$(check_libs_SS)' ECO_SDC=$(results)/6_final.sdc \
 	ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 \
@@ -153,3 +154,31 @@ drops-final-level:
 	cp $(DROPS_ECO)/6_final.v $(DROPS_RESULTS)/final.v
 	python3 scripts/gds_pins.py $(DROPS_ECO)/6_final.gds --output $(DROPS_RESULTS)/final.gds
 	cp $(DROPS_ECO)/6_final.def $(DROPS_RESULTS)/final.def
+	cp $(DROPS_BUILD)/apply/scan_chains.tsv $(DROPS_RESULTS)/scan_chains.tsv
+
+# The project's own checks on the ECO's top, with the release's tile: scan shift through every chain, four-state
+# reset, flat timing, threshold and hold-buffer shares, chains, clock figures and the drop in shift
+# The proof of the top's netlist is drops-equivalence. The drop in shift of the top needs the tile's shift power,
+# which the release's tile gives first.
+drops_own = OWN_LEVELS=xbar OWN_BUILD=$(DROPS_BUILD)/checks OWN_TOP_NETLIST=$(DROPS_RESULTS)/final.v \
+  OWN_TOP_CHAINS=$(DROPS_RESULTS)/scan_chains.tsv OWN_TOP_DEF=$(DROPS_RESULTS)/final.def OWN_TOP_SPEF=$(DROPS_RESULTS)/final.spef
+
+.PHONY: drops-own-checks
+drops-own-checks:
+	@$(MAKE) --no-print-directory shift-ir $(drops_own) OWN_LEVELS=xbar_tile > /dev/null
+	@$(MAKE) --no-print-directory own-checks $(drops_own) \
+	  own_check_targets='scan-sim four-state flat-timing slvt-share hold-buffers chains clock-figures shift-ir'
+
+# Picture of the ECO's top with the added cells coloured: the patch's logic, isolation buffers, scan delay cells and
+# clock leaves, named with the ECO's prefix, in one colour, and the new registers in another (the repairs' own few
+# buffers are not coloured)
+.PHONY: drops-image drops-image-level
+drops-image:
+	$(MAKE) --no-print-directory LEVEL=xbar drops-image-level
+
+drops-image-level: $(DROPS_RESULTS)/final.def
+	IMAGE_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' IMAGE_DEF=$(DROPS_RESULTS)/final.def \
+	IMAGE_FILE=$(DROPS_BUILD)/xbar_drops_routed.png IMAGE_ROUTING=0 IMAGE_GROUPS='^eco_drops_ (in_drops|drop_pulse|drop_count|access_data.(1[6-9]|2[0-3]).)' IMAGE_RESOLUTION=0.4 \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(DROPS_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(DROPS_BUILD)/image.log; exit 1; }
+	@grep '^picture' $(DROPS_BUILD)/image.log

@@ -85,9 +85,10 @@ proc patch_cell {name master} {
 }
 
 # A new register takes its scan twin, as the released ones did
+# Brackets in its name are escaped, as in the released names, so that the DEF keeps them as part of the name
 proc patch_register {name master} {
   regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
-  set inst [odb::dbInst_create $::block [find_master SDFHx1_ASAP7_75t_$flavour] $name]
+  set inst [odb::dbInst_create $::block [find_master SDFHx1_ASAP7_75t_$flavour] [string map {[ \\[ ] \\]} $name]]
   lappend ::added $inst
   lappend ::registers $inst
 }
@@ -460,6 +461,18 @@ dict for {group peers} $clock_groups {
     if {$best eq "NULL"} {
       utl::error FLW 865 "functional eco: clock group $group has no released leaf"
     }
+    # A small group joins the nearest released leaf net itself, since a leaf of its own would reach it at another
+    # time than the released registers of its clock (eight new AHB registers on a copied leaf sat 11.5 ps from the
+    # AHB port registers' mean, against a limit of 10 ps)
+    if {[llength $members] <= $::env(ECO_CLOCK_DIRECT)} {
+      set leaf_net [[lindex [$best getITerms] [lsearch -exact [lmap iterm [$best getITerms] {$iterm isOutputSignal}] 1]] getNet]
+      foreach member $cluster {
+        [$member findITerm CLK] connect $leaf_net
+      }
+      dict set touched [$leaf_net getName] 1
+      lappend leaves [list - [$best getName] [$leaf_net getName] [llength $cluster]]
+      continue
+    }
     set parent NULL
     foreach iterm [$best getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -554,7 +567,22 @@ foreach register $registers {
   } else {
     [$register findITerm SI] connect $previous_net
   }
-  $scan_in connect [[$register findITerm QN] getNet]
+  if {$::env(ECO_SCAN_DELAY) ne ""} {
+    # and one after it, since the released flop behind it may lead the new register's leaf in turn
+    set delay [odb::dbInst_create $block [find_master $::env(ECO_SCAN_DELAY)] "${prefix}scan_delay_out_[llength $inserted]"]
+    set delay_net [odb::dbNet_create $block "${prefix}scan_delay_out_[llength $inserted]_net"]
+    [$delay findITerm A] connect [[$register findITerm QN] getNet]
+    [$delay findITerm Y] connect $delay_net
+    lassign [position $next] x y
+    $delay setLocation [expr {int($x)}] [expr {int($y)}]
+    $delay setPlacementStatus PLACED
+    lappend added $delay
+    dict set is_new [$delay getName] 1
+    $scan_in connect $delay_net
+    dict set touched [$delay_net getName] 1
+  } else {
+    $scan_in connect [[$register findITerm QN] getNet]
+  }
   [$register findITerm SE] connect [[$next findITerm SE] getNet]
   dict set touched [$previous_net getName] 1
   dict set touched [[[$register findITerm QN] getNet] getName] 1
@@ -576,7 +604,7 @@ dict for {chain flops} $chains {
   set position 0
   for {set index 0} {$index < [llength $flops]} {incr index} {
     foreach inst [concat [list [lindex $flops $index]] [expr {[dict exists $after $index] ? [list [dict get $after $index]] : {}}]] {
-      puts $handle "$chain\t$position\t[string map {[ \\[ ] \\]} [$inst getName]]"
+      puts $handle "$chain\t$position\t[$inst getName]"
       incr position
     }
   }

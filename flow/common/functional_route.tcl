@@ -115,7 +115,13 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
   if {$moved > 0} {
     utl::error FLW 869 "functional route: the repair moved $moved released cells"
   }
-  puts "functional route: repaired on extracted wires"
+  # Extraction drops the router's patches, so the route goes over the repaired wires once more
+  detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
+  set count [exec sh -c "grep -c '^violation type' $::env(ECO_OUT)/route_drc.rpt || true"]
+  puts "functional route: repaired on extracted wires, routed again with $count violations left"
+  if {$count > 0} {
+    utl::error FLW 870 "functional route: $count violations left after the repair"
+  }
 }
 
 # Fill the rows again
