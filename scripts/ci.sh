@@ -25,13 +25,48 @@ step() {
   fi
 }
 
-# Check the function at both levels
-step signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_tile_function
-step signoff-function-xbar signoff run signoff/xbar.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_function
+# Run a step with its output in a log of its own, for the steps that run beside the flow
+mkdir -p build/ci
+logged() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/${name}.log" 2>&1; then
+    echo "passed in $((SECONDS - start)) s" > "build/ci/${name}.result"
+  else
+    echo "FAILED in $((SECONDS - start)) s" > "build/ci/${name}.result"
+  fi
+}
 
-# Check the function of release 1.1 on its patched sources
+# Count a step that ran beside the flow, and show the end of its log
+collect() {
+  local name=$1
+  echo "=== ${name}: ran beside the flow"
+  tail -n 25 "build/ci/${name}.log"
+  local result
+  result=$(cat "build/ci/${name}.result" 2> /dev/null || echo "FAILED, no result")
+  echo "=== ${name}: ${result}"
+  case ${result} in
+    passed*) passed=$((passed + 1)) ;;
+    *) failed=$((failed + 1)); failures+=("${name}") ;;
+  esac
+}
+
+# Write the patched sources of release 1.1, which its function checks and its ECO read
 step drops-sources make drops-sources
-step signoff-function-xbar_drops signoff run signoff/xbar_drops.toml -j "${threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_drops_function
+
+# Check the function of both levels and of release 1.1 beside the flow, on threads of their own
+# They read only the sources and the design files, so they share nothing with the flow's build.
+background_threads=${BACKGROUND_THREADS:-4}
+(
+  logged signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_tile_function
+  logged signoff-function-xbar signoff run signoff/xbar.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_function
+) &
+levels_pid=$!
+(
+  logged signoff-function-xbar_drops signoff run signoff/xbar_drops.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_drops_function
+) &
+drops_pid=$!
 
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
@@ -43,9 +78,11 @@ step flow-check-bad-input make flow-check-bad LEVEL=xbar THREADS="${threads}"
 step equivalence-xbar_tile make equivalence LEVEL=xbar_tile THREADS="${threads}"
 step equivalence-xbar make equivalence LEVEL=xbar THREADS="${threads}"
 
-# Apply the drop counters to the routed top, check the patched netlist, and prove it against the patched RTL
+# Apply the drop counters to the routed top and check the patched netlist, route and repair it, run the swap passes
+# and write its final views, then prove the final netlist against the patched RTL
 step drops-place make drops-place-check THREADS="${threads}"
-step drops-equivalence make drops-equivalence DROPS_NETLIST=build/eco/drops/apply/patched.v THREADS="${threads}"
+step drops-final make drops-final THREADS="${threads}"
+step drops-equivalence make drops-equivalence THREADS="${threads}"
 
 # Check constraints and taps on each placed level
 step early-xbar_tile signoff run signoff/xbar_tile.toml -j "${threads}" --early build/xbar_tile/results/3_place.def --out build/signoff/ci_xbar_tile_early
@@ -54,6 +91,12 @@ step early-xbar signoff run signoff/xbar.toml -j "${threads}" --early build/xbar
 # Hold the placed layouts to the floorplan and scan targets
 step floorplan-targets make check-floorplan
 step floorplan-check-bad-input make check-floorplan-bad
+
+# Collect the steps that ran beside the flow
+wait "${levels_pid}" "${drops_pid}"
+collect signoff-function-xbar_tile
+collect signoff-function-xbar
+collect signoff-function-xbar_drops
 
 echo
 if [ ${failed} -gt 0 ]; then

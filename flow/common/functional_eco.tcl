@@ -466,8 +466,12 @@ dict for {group peers} $clock_groups {
     # AHB port registers' mean, against a limit of 10 ps)
     if {[llength $members] <= $::env(ECO_CLOCK_DIRECT)} {
       set leaf_net [[lindex [$best getITerms] [lsearch -exact [lmap iterm [$best getITerms] {$iterm isOutputSignal}] 1]] getNet]
+      # and stands beside that leaf's driver, as the released registers on it do, not where the gathering put it
+      lassign [position $best] bx by
       foreach member $cluster {
         [$member findITerm CLK] connect $leaf_net
+        dict set place [$member getName] [list $bx $by]
+        $member setLocation [expr {int($bx)}] [expr {int($by)}]
       }
       dict set touched [$leaf_net getName] 1
       lappend leaves [list - [$best getName] [$leaf_net getName] [llength $cluster]]
