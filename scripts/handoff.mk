@@ -11,13 +11,14 @@ HOLD_EXTRA_SDC ?=
 
 .PHONY: handoff handoff-level hold-reports hold-reports-level hold-reports-bad pin-table
 
-# Collect each level's views into its hand-off folder
+# Collect each level's views into its hand-off folder, then release 1.1's top beside release 1.0's
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  echo "handoff: $$level"; \
 	  $(MAKE) --no-print-directory LEVEL=$$level NUM_CORES=$(HANDOFF_THREADS) handoff-level || exit 1; \
 	done
 	@echo "handoff: $(HANDOFF_LEVELS) in $(HANDOFF_DIR)"
+	@$(MAKE) --no-print-directory drops-handoff
 
 handoff_dir := $(HANDOFF_DIR)/$(LEVEL)
 handoff_files := $(LEVEL_TOP).odb $(LEVEL_TOP).def $(LEVEL_TOP).gds $(LEVEL_TOP).lef $(LEVEL_TOP).v \

@@ -42,6 +42,13 @@ step signoff-xbar-unicast signoff run signoff/xbar_unicast.toml -j "${threads}" 
 step own-checks make own-checks THREADS="${threads}"
 step floorplan-targets make check-floorplan
 
+# Release 1.1: apply the drop counters to the released top as a functional ECO, prove its netlist, sign it off and
+# run the own checks on it
+step drops-final make drops-final THREADS="${threads}"
+step drops-equivalence make drops-equivalence THREADS="${threads}"
+step signoff-xbar_drops signoff run signoff/xbar_drops.toml -j "${threads}"
+step drops-own-checks make drops-own-checks THREADS="${threads}"
+
 echo
 if [ ${failed} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -90,7 +90,7 @@ drops-place-level:
 	ECO_CHAIN_SLACK=$(DROPS_CHAIN_SLACK) ECO_MAX_DISPLACEMENT=$(DROPS_MAX_DISPLACEMENT) ECO_PADDING=$(DROPS_PADDING) \
 	ECO_GATHER='$(DROPS_GATHER)' ECO_REPAIR=$(DROPS_REPAIR) ECO_LIBS='$(check_libs_SS)' ECO_SDC=$(results)/6_final.sdc \
 	ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 \
-	ECO_REPAIR_SCRIPT=tools/functional_repair.tcl ECO_SCAN_DELAY=$(DROPS_SCAN_DELAY) \
+	ECO_REPAIR_SCRIPT=tools/functional_repair.tcl ECO_SCAN_DELAY=$(DROPS_SCAN_DELAY) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_ISOLATION_CELL=$(DROPS_ISOLATION_CELL) ECO_ISOLATION_LOADS=$(DROPS_ISOLATION_LOADS) \
 	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
 	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
@@ -101,7 +101,7 @@ drops-route: drops-place
 drops-route-level:
 	ECO_OUT=$(DROPS_BUILD)/apply PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 ECO_ROUTING_ADJUSTMENT=flow/xbar/global_route.tcl \
 	ECO_LIBS='$(check_libs_SS)' ECO_LEFS='$(PLATFORM_ECO_LEFS)' ECO_SDC=$(results)/6_final.sdc \
-	ECO_ROUTED_REPAIR=tools/functional_routed_repair.tcl ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) \
+	ECO_ROUTED_REPAIR=tools/functional_routed_repair.tcl ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_ROUTE_ARGS='-droute_end_iter 64' ECO_ROUTE_CALLS=$(DROPS_ROUTE_CALLS) ECO_ROUTE_ALL=$(DROPS_ROUTE_ALL) \
 	$(PNR_COMMAND) flow/common/functional_route.tcl > $(DROPS_BUILD)/apply/route.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/route.log; exit 1; }
 	@grep '^functional route:' $(DROPS_BUILD)/apply/route.log
@@ -182,3 +182,26 @@ drops-image-level: $(DROPS_RESULTS)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(DROPS_BUILD)/image.log 2>&1 \
 	  || { tail -20 $(DROPS_BUILD)/image.log; exit 1; }
 	@grep '^picture' $(DROPS_BUILD)/image.log
+
+# Hand-off of release 1.1: the ECO's top in a folder of its own beside release 1.0's, with its views, manifest, hold
+# reports and drop maps
+# The top's own rules serve with the level's build folder set to the ECO's; -o keeps make from building the ECO's
+# final views again by the release's rules, since drops-final writes them.
+DROPS_HANDOFF := $(HANDOFF_DIR)/xbar_drops
+drops_level = LEVEL=xbar level_build=$(DROPS_BUILD) handoff_dir=$(DROPS_HANDOFF) NUM_CORES=$(HANDOFF_THREADS) \
+  $(foreach file,def odb v spef gds,-o $(DROPS_RESULTS)/final.$(file))
+DROPS_IR_FUNC ?= $(BUILD)/signoff/xbar_drops
+
+.PHONY: drops-handoff
+drops-handoff:
+	@test -f $(DROPS_RESULTS)/final.def || { echo "drops-handoff: no final views, run make drops-final first"; exit 1; }
+	@$(MAKE) --no-print-directory $(drops_level) views handoff-level
+	@$(MAKE) --no-print-directory $(drops_level) hold-reports-level HOLD_DIR=$(DROPS_HANDOFF)/hold
+	@mkdir -p $(DROPS_HANDOFF)/maps
+	python3 scripts/ir_map.py --vdd $(DROPS_IR_FUNC)/ir/VDD.voltage.csv --vss $(DROPS_IR_FUNC)/ir/VSS.voltage.csv \
+	  --def $(DROPS_RESULTS)/final.def --volts $(IR_MAP_VOLTS) --share-pct $(SHIFT_IR_LIMIT_xbar) --power $(DROPS_IR_FUNC)/report.json \
+	  --width $(IR_MAP_WIDTH_xbar) --name "xbar_drops func" --output $(DROPS_HANDOFF)/maps/ir_xbar_drops_func.png
+	python3 scripts/ir_map.py --vdd $(DROPS_BUILD)/checks/ir/xbar/VDD.voltage.csv --vss $(DROPS_BUILD)/checks/ir/xbar/VSS.voltage.csv \
+	  --def $(DROPS_RESULTS)/final.def --volts $(IR_MAP_VOLTS) --share-pct $(SHIFT_IR_LIMIT_xbar) --power $(DROPS_BUILD)/checks/ir/xbar/ir.log \
+	  --width $(IR_MAP_WIDTH_xbar) --name "xbar_drops shift" --output $(DROPS_HANDOFF)/maps/ir_xbar_drops_shift.png
+	@echo "drops-handoff: release 1.1 top in $(DROPS_HANDOFF)"

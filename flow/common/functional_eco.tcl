@@ -653,6 +653,8 @@ if {$repair} {
   read_sdc $::env(ECO_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_LAYERS)
+  # The flow's barred cells stay barred
+  set_dont_use $::env(ECO_DONT_USE)
   set held {}
   set released_masters {}
   dict for {name item} $released {

@@ -17,6 +17,8 @@ foreach lef $::env(ECO_LEFS) {
 }
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's barred cells stay barred in the repair
+set_dont_use $::env(ECO_DONT_USE)
 set_routing_layers -signal $::env(ECO_ROUTING_LAYERS) -clock $::env(ECO_ROUTING_LAYERS)
 source $::env(ECO_ROUTING_ADJUSTMENT)
 
