@@ -495,7 +495,11 @@ dict for {group peers} $clock_groups {
     foreach member $cluster {
       [$member findITerm CLK] connect $leaf_net
     }
-    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    # The copy stands beside the leaf it copies, so that the released parent net gains no wire and its released
+    # leaves keep their time; the long wire is the new leaf's own (placed at its registers, the copies had held the
+    # top's registers 3.6 ps later at SS, which took a tile 10.5 ps from their mean)
+    lassign [position $best] bx by
+    $leaf setLocation [expr {int($bx)}] [expr {int($by)}]
     $leaf setPlacementStatus PLACED
     lappend added $leaf
     dict set is_new [$leaf getName] 1
