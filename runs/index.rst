@@ -6,7 +6,9 @@ Each row is one run that decided something. The own checks of run 6 are in
 (WNS) and its total (TNS) at SS with 5% derates and 20 ps uncertainty, from
 the flow's own timing at the stage reached, with ideal clocks before the
 clock tree. Hold, overflow and DRC are given once the run reaches the stage
-that measures them. Area is standard-cell area without fill or taps.
+that measures them. Area is standard-cell area without fill or taps. For
+runs 41 to 49, the ECO of release 1.1, slack and hold are on OpenROAD's
+extraction of the routed ECO, after the swap passes where they ran.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +442,102 @@ that measures them. Area is standard-cell area without fill or taps.
      - 1,158 added, 187 removed
      - n/a
      - ``015_drops_eco_first``
+   * - 41
+     - ``xbar`` (release 1.1 ECO)
+     - read value patched as an OR; route without timing: 13,966 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,966
+     - 944 added, 0 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 42
+     - ``xbar`` (release 1.1 ECO)
+     - route read with timing: no violation; counters' carry misses
+     - -1,171
+     - n/a
+     - -11.6
+     - 0
+     - 0
+     - 970 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 43
+     - ``xbar`` (release 1.1 ECO)
+     - no padding: 3,499 violations left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,499
+     - 970 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 44
+     - ``xbar`` (release 1.1 ECO)
+     - counters in free rows, repair of the new logic
+     - -68
+     - n/a
+     - -5.0
+     - 0
+     - 0
+     - 1,194 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 45
+     - ``xbar`` (release 1.1 ECO)
+     - synthesis-only bound on the counters' loop; released reset nets loaded
+     - -46
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 1,311 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 46
+     - ``xbar`` (release 1.1 ECO)
+     - isolation buffers; swaps; sign-off failed on names and 3.5 ps of hold
+     - +3.1
+     - n/a
+     - +3.3
+     - 0
+     - 0
+     - 1,311 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 47
+     - ``xbar`` (release 1.1 ECO)
+     - names escaped, scan delay cells, AHB flops on the AHB leaf; own clock check failed
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 1,478 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 48
+     - ``xbar`` (release 1.1 ECO)
+     - AHB flops beside their leaf; barred cells in the repair, stopped
+     - +2.7
+     - n/a
+     - +3.0
+     - 0
+     - 0
+     - 1,478 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 49
+     - ``xbar`` (release 1.1 ECO)
+     - barred cells kept out, clock copies beside their models; signed off
+     - +2.5
+     - n/a
+     - +3.2
+     - 0
+     - 0
+     - 1,478 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``

@@ -26,6 +26,7 @@ step() {
 }
 
 # Run a step with its output in a log of its own, for the steps that run beside the flow
+rm -rf build/ci
 mkdir -p build/ci
 logged() {
   local name=$1

@@ -136,7 +136,7 @@ drops-final-level:
 	@rm -rf $(DROPS_ECO) $(DROPS_RESULTS)
 	@mkdir -p $(DROPS_ECO)/logs $(DROPS_ECO)/objects $(DROPS_RESULTS)
 	$(call extract,$(DROPS_BUILD)/apply/routed.def,$(DROPS_ECO)/routed.spef)
-	ECO_DIR=$(DROPS_ECO) ECO_LEVEL=xbar ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' \
+	ECO_DIR=$(DROPS_ECO) ECO_LEVEL=xbar ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' ECO_SPENT_GROUPS=end \
 	ECO_DATABASE=$(DROPS_BUILD)/apply/routed.odb ECO_SPEF=$(DROPS_ECO)/routed.spef ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
 	ECO_LIBS_SS='$(check_libs_SS)' ECO_LIBS_FF='$(check_libs_FF)' \
 	ECO_HOLD_TARGET=$(LEVEL_ECO_HOLD_TARGET) ECO_HOLD_FLOOR=$(LEVEL_ECO_SETUP_FLOOR) ECO_HOLD_COST_RATIO=$(LEVEL_ECO_SS_PER_FF) \
@@ -155,6 +155,10 @@ drops-final-level:
 	python3 scripts/gds_pins.py $(DROPS_ECO)/6_final.gds --output $(DROPS_RESULTS)/final.gds
 	cp $(DROPS_ECO)/6_final.def $(DROPS_RESULTS)/final.def
 	cp $(DROPS_BUILD)/apply/scan_chains.tsv $(DROPS_RESULTS)/scan_chains.tsv
+	@python3 -c "import sys, tomllib; listed = set(tomllib.load(open('signoff/xbar_drops.toml', 'rb'))['frozen'].get('except', [])); \
+	  removed = {line.split()[0] for line in open('$(DROPS_BUILD)/apply/removed.tsv') if line.strip()}; \
+	  sys.exit(0 if listed == removed else print('drops-final: the removed cells and the except list of signoff/xbar_drops.toml differ:', sorted(listed ^ removed)) or 1)"
+	@echo "drops-final: the $$(wc -l < $(DROPS_BUILD)/apply/removed.tsv) removed cells are the ones listed in signoff/xbar_drops.toml"
 
 # The project's own checks on the ECO's top, with the release's tile: scan shift through every chain, four-state
 # reset, flat timing, threshold and hold-buffer shares, chains, clock figures and the drop in shift

@@ -170,7 +170,8 @@ switch $step {
     set groups $::env(ECO_CLOCK_GROUPS)
     for {set count 0} {$count <= [llength $groups]} {incr count} {
       if {$count > 0} {
-        # A group already at its last twin, as on a database that an earlier run of this pass swapped, ends the table
+        # A group already at its last twin stops the pass, or ends the table where ECO_SPENT_GROUPS is end, as on a
+        # database that an earlier run of this pass swapped
         set spent {}
         foreach inst [split [lindex $groups $count-1] +] {
           if {[$block findInst $inst] eq "NULL"} {
@@ -181,6 +182,9 @@ switch $step {
           }
         }
         if {[llength $spent] > 0} {
+          if {![info exists ::env(ECO_SPENT_GROUPS)] || $::env(ECO_SPENT_GROUPS) ne "end"} {
+            utl::error FLW 852 "Clock cell [lindex $spent 0] has no twin to swap to"
+          }
           puts "eco clock: [join $spent {, }] has no twin left, so the table ends at [expr {$count - 1}] groups"
           break
         }

@@ -73,7 +73,7 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
   set places {}
   foreach inst [$block getInsts] {
     if {![dict exists $new_names [$inst getName]]} {
-      dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+      dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
       $inst setPlacementStatus LOCKED
       if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
@@ -102,8 +102,9 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
     $net setDoNotTouch 0
   }
   set moved 0
+  set resized 0
   dict for {name item} $places {
-    lassign $item location status
+    lassign $item location status master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       continue
@@ -113,9 +114,13 @@ if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR) ne ""} {
       incr moved
       puts "functional route: the repair moved released cell $name from $location to [$inst getLocation]"
     }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+      puts "functional route: the repair changed released cell $name from $master to [[$inst getMaster] getName]"
+    }
   }
-  if {$moved > 0} {
-    utl::error FLW 869 "functional route: the repair moved $moved released cells"
+  if {$moved > 0 || $resized > 0} {
+    utl::error FLW 869 "functional route: the repair moved $moved released cells and changed $resized"
   }
   # Extraction drops the router's patches, so the route goes over the repaired wires once more
   detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 {*}$::env(ECO_ROUTE_ARGS)
