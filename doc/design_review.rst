@@ -335,8 +335,7 @@ ECO on the released top (*Interface*, Drop counters), with the sign-off
 configuration ``xbar_drops``. The change was given one independent reading
 against the specification and the layouts and sign-off of release 1.0. Each
 finding below gives its failing case, the fix taken into the change and the
-test or run that covers it. Tests and runs marked "to come" do not exist
-yet.
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +363,9 @@ yet.
      - bench reads of ``IN_DROPS`` swept across a drop, passing; seen from
        the ports they bound the lag only to the read's serving window, and
        a lag one edge longer or shorter passes (a listed miss, release 1.1
-       testbench notes); placed and routed timing of the ECO at SS and FF
-       and the whole sign-off of ``xbar_drops`` (to come)
+       testbench notes); the whole sign-off of ``xbar_drops`` (run 49,
+       record 016). The layout does not keep the first register in the
+       ingress, see E7
    * - E2
      - medium
      - The ECO's repair would read other parasitics than sign-off does. Run
@@ -377,8 +377,9 @@ yet.
      - After the incremental route the top is extracted as sign-off
        extracts it, the threshold-swap passes of the release are run again
        on that extraction, and the top is then extracted once more.
-     - run record of the ECO, with the slack before and after each step;
-       own clock-figure check on the ECO's top (both to come)
+     - run record 016, with the slack before and after each step; own
+       clock-figure check on the ECO's top, passing in run 49 (tile 3 at
+       9.3 ps from the top's mean at SS, against 10 ps)
    * - E3
      - medium
      - A count written as "add unless at 0xFFFF" passes a single drop at
@@ -413,8 +414,9 @@ yet.
        scheme listed for that crossing.
      - The eight flops hang on ``hclk`` leaves, shift on phase 0 through the
        ``hclk`` multiplexer and are kept away from the chain ends.
-     - sign-off ``crossings`` of ``xbar_drops``; scan shift simulation
-       through every chain (both to come)
+     - sign-off ``crossings`` of ``xbar_drops`` and the scan shift
+       simulation through every chain of the ECO's top, both passing in run
+       49 (record 016)
 
 The reading also checked these and found them sound:
 
@@ -428,3 +430,91 @@ The reading also checked these and found them sound:
 - With the counters beside the register block, the read multiplexer fits in
   the cycle.
 - The chains come to about 1,455 flops, within 10% of the tiles' 1,352.
+
+The way the ECO was closed changed the plan in several places: the read
+value is patched as an OR beside the released read multiplexer, the counters
+stand in free rows below the register block, released nets that new cells
+read get isolation buffers, synthesis gets a bound of its own on the
+counters' loop, the ``hclk`` flops join a released AHB leaf, and delay cells
+surround each new scan flop. These changes were given one independent
+reading after runs 41 to 48 had made them, not before. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E6
+     - high
+     - The delay cell before each new scan flop is placed at the new flop,
+       but its input is the released flop's output, which is also that
+       flop's functional net. 151 of the 168 stitches add up to 63 um of
+       wire to a released functional net, and the isolation buffers, placed
+       before the stitching, do not cover them. The scheduler's
+       ``release_slot`` path fell from +14.4 ps in release 1.0 to between
+       -23.6 and -33 ps at SS in runs 46 to 49 and came back to +2.5 ps only
+       through threshold swaps.
+     - Place the input-side delay cell beside the released flop, or isolate
+       after stitching. Not taken into run 49, whose sign-off passes with
+       the thinner margin.
+     - open: sign-off slack of ``xbar_drops`` at SS, with the released
+       ends' slack before and after each step in the run record
+   * - E7
+     - medium
+     - The first register of the drop count is to stand in the ingress
+       (E1), but the ECO places each new cell at the mean of what it
+       connects to, so the ``drop_count`` flops stand at x 162 to 189 um,
+       between the ingress and the register block.
+     - Both hops meet timing at sign-off, so the interface's lag holds. The
+       placement is stated in run record 016; anchoring the flops at the
+       ingress is left open.
+     - sign-off slack of ``xbar_drops`` (run 49)
+   * - E8
+     - medium
+     - ``make handoff`` ends with release 1.1's hand-off, which needs the
+       ECO's final views and its sign-off run, so a build of release 1.0
+       alone stops there.
+     - *Hand-off to chip integration* says so; the order of the commands
+       is given there.
+     - open: no run of ``make handoff`` without the ECO
+   * - E9
+     - low
+     - The release's swap pass now ended its table quietly at a clock group
+       with no twin left, where release 1.0 stopped with an error.
+     - The early end needs ``ECO_SPENT_GROUPS=end``, which only the ECO
+       sets; release 1.0's pass stops as before.
+     - the release's pass rebuilt from a clean clone in CI (record 016)
+   * - E10
+     - low
+     - The hold-buffer share counts only cells named ``hold`` and a number,
+       so the ECO's 336 scan delay cells are not counted. Counted, the share
+       rises from about 4.9% to about 5.5%, under the 7% limit.
+     - Listed here and in run record 016; the check is unchanged.
+     - own ``hold-buffers`` check on the ECO's top
+   * - E11
+     - low
+     - CI applies the patch twice, once for the check of the patched netlist
+       and once inside ``drops-final``, and kept old background results.
+     - Background results are cleared at the start. The double application
+       costs about 20 s and is kept.
+     - CI on a clean clone (record 016)
+   * - E12
+     - low
+     - The routed repair checked released cells for moves, not for changes
+       of cell, and the ``except`` list was not compared with the cells
+       that the ECO removes.
+     - Both are checked now and stop the ECO; the comparison was seen to
+       fail on a shortened list.
+     - ``make drops-final``
+
+The reading also found these sound: the OR keeps release 1.0's read value
+(``read_value`` is 0 at the ``IN_DROPS`` words and ``serve_data`` holds
+without a serve), the reuse of a released next value is limited to the nets
+that the command line names and is proved, the synthesis bound appears in no
+sign-off or repair constraint, the 16 removed cells match the ``except``
+list, no released cell moved, the chains are within 10%, and the AHB flops
+sit on an AHB leaf with the port registers 4.2 ps from their mean.

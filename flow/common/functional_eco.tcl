@@ -565,7 +565,8 @@ foreach register $registers {
     set delay_net [odb::dbNet_create $block "${prefix}scan_delay_[llength $inserted]_net"]
     [$delay findITerm A] connect $previous_net
     [$delay findITerm Y] connect $delay_net
-    lassign [dict get $place [$register getName]] x y
+    # It stands beside the released flop, whose output is also a functional net that must gain no wire
+    lassign [position [lindex [dict get $chains $chain] $index]] x y
     $delay setLocation [expr {int($x)}] [expr {int($y)}]
     $delay setPlacementStatus PLACED
     lappend added $delay
