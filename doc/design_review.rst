@@ -363,7 +363,7 @@ test or run that covers it.
      - bench reads of ``IN_DROPS`` swept across a drop, passing; seen from
        the ports they bound the lag only to the read's serving window, and
        a lag one edge longer or shorter passes (a listed miss, release 1.1
-       testbench notes); the whole sign-off of ``xbar_drops`` (run 49,
+       testbench notes); the whole sign-off of ``xbar_drops`` (run 50,
        record 016). The layout does not keep the first register in the
        ingress, see E7
    * - E2
@@ -378,8 +378,8 @@ test or run that covers it.
        extracts it, the threshold-swap passes of the release are run again
        on that extraction, and the top is then extracted once more.
      - run record 016, with the slack before and after each step; own
-       clock-figure check on the ECO's top, passing in run 49 (tile 3 at
-       9.3 ps from the top's mean at SS, against 10 ps)
+       clock-figure check on the ECO's top, passing in run 50 (tile 3 at
+       9.8 ps from the top's mean at SS, against 10 ps)
    * - E3
      - medium
      - A count written as "add unless at 0xFFFF" passes a single drop at
@@ -416,7 +416,7 @@ test or run that covers it.
        ``hclk`` multiplexer and are kept away from the chain ends.
      - sign-off ``crossings`` of ``xbar_drops`` and the scan shift
        simulation through every chain of the ECO's top, both passing in run
-       49 (record 016)
+       50 (record 016)
 
 The reading also checked these and found them sound:
 
@@ -437,7 +437,7 @@ stand in free rows below the register block, released nets that new cells
 read get isolation buffers, synthesis gets a bound of its own on the
 counters' loop, the ``hclk`` flops join a released AHB leaf, and delay cells
 surround each new scan flop. These changes were given one independent
-reading after runs 41 to 48 had made them, not before. Its findings follow.
+reading after runs 41 to 49 had made them, not before. Its findings follow.
 
 .. list-table::
    :header-rows: 1
@@ -458,11 +458,10 @@ reading after runs 41 to 48 had made them, not before. Its findings follow.
        ``release_slot`` path fell from +14.4 ps in release 1.0 to between
        -23.6 and -33 ps at SS in runs 46 to 49 and came back to +2.5 ps only
        through threshold swaps.
-     - Place the input-side delay cell beside the released flop, or isolate
-       after stitching. Not taken into run 49, whose sign-off passes with
-       the thinner margin.
-     - open: sign-off slack of ``xbar_drops`` at SS, with the released
-       ends' slack before and after each step in the run record
+     - The input-side delay cell stands beside the released flop (run 50).
+       The worst setup slack before the swaps went from -29.3 ps to
+       +1.25 ps at SS, and the swaps fell from 29 to 10.
+     - sign-off slack of ``xbar_drops`` at SS (run 50, record 016)
    * - E7
      - medium
      - The first register of the drop count is to stand in the ingress
@@ -472,7 +471,7 @@ reading after runs 41 to 48 had made them, not before. Its findings follow.
      - Both hops meet timing at sign-off, so the interface's lag holds. The
        placement is stated in run record 016; anchoring the flops at the
        ingress is left open.
-     - sign-off slack of ``xbar_drops`` (run 49)
+     - sign-off slack of ``xbar_drops`` (run 50)
    * - E8
      - medium
      - ``make handoff`` ends with release 1.1's hand-off, which needs the

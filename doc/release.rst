@@ -1,5 +1,79 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds a drop counter per input, ``IN_DROPS[i]`` at 0x0A0 + 4i
+(*Interface*, Drop counters), as a functional ECO on release 1.0's routed
+top. The tile is release 1.0's. The top's layout is run 50's
+(run record *Release 1.1 ECO: route, timing and sign-off of the drop
+counters*), made by ``make drops-final`` from the released top's final
+database. Release 1.0's RTL, testbench and flow are unchanged, and a clean
+clone rebuilt release 1.0's final DEF with run 36's checksum.
+
+What changed
+~~~~~~~~~~~~
+
+- The RTL change and the testbench change are patches in ``eco/drops``,
+  which make applies to a copy of the sources under the build folder. The
+  register map gains ``IN_DROPS``, and ``COUNTER_CLEAR`` bits 23..16 clear
+  the counters.
+- The ECO adds 1,530 cells (168 registers), removes the 16 released cells of
+  the old mapped-address logic, which drive nothing after the change, and
+  moves none. It routes 2,763 nets again. The new registers join the top's
+  three phase-0 chains, which come to 1,451, 1,462 and 1,462 flops.
+- The top is signed off with ``signoff/xbar_drops.toml``, which includes the
+  top's locked limits and holds ports, pins, pin order, outline and placement
+  to release 1.0's layout.
+
+.. image:: images/xbar_drops_routed.png
+   :alt: Release 1.1 top with the ECO's cells coloured
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/xbar_drops.toml`` gave ``SIGNOFF PASS`` in ``func`` and
+``shift`` at SS, TT and FF, 30 checks with the lock folder beside the
+checkout (run 50), and the own checks passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``xbar``, release 1.1
+   * - setup slack at SS
+     - +2.4 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +2.8 and +6.9 ps
+   * - flat timing, setup at SS / hold at FF (own check)
+     - +3.2 / +1.1 ps
+   * - static drop at the functional peak / in shift (own check)
+     - 1.54% / 0.48%
+   * - power over the power window, tiles included
+     - 223.9 mW
+   * - cells added, removed, moved
+     - 1,530 (goal at most 2,600), 16 (16 listed), 0
+   * - coverage (lines, branches), mutants caught (all, control)
+     - 99.5%, 98.8%; 90%, 100%
+   * - clock figures at SS: top mean, worst tile offset, AHB port registers
+     - 368.6 ps, -9.8 ps (tile 3), 4.1 ps
+
+Open items
+~~~~~~~~~~
+
+- ``make signoff`` has not run for the three configurations from one clean
+  checkout at one commit. Release 1.0's layouts come from run 36, and the
+  ECO's layout and sign-off from run 50 on the build of run 36.
+- The ingress register of the drop count stands between the ingress and
+  the register block, not in the ingress (design review E7).
+- The hold-buffer share leaves out the ECO's 336 scan delay cells; counted,
+  it is about 5.5% against the 7% limit (design review E10).
+- The bench sees the design only at its ports, so a lag one edge longer or
+  shorter than the interface states passes it (release 1.1 testbench notes).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the crossbar as two hardened levels, the column tile
 ``xbar_tile`` and the top ``xbar``, in ASAP7 at 640 ps. Its layouts are those
@@ -11,7 +85,7 @@ layouts from the release commit with ``make signoff``, followed by
 ``make handoff hold-reports ir-maps``.
 
 Contents
---------
+~~~~~~~~
 
 - The RTL of both levels and its testbench, the protocol models and the
   constraints of the ``func`` and ``shift`` modes.
@@ -28,7 +102,7 @@ Contents
 - The integration notes (*Integration notes*) and this page.
 
 Sign-off
---------
+~~~~~~~~
 
 The sign-off command judged both levels in ``func`` and ``shift`` at SS, TT
 and FF, on layouts that a clean checkout rebuilt with ``make signoff``
@@ -78,7 +152,7 @@ the share allows, because the share applies at the measured peak. Both
 levels together reach 2.29% and 2.47% at 1.25 times the peak, against 3%.
 
 Open items
-----------
+~~~~~~~~~~
 
 The pending list is empty. These limits of the release stand:
 

@@ -1,9 +1,9 @@
-Release 1.1 ECO: route, timing and sign-off of the drop counters (runs 41 to 49)
+Release 1.1 ECO: route, timing and sign-off of the drop counters (runs 41 to 50)
 ================================================================================
 
 The drop counters were patched into the released top's final database again,
 routed with no violation, repaired, taken through the release's threshold-swap
-passes and signed off as ``xbar_drops``. No released cell moved. Nine runs
+passes and signed off as ``xbar_drops``. No released cell moved. Ten runs
 led there; each fixed the cause that the run before it showed.
 
 Why the route did not close
@@ -90,6 +90,14 @@ after the release's swap passes (setup at SS in ``func``, hold at FF in
        beside the leaf it copies
      - -29.3 / +2.5 ps
      - +3.2 / +4.1 ps
+     - ``SIGNOFF PASS``, 30 checks; an independent reading of the changes
+       then found the scan delay cells loading released functional nets
+       (design review E6)
+   * - 50
+     - the delay cell ahead of each new scan flop beside the released flop
+       that drives it
+     - +1.25 / +3.07 ps
+     - +3.1 / +4.0 ps
      - signed off (below)
 
 Run 48's own clock check also showed the copied leaves, placed at their
@@ -97,7 +105,7 @@ registers, pulling the released parent nets: the top's registers came 3.6 ps
 later at SS and tile 3 sat 10.5 ps from their mean. Run 49 places each copy
 beside the leaf that it copies, and tile 3 sits 9.3 ps from the mean.
 
-The ECO of run 49
+The ECO of run 50
 -----------------
 
 .. code-block:: text
@@ -109,31 +117,97 @@ The ECO of run 49
    functional eco: 804 new cells gathered into free rows
    functional eco: 8 clock leaf buffers added
    functional eco: chains grow by 60, 60, 48
-   functional eco: before repair, setup WNS -216.2 ps
-   functional eco: after repair, setup WNS -28.5 ps
+   functional eco: before repair, setup WNS -214.2 ps
+   functional eco: after repair, setup WNS -6.9 ps
    functional eco: 1478 cells added, 16 removed, 1779 nets to route again
    functional route: call 1 leaves 0 violations
    functional route: repaired on extracted wires, routed again with 0 violations left
-   eco verify: hold func SS: func at SS setup WNS 2.53 ps (-29.30 before), hold WNS 25.43 ps (25.43 before)
-   eco verify: hold func FF: func at FF setup WNS 92.89 ps (92.89 before), hold WNS 3.18 ps (3.18 before)
-   eco verify: hold shift FF: shift at FF setup WNS 338.88 ps (338.88 before), hold WNS 4.08 ps (4.08 before)
+   eco verify: hold func SS: func at SS setup WNS 3.07 ps (1.25 before), hold WNS 25.31 ps (25.31 before)
+   eco verify: hold func FF: func at FF setup WNS 92.82 ps (92.82 before), hold WNS 3.06 ps (3.06 before)
+   eco verify: hold shift FF: shift at FF setup WNS 339.05 ps (339.05 before), hold WNS 3.96 ps (3.96 before)
+   drops-final: the 16 removed cells are the ones listed in signoff/xbar_drops.toml
 
 The placement figures before and after repair are the whole level on
-placement wires, released paths included. The swap passes swapped 29 cells
+placement wires, released paths included. The swap passes swapped 10 cells
 for faster twins. The clock and shift groups of release 1.0 are already at
 their fastest twins, so those passes measured and swapped nothing. The
 chains are 1,451, 1,462 and 1,462 flops against the tiles' 1,352 to 1,353
-(8.1%).
+(8.1%). The ingress registers of the drop count stand at x 162 to 189 um,
+between the ingress and the register block, not in the ingress (design
+review E7); both hops meet timing.
 
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/xbar_drops.toml -j 8 --record`` on run 50's layout,
+with the lock folder beside the checkout:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 129 s
+           note: placement: frozen.except allows 16 changes
+   PASS  slack        36 of 36 items passed, 159 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS xbar_drops: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 36)
+     - release 1.1 (run 50)
+   * - setup slack at SS
+     - +2.1 ps
+     - +2.4 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +1.7 and +6.9 ps
+     - +2.8 and +6.9 ps
+   * - static drop at the functional peak
+     - 1.52%
+     - 1.54%
+   * - power over the power window, tiles included
+     - 223.0 mW
+     - 223.9 mW
+   * - cells added, removed, moved, resized
+     -
+     - 1,530, 16, 0, 10 (goals 2,600, 16, 0)
+   * - nets routed again
+     -
+     - 2,763
+   * - coverage (lines, branches), mutants caught (all, control)
+     - 99.5%, 98.6%; 93.3%, 100%
+     - 99.5%, 98.8%; 90%, 100%
+
+The own checks passed on the same layout (``make drops-own-checks``): scan
+shift through all 59 chains (1,352 to 1,462 flops), four-state reset, flat
+timing (``func`` setup +3.2 ps at SS, hold +1.1 ps at FF; ``shift`` hold
++2.7 ps at FF), SLVT 1.2% of cells, hold buffers 4.88% of cell area, chains,
+clock figures (top mean 368.6 ps at SS, tile 3 at -9.8 ps from it, AHB port
+registers 4.1 ps, shift latency 37.9 ps over the functional one at FF) and the
+drop in shift (0.48%). The equivalence checker proved the final netlist
+equal to the patched RTL.
+
+Run 49's layout had also passed sign-off (30 checks, setup +1.9 ps at SS,
+hold +3.1 and +7.0 ps at FF). Run 50 replaced it for the reason in the table
+above.
+
+CI
+--
+
+A clean clone of commit ``7915710`` ran ``bash .ci/run`` with an empty home
+while run 49's sign-off used 8 threads beside it, with the background checks
+at 2 threads each: 15 of 15 steps passed in 22 min 54 s. The flow took
+504 s, the ECO through its final views 317 s and its proof 63 s; the function
+checks of the three configurations ran beside them. The release's final DEF
+that this clone rebuilt has run 36's checksum
+(``6f6b9a6bfb9710b1928cad1792804e91269c3e2bb39e3232398fb013efbb30be``).
+Run 50 changes one placement line of the ECO after that commit.
 
 Not run
 -------
 
 - The whole ``make signoff`` of the three configurations from a clean
   checkout has not run at one commit.
-- The hand-off of release 1.1 (``make drops-handoff``) is written but has
-  not run.
+- The hand-off of release 1.1 (``make drops-handoff``) has not run.
+- The hold-buffer share does not count the ECO's 336 scan delay cells
+  (design review E10).

@@ -7,7 +7,7 @@ Each row is one run that decided something. The own checks of run 6 are in
 the flow's own timing at the stage reached, with ideal clocks before the
 clock tree. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is standard-cell area without fill or taps. For
-runs 41 to 49, the ECO of release 1.1, slack and hold are on OpenROAD's
+runs 41 to 50, the ECO of release 1.1, slack and hold are on OpenROAD's
 extraction of the routed ECO, after the swap passes where they ran.
 
 .. list-table::
@@ -532,10 +532,22 @@ extraction of the routed ECO, after the swap passes where they ran.
      - ``016_drops_eco_closed``
    * - 49
      - ``xbar`` (release 1.1 ECO)
-     - barred cells kept out, clock copies beside their models; signed off
+     - barred cells kept out, clock copies beside their models; signed off,
+       then a reading found the scan delay cells loading released nets
      - +2.5
      - n/a
      - +3.2
+     - 0
+     - 0
+     - 1,478 added, 16 removed
+     - n/a
+     - ``016_drops_eco_closed``
+   * - 50
+     - ``xbar`` (release 1.1 ECO)
+     - scan delay cells beside the released flops; signed off
+     - +3.1
+     - n/a
+     - +3.1
      - 0
      - 0
      - 1,478 added, 16 removed

@@ -21,6 +21,28 @@ xbar,setup_slack_ns,0.002082
 xbar,synth_cells,14714
 xbar,timed_endpoints,28094
 xbar,wire_length_um,643609
+xbar_drops,bench_broadcast_cycles_per_cell,8
+xbar_drops,bench_power_from_ns,29.76
+xbar_drops,bench_power_to_ns,45.12
+xbar_drops,bench_unicast_cycles_per_cell,8
+xbar_drops,bench_unicast_power_from_ns,113.6
+xbar_drops,bench_unicast_power_to_ns,441.28
+xbar_drops,bench_workload_cycles_per_cell,8
+xbar_drops,bench_workload_from_ns,45.12
+xbar_drops,bench_workload_to_ns,527.68
+xbar_drops,cell_area_um2,3929.35
+xbar_drops,core_area_um2,94527.9
+xbar_drops,die_area_um2,95232
+xbar_drops,excepted_endpoints,5406
+xbar_drops,exceptions,10
+xbar_drops,hold_slack_ns,0.002847
+xbar_drops,max_delays_ns,3.78
+xbar_drops,period_ns,0.64
+xbar_drops,power_mw,223.881
+xbar_drops,setup_slack_ns,0.00244
+xbar_drops,synth_cells,15757
+xbar_drops,timed_endpoints,28766
+xbar_drops,wire_length_um,684013
 xbar_tile,bench_broadcast_cycles_per_cell,8
 xbar_tile,bench_power_from_ns,29.76
 xbar_tile,bench_power_to_ns,45.12

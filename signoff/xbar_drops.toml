@@ -32,7 +32,7 @@ reason = "release 1.1 is an ECO on the routed top of release 1.0: the chip keeps
 # Released cells that the ECO takes out, by name as the frozen check prints them: the released logic that tells a
 # mapped address from an unmapped one for the AHB state bit that drives HRESP, which the change builds anew since
 # IN_DROPS adds the words 0x0A0 to 0x0BC to the mapped ones; after the change these cells drive nothing
-# (eco/drops/README.rst, Removed cells)
+# (Release 1.1: drop counters, Removed cells)
 except = ["_24810_", "_24812_", "_24813_", "_24814_", "_24815_", "_24816_", "_24817_", "_24818_", "_24819_", "_24820_", "_24821_", "_24822_", "_24824_", "_24825_", "_24827_", "rebuffer8479"]
 
 # ECO size

@@ -107,7 +107,9 @@ before; each step's settings are in ``eco.mk``.
    leaf; a clock of eight new registers or fewer (the ``hclk`` clear bits)
    joins the nearest released leaf net itself and stands beside its driver.
    Each new register is stitched into a top chain between two released
-   flops, with a delay cell on each side of it. The new cells are legalized
+   flops, with a delay cell on each side of it: the one ahead stands beside
+   the released flop that drives it, whose output is also a functional net,
+   and the one behind beside the released flop that it drives. The new cells are legalized
    with every released cell locked, and the step stops if one moves. The new
    logic is then repaired on placement wires with every released cell and
    net dont-touch (``tools/functional_repair.tcl``), and legalized again.
@@ -143,4 +145,7 @@ in place, as in release 1.0.
 Status
 ------
 
-Run record 016 gives the figures of the ECO and of its sign-off.
+``signoff run signoff/xbar_drops.toml`` gives ``SIGNOFF PASS`` on the ECO's
+top, and the own checks pass on it (run 50). Run record 016 gives the
+figures of the ECO and of its sign-off, and the release notes the open
+items.

@@ -15,14 +15,19 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
-Release 1.0 is signed off, and the table below is release 1.0's, from run
-36. Release 1.1, which adds per-input drop counters (`IN_DROPS`, see the
-[interface](doc/interface.rst), Drop counters) as a functional ECO on
-release 1.0's routed top, is **in progress** and not signed off: its RTL and
-testbench changes are patches in [eco/drops](eco/drops/README.rst), the patch
-is applied to the released top's database with no released cell moved and
-is proved equal to the patched RTL, and its incremental route does not
-close yet ([record](runs/015_drops_eco_first.rst)).
+Release 1.1 adds per-input drop counters (`IN_DROPS`, see the
+[interface](doc/interface.rst), Drop counters) as a functional ECO on release
+1.0's routed top, and its top is **signed off**: `signoff run
+signoff/xbar_drops.toml` gave `SIGNOFF PASS xbar_drops` in `func` and `shift`
+at SS, TT and FF (run 50, [record](runs/016_drops_eco_closed.rst)), with setup
++2.4 ps at SS, hold +2.8 and +6.9 ps at FF, 1,530 cells added, 16 listed
+cells removed and no released cell moved, and the own checks passed on the
+same layout. The change and the ECO's scripts are in
+[eco/drops](eco/drops/README.rst), and the [release notes](doc/release.rst)
+give its figures and open items. The table below is release 1.0's, from run
+36; the tile of release 1.1 is release 1.0's.
+
+![Release 1.1 top, the ECO's cells coloured](doc/images/xbar_drops_routed.png)
 
 In release 1.0 both levels are **signed off**. A clean checkout's `make signoff` (run 36,
 commit `c20b617`, [record](runs/014_clean_signoff.rst)) rebuilt both levels and gave `SIGNOFF PASS xbar_tile` and
@@ -79,15 +84,15 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: sign-off of function, the flow at full size, early sign-off, floorplan targets |
+| `make test` | the landing checks that CI runs: sign-off of function of the three configurations beside the flow at full size, release 1.1's ECO through its final views and its proof, early sign-off, floorplan targets |
 | `make bench` | the testbench on the RTL |
 | `make model` | the Murphi models of the credit protocol and the scheduler pipeline |
 | `make final LEVEL=xbar_tile`, `make views`, `make final LEVEL=xbar` | each level to GDS |
-| `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports ([doc/handoff.rst](doc/handoff.rst)) |
+| `make handoff`, `make hold-reports` | the hand-off folder of each level and its hold reports, and release 1.1's top beside them ([doc/handoff.rst](doc/handoff.rst)) |
 | `make ir-maps` | pictures and figures of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
-| `make drops-bench`, `make drops-place-check`, `make drops-equivalence` | release 1.1: the testbench on the patched sources, the patch applied to the released top and checked, and its proof against the patched RTL ([eco/drops](eco/drops/README.rst)) |
-| `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), and the own checks |
+| `make drops-bench`, `make drops-place-check`, `make drops-final`, `make drops-equivalence`, `make drops-own-checks`, `make drops-image` | release 1.1: the testbench on the patched sources, the patch applied to the released top and checked, the ECO through routing, repair, swaps and final views, its proof against the patched RTL, the own checks on its top and its picture ([eco/drops](eco/drops/README.rst)) |
+| `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), the own checks, then release 1.1's ECO, its proof, its sign-off (`signoff/xbar_drops.toml`) and its own checks |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
 The checks that `signoff` does not make (scan shift simulation, four-state
@@ -101,7 +106,7 @@ balance, clock figures and IR drop in shift) are the project's own scripts.
 - [Design review](doc/design_review.rst): faults found in the plan and the tests that cover them.
 - [Integration notes](doc/integration.rst).
 - [Hand-off to chip integration](doc/handoff.rst).
-- [Release 1.0](doc/release.rst).
+- [Release notes](doc/release.rst): releases 1.1 and 1.0.
 - [Flow](doc/flow.rst).
 - [Protocol models](doc/model.rst).
 - [Own checks](doc/checks.rst).
