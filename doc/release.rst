@@ -59,6 +59,11 @@ checkout (run 50), and the own checks passed on the same layout.
    * - clock figures at SS: top mean, worst tile offset, AHB port registers
      - 368.6 ps, -9.8 ps (tile 3), 4.1 ps
 
+``make drops-handoff`` (also the last step of ``make handoff``) writes the
+top to ``build/handoff/xbar_drops/`` with its manifest, hold reports of both
+modes at SS and FF, which pass, and drop maps of both modes
+(*Hand-off to chip integration*).
+
 Open items
 ~~~~~~~~~~
 

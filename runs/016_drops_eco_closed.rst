@@ -203,11 +203,28 @@ that this clone rebuilt has run 36's checksum
 (``6f6b9a6bfb9710b1928cad1792804e91269c3e2bb39e3232398fb013efbb30be``).
 Run 50 changes one placement line of the ECO after that commit.
 
+Hand-off
+--------
+
+``make drops-handoff`` wrote ``build/handoff/xbar_drops/`` from run 50's
+layout (the manifest names commit ``1ffed93``, with the documents of the next
+commit uncommitted): the top's database, DEF, GDS, LEF abstract, timing
+views and parasitics at SS, TT and FF, netlist and both modes' constraints.
+Its hold reports pass in ``func`` and ``shift`` at SS and FF:
+
+.. code-block:: text
+
+   hold: 10709 hold endpoints timed, 29 under 10 ps, 0 below zero
+   hold: shift_clk0 into shift_clk3: 1088 paths, worst 1252.8 ps, holds
+   hold: PASS xbar shift FF, report in build/handoff/xbar_drops/hold/shift.FF.rpt
+
+The drop maps of both modes are ``ir_xbar_drops_func.png`` and
+``ir_xbar_drops_shift.png`` among the pictures.
+
 Not run
 -------
 
 - The whole ``make signoff`` of the three configurations from a clean
   checkout has not run at one commit.
-- The hand-off of release 1.1 (``make drops-handoff``) has not run.
 - The hold-buffer share does not count the ECO's 336 scan delay cells
   (design review E10).
