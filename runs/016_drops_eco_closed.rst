@@ -201,7 +201,13 @@ at 2 threads each: 15 of 15 steps passed in 22 min 54 s. The flow took
 checks of the three configurations ran beside them. The release's final DEF
 that this clone rebuilt has run 36's checksum
 (``6f6b9a6bfb9710b1928cad1792804e91269c3e2bb39e3232398fb013efbb30be``).
-Run 50 changes one placement line of the ECO after that commit.
+Run 50 changes one placement line of the ECO after that commit. A clean
+clone of ``2f7035a``, which holds run 50's scripts, then ran ``bash .ci/run``
+at its default threads with nothing beside it: 15 of 15 steps passed in
+17 min 9 s (flow 418 s, ECO through its final views 327 s, its proof 58 s,
+the function checks of ``xbar_drops`` 673 s beside them), against 27 min 18 s
+before the change (record 015). Its release final DEF again had run 36's
+checksum.
 
 Hand-off
 --------
