@@ -153,7 +153,10 @@ Cell shares
 netlist. Only standard cells count: the top's tiles and memories are left
 out, and each tile is counted once at its own level. The threshold flavour
 is read from the cell name. Hold buffers are the instances that the hold
-repair names ``hold`` followed by a number, and each must be a buffer. Area
+repair names ``hold`` followed by a number, and the delay cells that a
+functional ECO puts on each side of a new scan flop (``scan_delay_`` and
+``scan_delay_out_`` followed by a number, after the ECO's prefix); each must
+be a buffer. Area
 comes from the cells' LEF sizes.
 
 Chains

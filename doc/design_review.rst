@@ -492,8 +492,9 @@ reading after runs 41 to 49 had made them, not before. Its findings follow.
      - The hold-buffer share counts only cells named ``hold`` and a number,
        so the ECO's 336 scan delay cells are not counted. Counted, the share
        rises from about 4.9% to about 5.5%, under the 7% limit.
-     - Listed here and in run record 016; the check is unchanged.
-     - own ``hold-buffers`` check on the ECO's top
+     - The check counts the scan delay cells too. On run 50's layout it
+       reads 2,662 hold buffers, 5.53% of cell area (2,326 and 4.88% before).
+     - own ``hold-buffers`` check on the ECO's top (record 017)
    * - E11
      - low
      - CI applies the patch twice, once for the check of the patched netlist

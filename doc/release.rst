@@ -72,8 +72,6 @@ Open items
   ECO's layout and sign-off from run 50 on the build of run 36.
 - The ingress register of the drop count stands between the ingress and
   the register block, not in the ingress (design review E7).
-- The hold-buffer share leaves out the ECO's 336 scan delay cells; counted,
-  it is about 5.5% against the 7% limit (design review E10).
 - The bench sees the design only at its ports, so a lag one edge longer or
   shorter than the interface states passes it (release 1.1 testbench notes).
 

@@ -10,7 +10,8 @@ import netlist
 
 SLVT_LIMIT = 0.25
 HOLD_LIMIT = 0.07
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold buffers of the repair, and the delay cells that a functional ECO puts on each side of a new scan flop
+HOLD_NAME = re.compile(r"^(hold\d+|[A-Za-z0-9_]*scan_delay_(out_)?\d+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
