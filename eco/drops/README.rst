@@ -106,6 +106,13 @@ before; each step's settings are in ``eco.mk``.
    that copy the nearest released leaf on its parent net, 20 registers to a
    leaf; a clock of eight new registers or fewer (the ``hclk`` clear bits)
    joins the nearest released leaf net itself and stands beside its driver.
+   ``DROPS_INPUT_SIDE``, empty by default, names registers that stand
+   instead at the mean of their own unit's released cells, each unit's on a
+   small leaf buffer of its own (``DROPS_INPUT_SIDE_LEAF``). With the drop
+   counts' ingress stage named (``u_ingress.drop_count``) the layout signed
+   off, but the top's clock came 7 ps later and the tiles up to 13.5 ps from
+   its mean, over the 10 ps limit (run record *Clean-checkout sign-off of
+   release 1.1, and the ingress stage of the drop count*).
    Each new register is stitched into a top chain between two released
    flops, with a delay cell on each side of it: the one ahead stands beside
    the released flop that drives it, whose output is also a functional net,

@@ -76,6 +76,10 @@ DROPS_SETUP_MARGIN ?= 20
 DROPS_SCAN_DELAY ?= BUFx2_ASAP7_75t_R
 DROPS_ISOLATION_CELL ?= BUFx4f_ASAP7_75t_R
 DROPS_ISOLATION_LOADS ?= 2
+# Registers placed in the unit that feeds them, off: with the drop counts' ingress stage (u_ingress.drop_count) in
+# the ingress the layout signs off, but the top's clock comes 7 ps later and the tiles 13.5 ps from its mean
+DROPS_INPUT_SIDE ?=
+DROPS_INPUT_SIDE_LEAF ?= BUFx4f_ASAP7_75t_L
 DROPS_ROUTE_CALLS ?= 2
 DROPS_ROUTE_ALL ?= 0
 
@@ -92,6 +96,7 @@ drops-place-level:
 	ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 \
 	ECO_REPAIR_SCRIPT=tools/functional_repair.tcl ECO_SCAN_DELAY=$(DROPS_SCAN_DELAY) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_ISOLATION_CELL=$(DROPS_ISOLATION_CELL) ECO_ISOLATION_LOADS=$(DROPS_ISOLATION_LOADS) \
+	ECO_INPUT_SIDE='$(DROPS_INPUT_SIDE)' ECO_INPUT_SIDE_LEAF=$(DROPS_INPUT_SIDE_LEAF) \
 	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
 	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
 

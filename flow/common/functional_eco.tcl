@@ -290,6 +290,9 @@ if {$::env(ECO_ISOLATION_CELL) ne ""} {
 puts "functional eco: $isolated released nets read through a buffer of their own"
 
 # Place each new cell at the mean of what it connects to, released cells first
+# Registers that ECO_INPUT_SIDE names stand at the mean of the released cells of their own module instance, so that
+# a register meant to sit in the unit that feeds it is not pulled towards its far loads (the drop counts' ingress
+# stage had landed 100 um east of its ingress).
 
 set die [$block getDieArea]
 set centre [list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]]
@@ -298,9 +301,43 @@ foreach inst $added {
   dict set is_new [$inst getName] 1
 }
 set place {}
+set input_unit {}
 foreach inst $added {
   dict set place [$inst getName] $centre
+  if {[info exists ::env(ECO_INPUT_SIDE)] && $::env(ECO_INPUT_SIDE) ne "" && [regexp $::env(ECO_INPUT_SIDE) [$inst getName]]} {
+    dict set input_unit [$inst getName] [string range [$inst getName] 0 [string last . [$inst getName]]]
+  }
 }
+
+# Find the mean of each unit's released cells
+set unit_sums {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new [$inst getName]]} {
+    continue
+  }
+  set dot [string last . [$inst getName]]
+  if {$dot < 0} {
+    continue
+  }
+  set unit [string range [$inst getName] 0 $dot]
+  lassign [position $inst] x y
+  if {[dict exists $unit_sums $unit]} {
+    lassign [dict get $unit_sums $unit] sum_x sum_y count
+    dict set unit_sums $unit [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  } else {
+    dict set unit_sums $unit [list $x $y 1]
+  }
+}
+set input_place {}
+dict for {name unit} $input_unit {
+  if {![dict exists $unit_sums $unit]} {
+    utl::error FLW 871 "functional eco: no released cell in $unit for $name"
+  }
+  lassign [dict get $unit_sums $unit] sum_x sum_y count
+  dict set input_place $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+puts "functional eco: [dict size $input_place] registers placed in the unit that feeds them"
+
 for {set round 0} {$round < 40} {incr round} {
   set next {}
   foreach inst $added {
@@ -340,7 +377,9 @@ for {set round 0} {$round < 40} {incr round} {
         incr count
       }
     }
-    if {$count > 0} {
+    if {[dict exists $input_place [$inst getName]]} {
+      dict set next [$inst getName] [dict get $input_place [$inst getName]]
+    } elseif {$count > 0} {
       dict set next [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     } else {
       dict set next [$inst getName] [dict get $place [$inst getName]]
@@ -430,15 +469,29 @@ dict for {group peers} $clock_groups {
     continue
   }
 
-  # Split the group into clusters along x, then y
+  # Split the group into clusters along x
+  # Registers placed in the unit that feeds them get a leaf for each unit, since a leaf shared with registers at the
+  # far end of their path, or with other units, reached some of them up to 15 ps late and missed hold at FF on the
+  # scan inputs.
+  set units {}
+  set others {}
+  foreach member $members {
+    if {[dict exists $input_unit [$member getName]]} {
+      dict lappend units [dict get $input_unit [$member getName]] $member
+    } else {
+      lappend others $member
+    }
+  }
+  set group_clusters [dict values $units]
   set sorted [lsort -command {apply {{a b} {
     lassign [dict get $::place [$a getName]] ax ay
     lassign [dict get $::place [$b getName]] bx by
     expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
-  }}} $members]
-  set clusters [expr {([llength $sorted] + $cluster_size - 1) / $cluster_size}]
-  for {set index 0} {$index < $clusters} {incr index} {
-    set cluster [lrange $sorted [expr {$index * $cluster_size}] [expr {($index + 1) * $cluster_size - 1}]]
+  }}} $others]
+  for {set index 0} {$index < [llength $sorted]} {incr index $cluster_size} {
+    lappend group_clusters [lrange $sorted $index [expr {$index + $cluster_size - 1}]]
+  }
+  foreach cluster $group_clusters {
     set sum_x 0.0
     set sum_y 0.0
     foreach member $cluster {
@@ -487,7 +540,14 @@ dict for {group peers} $clock_groups {
         set output_pin [[$iterm getMTerm] getName]
       }
     }
-    set leaf [odb::dbInst_create $block [$best getMaster] "${prefix}clock_leaf_$leaf_count"]
+    # A unit's leaf drives two or so registers, so it takes a small buffer that loads the released parent net
+    # less: copies of the released BUFx10 and BUFx12f leaves had made the ingress port registers on that parent 1.5 ps
+    # later at FF, and their port hold fell to 0.1 ps.
+    set master [$best getMaster]
+    if {[dict exists $input_unit [[lindex $cluster 0] getName]] && [info exists ::env(ECO_INPUT_SIDE_LEAF)]} {
+      set master [find_master $::env(ECO_INPUT_SIDE_LEAF)]
+    }
+    set leaf [odb::dbInst_create $block $master "${prefix}clock_leaf_$leaf_count"]
     set leaf_net [odb::dbNet_create $block "${prefix}clock_net_$leaf_count"]
     $leaf_net setSigType CLOCK
     [$leaf findITerm $input_pin] connect $parent
