@@ -468,10 +468,12 @@ reading after runs 41 to 49 had made them, not before. Its findings follow.
        (E1), but the ECO places each new cell at the mean of what it
        connects to, so the ``drop_count`` flops stand at x 162 to 189 um,
        between the ingress and the register block.
-     - Both hops meet timing at sign-off, so the interface's lag holds. The
-       placement is stated in run record 016; anchoring the flops at the
-       ingress is left open.
-     - sign-off slack of ``xbar_drops`` (run 50)
+     - Both hops meet timing at sign-off, so the interface's lag holds.
+       Open: with the flops in their ingress units (runs 53 to 56, option
+       ``DROPS_INPUT_SIDE``) the layout signed off, but the top's clock
+       came 7 ps later and the tiles 13.5 ps from its mean (E13), so the
+       option stays off.
+     - sign-off slack of ``xbar_drops`` (run 50); runs 52 to 56 (record 017)
    * - E8
      - medium
      - ``make handoff`` ends with release 1.1's hand-off, which needs the
@@ -518,3 +520,30 @@ that the command line names and is proved, the synthesis bound appears in no
 sign-off or repair constraint, the 16 removed cells match the ``except``
 list, no released cell moved, the chains are within 10%, and the AHB flops
 sit on an AHB leaf with the port registers 4.2 ps from their mean.
+
+The analysis of runs 55 and 56, after that reading, found one more fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E13
+     - medium
+     - The ECO slows the released clock tree. Each copied leaf loads a
+       released parent net, and new cells and wires stand around the clock
+       root at the die center (x 182 to 194 um, y 126 to 131 um), where the
+       router reworks the pin access of the trunk and the roots (the trunk
+       carries 17.4 fF in release 1.0, 17.7 fF in run 50 and 18.9 fF in run
+       55). In run 50 the top's mean arrival at SS rose from 364.2 to
+       368.6 ps and tile 3 sits 9.8 ps from it, against the limit of 10 ps.
+       In run 55 the tiles were 13.5 ps off. Holding the released clock nets
+       dont-touch in the route did not stop the rework (run 56).
+     - Open. The next step keeps new cells and copied leaves out of a box
+       around the clock root, and reads the top's mean at the swap pass
+       before sign-off.
+     - own ``clock-figures`` check on the ECO's top (runs 51 and 55)

@@ -35,7 +35,13 @@ Sign-off
 
 ``signoff run signoff/xbar_drops.toml`` gave ``SIGNOFF PASS`` in ``func`` and
 ``shift`` at SS, TT and FF, 30 checks with the lock folder beside the
-checkout (run 50), and the own checks passed on the same layout.
+checkout (run 50, which wrote the figures with ``--record``), and the own
+checks passed on the same layout. A clean checkout of commit ``7142826``
+then ran ``make signoff`` (run 51): it rebuilt release 1.0 with run 36's
+layouts, applied the ECO with run 50's layout, and gave ``SIGNOFF PASS`` for
+``xbar_tile`` (28 checks), ``xbar`` (30) and ``xbar_drops`` (31, the
+``record`` check comparing every figure with run 50's), with the own checks
+passing, in 114 minutes on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +64,8 @@ checkout (run 50), and the own checks passed on the same layout.
      - 99.5%, 98.8%; 90%, 100%
    * - clock figures at SS: top mean, worst tile offset, AHB port registers
      - 368.6 ps, -9.8 ps (tile 3), 4.1 ps
+   * - hold buffers and scan delay cells, share of cell area (own check)
+     - 5.53% (run 51)
 
 ``make drops-handoff`` (also the last step of ``make handoff``) writes the
 top to ``build/handoff/xbar_drops/`` with its manifest, hold reports of both
@@ -67,11 +75,13 @@ modes at SS and FF, which pass, and drop maps of both modes
 Open items
 ~~~~~~~~~~
 
-- ``make signoff`` has not run for the three configurations from one clean
-  checkout at one commit. Release 1.0's layouts come from run 36, and the
-  ECO's layout and sign-off from run 50 on the build of run 36.
 - The ingress register of the drop count stands between the ingress and
-  the register block, not in the ingress (design review E7).
+  the register block, not in the ingress (design review E7). Placed in the
+  ingress (runs 53 to 56), the layout signed off but the own clock check
+  failed, because the ECO's new loads and wires slow the released clock
+  tree (E13).
+- The ECO takes the top's mean clock arrival at SS from 364.2 to 368.6 ps,
+  and tile 3 sits 9.8 ps from it against the 10 ps limit (E13).
 - The bench sees the design only at its ports, so a lag one edge longer or
   shorter than the interface states passes it (release 1.1 testbench notes).
 

@@ -553,3 +553,75 @@ extraction of the routed ECO, after the swap passes where they ran.
      - 1,478 added, 16 removed
      - n/a
      - ``016_drops_eco_closed``
+   * - 51
+     - ``xbar_tile``, ``xbar``, ``xbar_drops``
+     - clean ``make signoff`` of ``7142826``; all three signed off, the
+       same layouts as runs 36 and 50
+     - as runs 36 and 50
+     - n/a
+     - as runs 36 and 50
+     - 0
+     - 0
+     - as runs 36 and 50
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 52
+     - ``xbar`` (release 1.1 ECO)
+     - placement; the drop counts' ingress stage at the mean of its inputs
+       stands at x 108 to 185 um
+     - -9.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 53
+     - ``xbar`` (release 1.1 ECO)
+     - the stage in its ingress unit on one shared leaf; hold missed on its
+       scan inputs
+     - +3.0
+     - n/a
+     - -15.4
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 54
+     - ``xbar`` (release 1.1 ECO)
+     - a copied leaf for each ingress unit; ingress port hold down to 0.1 ps
+       before swaps
+     - +3.1
+     - n/a
+     - +0.6
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 55
+     - ``xbar`` (release 1.1 ECO)
+     - a ``BUFx4f`` leaf for each ingress unit; signed off, own clock
+       figures and flat timing fail (tiles 13.5 ps from the top's mean)
+     - +2.9
+     - n/a
+     - +1.8
+     - 0
+     - 0
+     - 1,546 added, 16 removed
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 56
+     - ``xbar`` (release 1.1 ECO)
+     - run 55 with released clock nets dont-touch in the route; the top's
+       clock as late as in run 55
+     - +2.7
+     - n/a
+     - +1.4
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``

@@ -22,7 +22,14 @@ signoff/xbar_drops.toml` gave `SIGNOFF PASS xbar_drops` in `func` and `shift`
 at SS, TT and FF (run 50, [record](runs/016_drops_eco_closed.rst)), with setup
 +2.4 ps at SS, hold +2.8 and +6.9 ps at FF, 1,530 cells added, 16 listed
 cells removed and no released cell moved, and the own checks passed on the
-same layout. The change and the ECO's scripts are in
+same layout. A clean checkout's `make signoff` (run 51, commit `7142826`,
+[record](runs/017_clean_signoff_release_1_1.rst)) rebuilt release 1.0 and
+applied the ECO with the same layouts, and gave `SIGNOFF PASS` for
+`xbar_tile`, `xbar` and `xbar_drops` with the own checks passing, in 114
+minutes on 8 threads. The ECO's drop-count register stands between the
+ingress and the register block, not in the ingress, and the ECO leaves tile 3
+9.8 ps from the top's mean clock arrival against the 10 ps limit (open items
+in the release notes). The change and the ECO's scripts are in
 [eco/drops](eco/drops/README.rst), and the [release notes](doc/release.rst)
 give its figures and open items. The table below is release 1.0's, from run
 36; the tile of release 1.1 is release 1.0's.
