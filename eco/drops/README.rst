@@ -113,6 +113,9 @@ before; each step's settings are in ``eco.mk``.
    off, but the top's clock came 7 ps later and the tiles up to 13.5 ps from
    its mean, over the 10 ps limit (run record *Clean-checkout sign-off of
    release 1.1, and the ingress stage of the drop count*).
+   ``DROPS_KEEPOUT``, also empty by default, is a box around the clock root
+   (for example ``176 120 200 140``) out of which new cells are moved to its
+   nearest edge and in which no released leaf is copied.
    Each new register is stitched into a top chain between two released
    flops, with a delay cell on each side of it: the one ahead stands beside
    the released flop that drives it, whose output is also a functional net,

@@ -80,6 +80,9 @@ DROPS_ISOLATION_LOADS ?= 2
 # the ingress the layout signs off, but the top's clock comes 7 ps later and the tiles 13.5 ps from its mean
 DROPS_INPUT_SIDE ?=
 DROPS_INPUT_SIDE_LEAF ?= BUFx4f_ASAP7_75t_L
+# Box around the clock root that new cells and copied leaves keep out of, in microns, off: with 176 120 200 140 tile 3
+# came 8.2 ps from the top's mean instead of 9.8, but that layout is not signed off
+DROPS_KEEPOUT ?=
 DROPS_ROUTE_CALLS ?= 2
 DROPS_ROUTE_ALL ?= 0
 
@@ -96,7 +99,7 @@ drops-place-level:
 	ECO_SETUP_MARGIN=$(DROPS_SETUP_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) ECO_ROUTING_LAYERS=M2-M7 \
 	ECO_REPAIR_SCRIPT=tools/functional_repair.tcl ECO_SCAN_DELAY=$(DROPS_SCAN_DELAY) ECO_DONT_USE='$(FLOW_DONT_USE)' \
 	ECO_ISOLATION_CELL=$(DROPS_ISOLATION_CELL) ECO_ISOLATION_LOADS=$(DROPS_ISOLATION_LOADS) \
-	ECO_INPUT_SIDE='$(DROPS_INPUT_SIDE)' ECO_INPUT_SIDE_LEAF=$(DROPS_INPUT_SIDE_LEAF) \
+	ECO_INPUT_SIDE='$(DROPS_INPUT_SIDE)' ECO_INPUT_SIDE_LEAF=$(DROPS_INPUT_SIDE_LEAF) ECO_KEEPOUT='$(DROPS_KEEPOUT)' \
 	$(PNR_COMMAND) flow/common/functional_eco.tcl > $(DROPS_BUILD)/apply/apply.log 2>&1 || { tail -20 $(DROPS_BUILD)/apply/apply.log; exit 1; }
 	@grep '^functional eco:' $(DROPS_BUILD)/apply/apply.log
 

@@ -430,6 +430,32 @@ if {[info exists ::env(ECO_GATHER)] && [llength $::env(ECO_GATHER)] == 8} {
   }
 }
 puts "functional eco: $gathered new cells gathered into free rows"
+
+# Move new cells out of the box around the clock root, to its nearest edge
+# New wires beside the root had the router rework the pin access of the trunk and the roots, and the released
+# clock tree came later.
+set kept_out 0
+set keepout {}
+if {[info exists ::env(ECO_KEEPOUT)] && [llength $::env(ECO_KEEPOUT)] == 4} {
+  set unit [$block getDbUnitsPerMicron]
+  set keepout [lmap value $::env(ECO_KEEPOUT) {expr {$value * $unit}}]
+  lassign $keepout kx0 ky0 kx1 ky1
+  set margin [expr {$unit}]
+  foreach inst $added {
+    lassign [dict get $place [$inst getName]] x y
+    if {[dict exists $drives_released [$inst getName]] || [dict exists $isolation_places [$inst getName]]} {
+      continue
+    }
+    if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+      set edges [list [list [expr {$x - $kx0}] [expr {$kx0 - $margin}] $y] [list [expr {$kx1 - $x}] [expr {$kx1 + $margin}] $y] \
+        [list [expr {$y - $ky0}] $x [expr {$ky0 - $margin}]] [list [expr {$ky1 - $y}] $x [expr {$ky1 + $margin}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+      dict set place [$inst getName] [list $x $y]
+      incr kept_out
+    }
+  }
+}
+puts "functional eco: $kept_out new cells moved out of the clock root's box"
 foreach inst $added {
   lassign [dict get $place [$inst getName]] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -457,6 +483,20 @@ dict for {group peers} $clock_groups {
       if {[$iterm isOutputSignal]} {
         dict set candidates [$net getName] [$iterm getInst]
       }
+    }
+  }
+  # Leaves inside the clock root's box are not copied, since the copy would stand beside them
+  if {[llength $keepout] == 4} {
+    lassign $keepout kx0 ky0 kx1 ky1
+    set outside {}
+    dict for {name driver} $candidates {
+      lassign [position $driver] dx dy
+      if {!($dx > $kx0 && $dx < $kx1 && $dy > $ky0 && $dy < $ky1)} {
+        dict set outside $name $driver
+      }
+    }
+    if {[dict size $outside] > 0} {
+      set candidates $outside
     }
   }
   set members {}
