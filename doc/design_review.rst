@@ -543,7 +543,8 @@ The analysis of runs 55 and 56, after that reading, found one more fault.
        368.6 ps and tile 3 sits 9.8 ps from it, against the limit of 10 ps.
        In run 55 the tiles were 13.5 ps off. Holding the released clock nets
        dont-touch in the route did not stop the rework (run 56).
-     - Open. The next step keeps new cells and copied leaves out of a box
-       around the clock root, and reads the top's mean at the swap pass
-       before sign-off.
+     - Open. With new cells and copied leaves kept out of a box around the
+       clock root (option ``DROPS_KEEPOUT``, run 57, not signed off) tile 3
+       came 8.2 ps from the top's mean and flat setup rose from +3.2 to
+       +6.6 ps.
      - own ``clock-figures`` check on the ECO's top (runs 51 and 55)

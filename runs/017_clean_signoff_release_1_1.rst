@@ -1,4 +1,4 @@
-Clean-checkout sign-off of release 1.1, and the ingress stage of the drop count (runs 51 to 56)
+Clean-checkout sign-off of release 1.1, and the ingress stage of the drop count (runs 51 to 59)
 ===============================================================================================
 
 Run 51 is ``make signoff`` on a fresh clone of commit ``7142826``, with an
@@ -138,13 +138,61 @@ tile 3 sits 9.8 ps from it against the limit of 10 ps (design review E13).
 
 The ECO therefore stays as in run 50, with the option off, and E7 stays
 open. A clean run of ``make drops-final`` with the option off rebuilt run
-50's final DEF (``d2d3d5e0...``). The next attempt keeps the new cells and
-copied leaves out of a box around the clock root, and reads the top's mean
-at the swap pass before sign-off.
+50's final DEF (``d2d3d5e0...``).
+
+A box around the clock root
+---------------------------
+
+Runs 57 and 58 add a second option, ``DROPS_KEEPOUT``: new cells placed
+inside a box around the clock root (x 176 to 200 um, y 120 to 140 um) move
+to its nearest edge, and released leaves inside it are not copied. Both ran
+on 7 threads beside run 59, so their routes are not those that 8 threads
+would give, and neither was signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup at SS before / after swaps
+     - hold at FF, ``func`` / ``shift``
+     - own checks
+   * - 50
+     - (as signed off)
+     - +1.3 / +3.1 ps
+     - +3.1 / +4.0 ps
+     - pass: top mean 368.6 ps, tile 3 at -9.8 ps, flat setup +3.2 ps,
+       flat hold +1.1 ps
+   * - 57
+     - the box, ingress stage as in run 50 (207 cells moved out)
+     - +1.0 / +3.1 ps
+     - +2.7 / +3.9 ps
+     - pass: top mean 369.0 ps, tile 3 at -8.2 ps, flat setup +6.6 ps,
+       flat hold +1.3 ps
+   * - 58
+     - the box and the ingress stage in the ingress (858 cells moved out)
+     - +1.2 / +3.2 ps
+     - +1.8 / +3.0 ps
+     - fail: top mean 370.8 ps, tile 3 at -10.6 ps, flat hold -0.4 ps at FF
+
+The box takes 1.6 ps off tile 3's distance and gains 3.4 ps of flat setup.
+The ingress stage still costs about 2 ps of the top's mean, through the
+eight leaves on the ingress parents. Both options stay off until a layout
+with them is signed off.
+
+CI
+--
+
+A clean clone of commit ``77802c2``, which holds both options off, ran
+``bash .ci/run`` with an empty home while run 59 used 8 threads beside it:
+15 of 15 steps passed in 16 min 33 s. The release's final DEF and the ECO's
+final DEF that it rebuilt have the checksums of runs 36 and 50
+(``6f6b9a6b...`` and ``d2d3d5e0...``), so the options change nothing while
+they are off.
 
 Not run
 -------
 
 - ``make handoff`` was not run on run 51's build.
-- Runs 52 to 56 ran on a copy of the release build, not from a clean
-  checkout.
+- Runs 52 to 58 ran on a copy of the release build, not from a clean
+  checkout, and runs 57 and 58 on 7 threads.

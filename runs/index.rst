@@ -625,3 +625,27 @@ extraction of the routed ECO, after the swap passes where they ran.
      - n/a
      - n/a
      - ``017_clean_signoff_release_1_1``
+   * - 57
+     - ``xbar`` (release 1.1 ECO)
+     - new cells kept out of a box around the clock root, 7 threads; own
+       checks pass (tile 3 at -8.2 ps); not signed off
+     - +3.1
+     - n/a
+     - +2.7
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``
+   * - 58
+     - ``xbar`` (release 1.1 ECO)
+     - the box and the ingress stage in the ingress, 7 threads; own clock
+       figures and flat hold fail (tile 3 at -10.6 ps)
+     - +3.2
+     - n/a
+     - +1.8
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``017_clean_signoff_release_1_1``
