@@ -41,7 +41,8 @@ then ran ``make signoff`` (run 51): it rebuilt release 1.0 with run 36's
 layouts, applied the ECO with run 50's layout, and gave ``SIGNOFF PASS`` for
 ``xbar_tile`` (28 checks), ``xbar`` (30) and ``xbar_drops`` (31, the
 ``record`` check comparing every figure with run 50's), with the own checks
-passing, in 114 minutes on 8 threads.
+passing, in 114 minutes on 8 threads. Run 59 repeated it on commit
+``472a262`` in 112 minutes with the same layouts and results.
 
 .. list-table::
    :header-rows: 1

@@ -63,6 +63,14 @@ share, which now counts the ECO's 336 scan delay cells (design review E10):
    clock-figures: tile u_tile3 registers, SS func   358.8 ps, -9.8 ps from 368.6 ps   limit 10 ps   PASS
    shift_ir: PASS xbar 0.481% within the 1.9% limit
 
+Run 59 repeated ``make signoff`` on a fresh clone of commit ``472a262``,
+which adds the option of runs 52 to 56 (off), in the same way. It started
+at 01:13 UTC on 25 December and took 112 min 12 s. All 13 steps passed,
+with ``SIGNOFF PASS`` for ``xbar_tile`` (28 checks), ``xbar`` (30) and
+``xbar_drops`` (31), the same three final DEFs, and the same own-check
+figures as run 51. The commits after it add a second option that is off,
+and documents.
+
 The ingress stage of the drop count
 -----------------------------------
 
@@ -193,6 +201,6 @@ they are off.
 Not run
 -------
 
-- ``make handoff`` was not run on run 51's build.
+- ``make handoff`` was not run on the builds of runs 51 and 59.
 - Runs 52 to 58 ran on a copy of the release build, not from a clean
   checkout, and runs 57 and 58 on 7 threads.

@@ -649,3 +649,15 @@ extraction of the routed ECO, after the swap passes where they ran.
      - n/a
      - n/a
      - ``017_clean_signoff_release_1_1``
+   * - 59
+     - ``xbar_tile``, ``xbar``, ``xbar_drops``
+     - clean ``make signoff`` of ``472a262``; all three signed off, the
+       same layouts as runs 36 and 50
+     - as runs 36 and 50
+     - n/a
+     - as runs 36 and 50
+     - 0
+     - 0
+     - as runs 36 and 50
+     - n/a
+     - ``017_clean_signoff_release_1_1``

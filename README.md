@@ -26,7 +26,8 @@ same layout. A clean checkout's `make signoff` (run 51, commit `7142826`,
 [record](runs/017_clean_signoff_release_1_1.rst)) rebuilt release 1.0 and
 applied the ECO with the same layouts, and gave `SIGNOFF PASS` for
 `xbar_tile`, `xbar` and `xbar_drops` with the own checks passing, in 114
-minutes on 8 threads. The ECO's drop-count register stands between the
+minutes on 8 threads, and run 59 repeated it on commit `472a262` with the
+same layouts and results. The ECO's drop-count register stands between the
 ingress and the register block, not in the ingress, and the ECO leaves tile 3
 9.8 ps from the top's mean clock arrival against the 10 ps limit (open items
 in the release notes). The change and the ECO's scripts are in
