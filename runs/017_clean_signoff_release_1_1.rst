@@ -36,7 +36,7 @@ own checks of both releases. All 13 steps passed.
      - passed
      - 290 s
    * - ``make drops-equivalence``
-     - ``eqcheck: PASS xbar_drops``
+     - passed: the equivalence checker proves the final netlist equal to the patched RTL
      - 52 s
    * - ``signoff run signoff/xbar_drops.toml``
      - ``SIGNOFF PASS xbar_drops: 31 passed``
