@@ -1,7 +1,14 @@
 # Crossbar top, functional mode
 
+# Take the period and port budgets of release 1.x unless a speed grade set them first
+if {![info exists ::core_period]} {
+  set ::core_period 640
+  set ::ingress_budget 416
+  set ::egress_budget 290
+}
+
 # Define the core and AHB clocks
-create_clock -name clk -period 640 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # Define the test clock and its four shift phases
@@ -45,8 +52,8 @@ set_case_analysis 0 [get_ports scan_en]
 # timing relation, and the access and read data are held steady for at least two cycles of the receiving clock before
 # they are used, so two core periods, AHB input budget included, are allowed with no latency credit, and hold is not
 # checked. The two clocks get no asynchronous clock group, because a group would drop this bound.
-set_max_delay 1280 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay 1280 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay [expr {2 * $::core_period}] -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay [expr {2 * $::core_period}] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
@@ -67,16 +74,16 @@ set host [at_mean_arrival hclk]
 
 # Budget the ingress links and the core reset
 set ingress_inputs [get_ports {in_valid[*] in_sop[*] in_eop[*] in_dest[*] in_data[*] rst_n}]
-set_input_delay {*}$core -max 416 $ingress_inputs
+set_input_delay {*}$core -max $::ingress_budget $ingress_inputs
 set_input_delay {*}$core -min 0 $ingress_inputs
-set_output_delay {*}$core -max 416 [get_ports {in_credit[*]}]
+set_output_delay {*}$core -max $::ingress_budget [get_ports {in_credit[*]}]
 set_output_delay {*}$core -min 0 [get_ports {in_credit[*]}]
 
 # Budget the egress links
 set egress_outputs [get_ports {out_valid[*] out_sop[*] out_eop[*] out_data[*]}]
-set_output_delay {*}$core -max 290 $egress_outputs
+set_output_delay {*}$core -max $::egress_budget $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
-set_input_delay {*}$core -max 290 [get_ports {out_credit[*]}]
+set_input_delay {*}$core -max $::egress_budget [get_ports {out_credit[*]}]
 set_input_delay {*}$core -min 0 [get_ports {out_credit[*]}]
 
 # Budget the AHB port and its reset

@@ -1,5 +1,12 @@
 # Crossbar top, scan shift
 
+# Take the period and port budgets of release 1.x unless a speed grade set them first
+if {![info exists ::core_period]} {
+  set ::core_period 640
+  set ::ingress_budget 416
+  set ::egress_budget 290
+}
+
 # Define the test clock and its four shift phases
 # Each phase is the test clock gated by one divider bit, so it follows every fourth high pulse of the test clock,
 # 1250 ps after the phase before it. Each phase is also forwarded on its test_phase port, and the tester times the
@@ -15,7 +22,7 @@ for {set phase 0} {$phase < 4} {incr phase} {
 
 # Keep the functional clocks on their pins
 # The clock multiplexers pass the phases in shift, so these reach no register.
-create_clock -name clk -period 640 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # Set margins on every clock
@@ -80,9 +87,9 @@ for {set phase 0} {$phase < 4} {incr phase} {
 # them against that pin as it does the chains. They keep their functional budgets, so that no port is left open.
 # With the scan enable high their paths end on unselected data pins.
 set core_inputs [get_ports {in_valid[*] in_sop[*] in_eop[*] in_dest[*] in_data[*] rst_n}]
-set_input_delay -clock shift_clk0_out -max 416 $core_inputs
+set_input_delay -clock shift_clk0_out -max $::ingress_budget $core_inputs
 set_input_delay -clock shift_clk0_out -min 0 $core_inputs
-set_output_delay -clock shift_clk0_out -max 416 [get_ports {in_credit[*]}]
+set_output_delay -clock shift_clk0_out -max $::ingress_budget [get_ports {in_credit[*]}]
 set_output_delay -clock shift_clk0_out -min 0 [get_ports {in_credit[*]}]
 
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready hresetn}]
@@ -95,9 +102,9 @@ set_output_delay -clock shift_clk0_out -min 0 $ahb_outputs
 # Budget the egress links against the mean arrival of phase 0
 # The tiles behind them shift on all four phases, so they keep their functional budgets on the phase of the top.
 set egress_outputs [get_ports {out_valid[*] out_sop[*] out_eop[*] out_data[*]}]
-set_output_delay {*}$phase_zero -max 290 $egress_outputs
+set_output_delay {*}$phase_zero -max $::egress_budget $egress_outputs
 set_output_delay {*}$phase_zero -min 0 $egress_outputs
-set_input_delay {*}$phase_zero -max 290 [get_ports {out_credit[*]}]
+set_input_delay {*}$phase_zero -max $::egress_budget [get_ports {out_credit[*]}]
 set_input_delay {*}$phase_zero -min 0 [get_ports {out_credit[*]}]
 
 # Leave out hold between registers at the data pins of the scan flops

@@ -1,7 +1,15 @@
 # Column tile, functional mode
 
+# Take the period and port budgets of release 1.x unless a speed grade set them first
+if {![info exists ::core_period]} {
+  set ::core_period 640
+  set ::spine_budget 420
+  set ::egress_budget 390
+  set ::scan_budget 320
+}
+
 # Define the core clock
-create_clock -name clk -period 640 [get_ports clk]
+create_clock -name clk -period $::core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -26,24 +34,24 @@ set outside [at_mean_arrival clk]
 
 # Budget the row buses and configuration
 set spine_inputs [get_ports {row_valid[*] row_sop[*] row_eop[*] row_data[*] cfg_* rst_n}]
-set_input_delay {*}$outside -max 420 $spine_inputs
+set_input_delay {*}$outside -max $::spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # Budget credits and status
 set spine_outputs [get_ports {xp_credit[*] stat_cell_sent}]
-set_output_delay {*}$outside -max 420 $spine_outputs
+set_output_delay {*}$outside -max $::spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 # Budget the egress link
 set egress_outputs [get_ports {out_valid out_sop out_eop out_data[*]}]
-set_output_delay {*}$outside -max 390 $egress_outputs
+set_output_delay {*}$outside -max $::egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
-set_input_delay {*}$outside -max 390 [get_ports out_credit]
+set_input_delay {*}$outside -max $::egress_budget [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # Budget the scan ports
 # The chain ends are plain register pins in this mode too, so they keep half a period outside the tile.
-set_input_delay {*}$outside -max 320 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $::scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 320 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $::scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

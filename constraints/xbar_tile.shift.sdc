@@ -1,5 +1,12 @@
 # Column tile, scan shift
 
+# Take the period and port budgets of release 1.x unless a speed grade set them first
+if {![info exists ::core_period]} {
+  set ::core_period 640
+  set ::spine_budget 420
+  set ::egress_budget 390
+}
+
 # Define the shift clock
 # In shift the top drives the tile clock pin with one 200 MHz shift phase.
 create_clock -name clk -period 5000 [get_ports clk]
@@ -34,15 +41,15 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Budget the functional ports
 # They keep their functional budgets, so that no port is left open; with the scan enable high their paths end on unselected data pins.
 set spine_inputs [get_ports {row_valid[*] row_sop[*] row_eop[*] row_data[*] cfg_* rst_n}]
-set_input_delay {*}$outside -max 420 $spine_inputs
+set_input_delay {*}$outside -max $::spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 set spine_outputs [get_ports {xp_credit[*] stat_cell_sent}]
-set_output_delay {*}$outside -max 420 $spine_outputs
+set_output_delay {*}$outside -max $::spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
 set egress_outputs [get_ports {out_valid out_sop out_eop out_data[*]}]
-set_output_delay {*}$outside -max 390 $egress_outputs
+set_output_delay {*}$outside -max $::egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
-set_input_delay {*}$outside -max 390 [get_ports out_credit]
+set_input_delay {*}$outside -max $::egress_budget [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]

@@ -5,9 +5,13 @@ FLOW_LEVELS ?= xbar_tile xbar
 NUM_CORES ?= $(THREADS)
 PROJECT_ROOT := $(CURDIR)
 PROJECT_BUILD := $(abspath $(BUILD))
+export CONSTRAINTS ?= constraints
+export LEVEL_RTL ?= rtl
 
 include flow/common/platform.mk
 include flow/$(LEVEL)/level.mk
+-include $(if $(GRADE_DIR),$(GRADE_DIR)/$(LEVEL).mk)
+grade_settings := $(if $(GRADE_DIR),$(wildcard $(GRADE_DIR)/$(LEVEL).mk))
 
 level_build := $(BUILD)/$(LEVEL)
 results := $(level_build)/results
@@ -17,7 +21,7 @@ ci_database := $(or $(LEVEL_CI_DATABASE),3_place.odb)
 
 # List the files that every layout stage reads
 layout_inputs := $(sort flow/common/config.mk flow/common/platform.mk flow/common/record_stage.tcl $(wildcard flow/common/post_*.tcl) \
-                   $(wildcard flow/$(LEVEL)/*.tcl $(filter-out flow/$(LEVEL)/eco.mk,$(wildcard flow/$(LEVEL)/*.mk)) tools/routed_repair.tcl tools/scan_enable_tree.tcl $(wildcard tools/$(LEVEL)/*.tcl)) scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/port_buffers.tcl)
+                   $(wildcard flow/$(LEVEL)/*.tcl $(filter-out flow/$(LEVEL)/eco.mk,$(wildcard flow/$(LEVEL)/*.mk)) tools/routed_repair.tcl tools/scan_enable_tree.tcl $(wildcard tools/$(LEVEL)/*.tcl)) scripts/scan_swap.tcl scripts/scan_stitch.tcl scripts/port_buffers.tcl $(grade_settings))
 
 # Run the flow scripts on the level's configuration
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,7 +36,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $(reports)) \
   OBJECTS_DIR=$(abspath $(level_build)/objects) \
   DONT_USE_CELLS='$(FLOW_DONT_USE) $(LEVEL_DONT_USE)' \
-  ASAP7_USE_VT='$(FLOW_VT)'
+  ASAP7_USE_VT='$(LAYOUT_VT)'
 
 .PHONY: synth floorplan place cts route final layout-image paths views flow-check flow-check-bad ci-flow FORCE
 
@@ -42,14 +46,15 @@ FORCE:
 synth: $(results)/1_synth.odb
 
 $(stamps)/synth.sha: FORCE
-	@flow/common/stamp.sh $@ $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_LIBS) tools/synth.tcl tools/tools.mk flow/common/platform.mk flow/$(LEVEL)/level.mk
+	@flow/common/stamp.sh $@ $(LEVEL_FILES) $(LEVEL_SDC) $(LEVEL_SYNTH_EXTRA) $(LEVEL_LIBS) tools/synth.tcl tools/tools.mk flow/common/platform.mk flow/$(LEVEL)/level.mk
 
 $(results)/1_synth.v: $(stamps)/synth.sha
 	@echo "synthesis: $(LEVEL_TOP) from $(words $(LEVEL_FILES)) files"
 	@mkdir -p $(results) $(level_build)/synth
+	cat $(LEVEL_SDC) $(LEVEL_SYNTH_EXTRA) > $(level_build)/synth/synth.sdc
 	SYNTH_TOP='$(LEVEL_TOP)' \
 	SYNTH_FILES='$(LEVEL_FILES)' \
-	SYNTH_SDC='$(LEVEL_SDC)' \
+	SYNTH_SDC='$(level_build)/synth/synth.sdc' \
 	SYNTH_BLACKBOXES='$(LEVEL_BLACKBOXES)' \
 	SYNTH_LIBS='$(PLATFORM_SLOW_LIBS) $(LEVEL_LIBS)' \
 	SYNTH_LEFS='$(PLATFORM_LEFS) $(LEVEL_LEFS)' \
@@ -118,8 +123,8 @@ extract = EXTRACT_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' EXT
 
 # Mend the last timing misses by an ECO on the routed database, at the levels that ask for one
 eco_dir := $(level_build)/eco
-eco_inputs := $(extract_scripts) $(if $(LEVEL_ECO),flow/common/eco_swap.sh flow/common/eco_swap.tcl flow/common/eco_apply.tcl \
-              $(wildcard flow/$(LEVEL)/eco.mk) $(foreach mode,$(LEVEL_MODES),constraints/$(LEVEL).$(mode).sdc))
+eco_inputs := $(extract_scripts) $(grade_settings) $(if $(LEVEL_ECO),flow/common/eco_swap.sh flow/common/eco_swap.tcl flow/common/eco_apply.tcl \
+              $(wildcard flow/$(LEVEL)/eco.mk) $(foreach mode,$(LEVEL_MODES),$(CONSTRAINTS)/$(LEVEL).$(mode).sdc))
 
 $(stamps)/eco.sha: $(results)/6_final.odb FORCE
 	@flow/common/stamp.sh $@ $(results)/6_final.odb $(eco_inputs)
@@ -131,7 +136,7 @@ $(results)/final.def: $(stamps)/eco.sha
 	@echo "eco: $(LEVEL), threshold swaps on the routed database"
 	@mkdir -p $(eco_dir)/logs $(eco_dir)/objects
 	$(call extract,$(results)/6_final.def,$(eco_dir)/routed.spef)
-	ECO_DIR=$(eco_dir) ECO_LEVEL=$(LEVEL) ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' \
+	ECO_DIR=$(eco_dir) ECO_LEVEL=$(LEVEL) ECO_CONSTRAINTS=$(CONSTRAINTS) ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' \
 	ECO_DATABASE=$(results)/6_final.odb ECO_SPEF=$(eco_dir)/routed.spef ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
 	ECO_LIBS_SS='$(check_libs_SS)' ECO_LIBS_FF='$(check_libs_FF)' \
 	ECO_HOLD_TARGET=$(LEVEL_ECO_HOLD_TARGET) ECO_HOLD_FLOOR=$(LEVEL_ECO_SETUP_FLOOR) ECO_HOLD_COST_RATIO=$(LEVEL_ECO_SS_PER_FF) \
@@ -197,7 +202,7 @@ flow-check: $(check_inputs)
 	    CHECK_LEVEL=$(LEVEL) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_DATABASE=$(results)/$(ci_database) \
 	    CHECK_STAGE=$(if $(filter 5_% 6_% final.odb,$(ci_database)),route,place) CHECK_DRC_REPORT=$(reports)/5_route_drc.rpt \
 	    CHECK_SPEF=$(check_spef) \
-	    CHECK_SDC=constraints/$(LEVEL).$$mode.sdc CHECK_LIBS="$$libs" \
+	    CHECK_SDC=$(CONSTRAINTS)/$(LEVEL).$$mode.sdc CHECK_LIBS="$$libs" \
 	    CHECK_PENDING=signoff/pending PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_COMMAND) flow/common/check_flow.tcl > $(reports)/check_flow_$${mode}_$$corner.log 2>&1; \
 	    grep '^flow check:' $(reports)/check_flow_$${mode}_$$corner.log; \

@@ -61,7 +61,7 @@ $(handoff_dir)/$(LEVEL_TOP)_%.spef: $(views_dir)/$(LEVEL_TOP).spef
 	@mkdir -p $(handoff_dir)
 	cp $< $@
 
-$(handoff_dir)/$(LEVEL_TOP).%.sdc: constraints/$(LEVEL).%.sdc
+$(handoff_dir)/$(LEVEL_TOP).%.sdc: $(CONSTRAINTS)/$(LEVEL).%.sdc
 	@mkdir -p $(handoff_dir)
 	cp $< $@
 
@@ -88,7 +88,7 @@ hold-reports-level:
 	    rm -f $$report.rpt $$report.crossings.tsv; \
 	    if [ $$corner = SS ]; then libs='$(check_libs_SS)'; else libs='$(check_libs_FF)'; fi; \
 	    HOLD_LEVEL=$(LEVEL) HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_LIBS="$$libs" \
-	    HOLD_DATABASE=$(results)/final.odb HOLD_SPEF=$(results)/final.spef HOLD_SDC=constraints/$(LEVEL).$$mode.sdc \
+	    HOLD_DATABASE=$(results)/final.odb HOLD_SPEF=$(results)/final.spef HOLD_SDC=$(CONSTRAINTS)/$(LEVEL).$$mode.sdc \
 	    HOLD_EXTRA_SDC='$(HOLD_EXTRA_SDC)' HOLD_LIMIT_PS=$(HOLD_LIMIT_PS) HOLD_PHASE_MARGIN_PS=$(HOLD_PHASE_MARGIN_PS) \
 	    HOLD_REPORT=$$report.rpt HOLD_CROSSINGS=$$report.crossings.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(PNR_COMMAND) scripts/hold_report.tcl > $$report.log 2>&1; code=$$?; \

@@ -119,7 +119,7 @@ flat-timing:
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=xbar FLAT_BLOCKS='$(foreach tile,0 1 2 3 4 5 6 7,u_tile$(tile))' \
 	    FLAT_LIBS="$$(if [ $$corner = SS ]; then echo '$(own_libs_SS)'; else echo '$(own_libs_FF)'; fi)" \
 	    FLAT_LEFS='$(own_lefs)' FLAT_NETLISTS='$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST)' \
-	    FLAT_SPEF=$(OWN_TOP_SPEF) FLAT_BLOCK_SPEF=$(OWN_TILE_SPEF) FLAT_SDC=constraints/xbar.$$mode.sdc \
+	    FLAT_SPEF=$(OWN_TOP_SPEF) FLAT_BLOCK_SPEF=$(OWN_TILE_SPEF) FLAT_SDC=$(CONSTRAINTS)/xbar.$$mode.sdc \
 	    FLAT_REPORT=$(OWN_BUILD)/flat/$$mode.$$corner \
 	    $(FLAT_COMMAND) scripts/own/flat_timing.tcl > $$log 2>&1; code=$$?; \
 	    grep '^flat:' $$log; \
@@ -186,7 +186,7 @@ clock-figures:
 	      log=$(OWN_BUILD)/clock/$$level.$$mode.$$corner.log; \
 	      CLOCK_NAMES="$$(case $$level.$$mode in xbar.func) echo $(CLOCK_TOP_FUNC);; xbar.shift) echo $(CLOCK_TOP_SHIFT);; *) echo clk;; esac)" \
 	      CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_AHB_ROOT=$$ahb_root \
-	      CLOCK_LIBS="$$libs" CLOCK_NETLIST=$$netlist CLOCK_SPEF=$$spef CLOCK_SDC=constraints/$$level.$$mode.sdc \
+	      CLOCK_LIBS="$$libs" CLOCK_NETLIST=$$netlist CLOCK_SPEF=$$spef CLOCK_SDC=$(CONSTRAINTS)/$$level.$$mode.sdc \
 	      $(FLAT_COMMAND) scripts/own/clock_figures.tcl > $$log 2>&1; code=$$?; \
 	      grep '^clock:' $$log; \
 	      if [ $$code -ne 0 ]; then grep -v '^clock:' $$log | tail -5; echo "clock-figures: $$level $$mode $$corner not measured (exit $$code)"; status=1; fi; \
@@ -200,7 +200,7 @@ clock-figures:
 	    CLOCK_LEVEL=xbar CLOCK_CORNER=$$corner CLOCK_MODE=func CLOCK_BLOCKS='$(CLOCK_BLOCKS)' CLOCK_AHB_ROOT=$(CLOCK_AHB_ROOT) \
 	    CLOCK_LIBS="$$(if [ $$corner = SS ]; then echo '$(own_libs_SS)'; else echo '$(own_libs_FF)'; fi)" \
 	    CLOCK_LEFS='$(own_lefs)' CLOCK_NETLIST=$(OWN_TOP_NETLIST) CLOCK_SPEF=$(OWN_TOP_SPEF) \
-	    CLOCK_BLOCK_NETLIST=$(OWN_TILE_NETLIST) CLOCK_BLOCK_SPEF=$(OWN_TILE_SPEF) CLOCK_SDC=constraints/xbar.func.sdc \
+	    CLOCK_BLOCK_NETLIST=$(OWN_TILE_NETLIST) CLOCK_BLOCK_SPEF=$(OWN_TILE_SPEF) CLOCK_SDC=$(CONSTRAINTS)/xbar.func.sdc \
 	    $(FLAT_COMMAND) scripts/own/clock_figures.tcl > $$log 2>&1; code=$$?; \
 	    grep '^clock:' $$log; \
 	    if [ $$code -ne 0 ]; then grep -v '^clock:' $$log | tail -5; echo "clock-figures: xbar with tile netlists at $$corner not measured (exit $$code)"; status=1; fi; \
@@ -248,7 +248,7 @@ shift-ir:
 	    def=$(OWN_TILE_DEF); spef=$(OWN_TILE_SPEF); lefs="$(own_lefs)"; libs="$(own_libs_TT)"; sources="$(SHIFT_IR_TILE_SOURCES)"; blocks=; \
 	  fi; \
 	  IR_LEVEL=$$level IR_VOLTS=$(SHIFT_IR_VOLTS) IR_LIMIT_PCT=$$(if [ $$level = xbar ]; then echo $(SHIFT_IR_LIMIT_xbar); else echo $(SHIFT_IR_LIMIT_xbar_tile); fi) \
-	  IR_DIR=$$dir IR_LEFS="$$lefs" IR_LIBS="$$libs" IR_DEF=$$def IR_SPEF=$$spef IR_SDC=constraints/$$level.shift.sdc \
+	  IR_DIR=$$dir IR_LEFS="$$lefs" IR_LIBS="$$libs" IR_DEF=$$def IR_SPEF=$$spef IR_SDC=$(CONSTRAINTS)/$$level.shift.sdc \
 	  IR_VCD=$$dir/shift.vcd IR_WINDOW="$$(cat $$dir/window.txt)" IR_SCOPE=scan_tb/dut IR_SOURCES="$$sources" IR_BLOCK_MW="$$blocks" \
 	  $(FLAT_COMMAND) scripts/own/shift_ir.tcl > $$dir/ir.log 2>&1; code=$$?; \
 	  grep '^shift_ir:' $$dir/ir.log; \

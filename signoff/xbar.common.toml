@@ -2,7 +2,7 @@
 # signoff/xbar.toml adds the power run of the functional peak, and signoff/xbar_unicast.toml that of sustained
 # permutation unicast.
 
-include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml"]
+include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml", "signoff/xbar.release1.toml"]
 design = "design.json"
 
 [files]

@@ -1,23 +1,10 @@
-# Crossbar top: modes, port budgets, macros, scan and crossings of every release
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xbar.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xbar.shift.sdc"]
+# Crossbar top: port budgets, the memory, scan and crossings of every release
 
 # Budgets of the ports that the specification leaves to the implementation
 [[timing.port]]
 name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = ["rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.416]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -36,12 +23,6 @@ name = ["test_phase*"]
 modes = ["shift"]
 output_ns = [0.0, 0.0]
 
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 0.29]
-output_ns = [0.0, 0.29]
-
 # Every port is driven by a buffer and loads one
 [[timing.port]]
 name = ["*"]
@@ -51,12 +32,6 @@ load_ff = 4
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "xbar_tile"
-lef = "build/xbar_tile/views/xbar_tile.lef"
-gds = "build/xbar_tile/results/final.gds"
-lib = { slow = "build/xbar_tile/views/xbar_tile_SS.lib", typical = "build/xbar_tile/views/xbar_tile_TT.lib", fast = "build/xbar_tile/views/xbar_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -2,7 +2,7 @@
 # Run make drops-sources first, which writes the patched sources and their design file under the build folder.
 
 name = "xbar_drops"
-include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml"]
+include = ["signoff/xbar.limits.toml", "signoff/xbar.shared.toml", "signoff/xbar.release1.toml"]
 design = "build/eco/drops/src/design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # signoff/xbar_tile.toml adds the power run of the functional peak, and signoff/xbar_tile_unicast.toml that of
 # sustained permutation unicast.
 
-include = "signoff/xbar_tile.limits.toml"
+include = ["signoff/xbar_tile.limits.toml", "signoff/xbar_tile.shared.toml"]
 design = "designs/xbar_tile.json"
 
 [files]
@@ -37,25 +37,3 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 0.32]
 output_ns = [0.0, 0.32]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Every pin is driven by a buffer of the top and loads one
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"

@@ -144,7 +144,7 @@ drops-final-level:
 	@rm -rf $(DROPS_ECO) $(DROPS_RESULTS)
 	@mkdir -p $(DROPS_ECO)/logs $(DROPS_ECO)/objects $(DROPS_RESULTS)
 	$(call extract,$(DROPS_BUILD)/apply/routed.def,$(DROPS_ECO)/routed.spef)
-	ECO_DIR=$(DROPS_ECO) ECO_LEVEL=xbar ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' ECO_SPENT_GROUPS=end \
+	ECO_DIR=$(DROPS_ECO) ECO_LEVEL=xbar ECO_CONSTRAINTS=$(CONSTRAINTS) ECO_MODES='$(LEVEL_MODES)' ECO_COMMAND='$(PNR_COMMAND)' ECO_SPENT_GROUPS=end \
 	ECO_DATABASE=$(DROPS_BUILD)/apply/routed.odb ECO_SPEF=$(DROPS_ECO)/routed.spef ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
 	ECO_LIBS_SS='$(check_libs_SS)' ECO_LIBS_FF='$(check_libs_FF)' \
 	ECO_HOLD_TARGET=$(LEVEL_ECO_HOLD_TARGET) ECO_HOLD_FLOOR=$(LEVEL_ECO_SETUP_FLOOR) ECO_HOLD_COST_RATIO=$(LEVEL_ECO_SS_PER_FF) \

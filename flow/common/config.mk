@@ -16,6 +16,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
+# The trees take low-threshold cells unless a speed grade names another flavour.
+export CLOCK_VT ?= L
 # Port budgets count from the mean clock arrival once the tree exists, so the hook reads the constraints again
 # before it repairs timing. The flow unsets SDC_FILE by then, hence a name of its own.
 export SKIP_CTS_REPAIR_TIMING = 1

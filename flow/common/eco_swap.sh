@@ -19,7 +19,7 @@ session() {
   local log=$dir/$kind.$step.$mode.$corner.log
   env "$@" ECO_STEP="$step" ECO_KIND="$kind" ECO_CORNER="$corner" ECO_MODE="$mode" ECO_LIBS="${!libs}" \
     ECO_TARGET="${!target}" ECO_FLOOR="${!floor}" ECO_COST_RATIO="${!ratio}" \
-    ECO_SDC="constraints/$ECO_LEVEL.$mode.sdc" ECO_OUT="$out" $ECO_COMMAND flow/common/eco_swap.tcl > "$log" 2>&1
+    ECO_SDC="${ECO_CONSTRAINTS:-constraints}/$ECO_LEVEL.$mode.sdc" ECO_OUT="$out" $ECO_COMMAND flow/common/eco_swap.tcl > "$log" 2>&1
   local code=$?
   if [ $code -ne 0 ] || ! grep -q "^eco $step: " "$log"; then
     tail -5 "$log"

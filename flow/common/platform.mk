@@ -7,6 +7,9 @@ PLATFORM_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 # The first one named gives the flops and the clock buffers.
 FLOW_VT ?= RVT LVT
 
+# Choose the flavours that layout repairs may use as well
+LAYOUT_VT ?= $(FLOW_VT)
+
 # List the slow and fast libraries of each flavour
 vt_tag = $(patsubst %VT,%,$(1))
 slow_libs = $(PLATFORM_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \

@@ -44,6 +44,8 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/xbar/post_pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/xbar/place.tcl
+# A speed grade may give the first ingress and reset registers one flop master of its own.
+export XBAR_PORT_REGISTER ?=
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 
@@ -54,8 +56,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Setup is repaired on the tree with 20 ps in hand, since routing took up to 45 ps from the row buses to the far tiles.
 export SETUP_SLACK_MARGIN = 20
-# The top's tree is built of the same low-threshold buffers as the tile's, so that both track from SS to FF.
-export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+# The top's tree is built of the same buffers as the tile's, so that both track from SS to FF.
+export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
 # Leaf clusters of the top's tree span at most this many microns, and the register clock pins see at most this slew (ps).
 export XBAR_CLOCK_CLUSTER_DIAMETER ?= 20
 export XBAR_CLOCK_SINK_SLEW ?= 40
@@ -67,7 +69,7 @@ export XBAR_SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/xbar/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(PNR_HOOKS)/xbar/routed_repair.tcl
-export XBAR_SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/xbar.shift.sdc
+export XBAR_SHIFT_SDC_FILE = $(PROJECT_ROOT)/$(CONSTRAINTS)/xbar.shift.sdc
 export XBAR_TRIM_TCL = $(PROJECT_ROOT)/flow/xbar/trim_scan_inputs.tcl
 export XBAR_UPSIZE_TCL = $(PROJECT_ROOT)/flow/xbar/upsize_repeaters.tcl
 
@@ -82,3 +84,6 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/xbar/final_report.tcl
 export ROUTED_HOLD_MARGIN = -0.1
 export ROUTED_SHIFT_HOLD_MARGIN = 3
 export ROUTED_SETUP_MARGIN = 5
+
+# Settings of a speed grade
+-include $(if $(GRADE_DIR),$(PROJECT_ROOT)/$(GRADE_DIR)/$(LEVEL_TOP).mk)

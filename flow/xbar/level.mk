@@ -1,11 +1,12 @@
 # Crossbar top
 
 LEVEL_TOP := xbar
-LEVEL_FILES := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_clock_mux.sv rtl/xbar_sync.sv \
-               rtl/xbar_sram_128x64.sv $(sort $(wildcard rtl/top/*.sv))
-LEVEL_SDC := constraints/xbar.func.sdc
+LEVEL_FILES := $(addprefix $(LEVEL_RTL)/,xbar_pkg.sv xbar_clock_gate.sv xbar_clock_mux.sv xbar_sync.sv xbar_sram_128x64.sv) \
+               $(sort $(wildcard $(LEVEL_RTL)/top/*.sv))
+LEVEL_SDC := $(CONSTRAINTS)/xbar.func.sdc
 LEVEL_MODES := func shift
 LEVEL_BLACKBOXES := xbar_tile fakeregfile_128x64
+LEVEL_SYNTH_EXTRA := $(XBAR_SYNTH_EXTRA)
 LEVEL_CI_DATABASE := final.odb
 LEVEL_IMAGE_GROUPS := $(foreach input,0 1 2 3 4 5 6 7,^gen_input.$(input).)
 LEVEL_IMAGE_RESOLUTION := 0.4

@@ -23,6 +23,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "port registers: $swapped first registers of the ingress and reset on low-threshold flops"
 
+# Give them and the ingress credit registers one flop master, where a speed grade names it
+# The low-threshold SDFHx1 has the shortest setup of the scan flops and a short clock-to-output.
+if {$::env(XBAR_PORT_REGISTER) ne ""} {
+  set port_master [[ord::get_db] findMaster $::env(XBAR_PORT_REGISTER)]
+  if {$port_master eq "NULL"} {
+    utl::error FLW 881 "port registers: $::env(XBAR_PORT_REGISTER) is not in the libraries"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(gen_input\[\d+\]\.u_ingress\.(beat_|in_credit)|reset_first)} [string map {\\ {}} [$inst getName]]]} {
+      $inst swapMaster $port_master
+    }
+  }
+  puts "port registers: first registers of the ingress and reset, and the credit registers, on $::env(XBAR_PORT_REGISTER)"
+}
+
 # Buffer the scan enable
 source $::env(PNR_HOOKS)/scan_enable_tree.tcl
 

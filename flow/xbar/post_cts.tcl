@@ -253,7 +253,7 @@ proc branch_buffer {name master feed x y} {
 # memory, so the branch is three stages deep where the register tree is five to eight. The branch leaves the root
 # net, so no memory wire loads the register tree. Its buffers stand 5 um clear of the memories, since 2 um from
 # memory 7 the static drop at the buffer read 1.93% against 1.9% (run 25).
-set memory_root [branch_buffer memory_clock_root BUFx16f_ASAP7_75t_L $root_net $::root_x [expr {$::root_y - 2.16}]]
+set memory_root [branch_buffer memory_clock_root BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $root_net $::root_x [expr {$::root_y - 2.16}]]
 set columns [dict create]
 foreach record $::memory_clock_pins {
   lassign $record inst_name pin_name
@@ -263,7 +263,7 @@ foreach record $::memory_clock_pins {
 set column_index 0
 foreach column_x [lsort -integer [dict keys $columns]] {
   set x [expr {double($column_x) / $unit - 5.0}]
-  set column [branch_buffer memory_clock_column_$column_index BUFx12f_ASAP7_75t_L [[$memory_root findITerm Y] getNet] \
+  set column [branch_buffer memory_clock_column_$column_index BUFx12f_ASAP7_75t_$::env(CLOCK_VT) [[$memory_root findITerm Y] getNet] \
     $x $::root_y]
   set pins_of [dict create]
   foreach record [dict get $columns $column_x] {
@@ -273,7 +273,7 @@ foreach column_x [lsort -integer [dict keys $columns]] {
   dict for {inst_name pins} $pins_of {
     set box [[$block findInst $inst_name] getBBox]
     regexp {(\d+)} $inst_name -> input
-    set buffer [branch_buffer memory_clock_$input BUFx6f_ASAP7_75t_L [[$column findITerm Y] getNet] $x \
+    set buffer [branch_buffer memory_clock_$input BUFx6f_ASAP7_75t_$::env(CLOCK_VT) [[$column findITerm Y] getNet] $x \
       [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
     foreach pin $pins {
       $pin connect [[$buffer findITerm Y] getNet]
@@ -354,8 +354,10 @@ repair_timing_helper -setup
 # They give the most FF delay for their area, and low-threshold cells the least SS delay for it. Left free, the
 # repair chose BUFx6f for the ingress paths, at twice the area for each picosecond. The routed repair takes back
 # rounds that trade much setup for hold, so hold is mended here.
-set large_buffers [get_lib_cells {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
+set large_buffers [get_lib_cells -quiet {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
 set_dont_use $large_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 unset_dont_use $large_buffers

@@ -123,10 +123,11 @@ set multiplexers [list u_test_clocks.u_core_mux]
 for {set pair 0} {$pair < 4} {incr pair} {
   lappend multiplexers "u_test_clocks.gen_tile_mux\[$pair\].u_mux"
 }
-# The multiplexers and every buffer of the trunk and the H are low-threshold cells, as the trees are.
+# The multiplexers, the trunk and the tiles' H take the trees' threshold flavour. The top's own H, its root stages
+# and the test clock's run stay low-threshold, so that the routed ECO can level them with faster twins.
 set offset -4.0
 foreach multiplexer $multiplexers {
-  [clock_cell $multiplexer.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_L]
+  [clock_cell $multiplexer.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_$::env(CLOCK_VT)]
   put_cell [clock_cell $multiplexer.u_mux] [expr {$::root_x + $offset}] $::root_y
   put_cell [clock_cell $multiplexer.u_select_inv] [expr {$::root_x + $offset}] [expr {$::root_y + 0.54}]
   set offset [expr {$offset + 2.0}]
@@ -161,7 +162,7 @@ set trunk_loads [list]
 foreach load [[$clock_port getNet] getITerms] {
   lappend trunk_loads $load
 }
-clock_buffer clock_trunk BUFx24_ASAP7_75t_L $trunk_loads [expr {double($pin_x) / $unit}] [expr {$die_height - 2.0}]
+clock_buffer clock_trunk BUFx24_ASAP7_75t_$::env(CLOCK_VT) $trunk_loads [expr {double($pin_x) / $unit}] [expr {$die_height - 2.0}]
 
 # Run the test clock from the east pin to the root
 set test_port [$block findBTerm test_clk]
@@ -189,8 +190,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
   if {$pair > 0} {
     put_cell [clock_cell "u_test_clocks.gen_forward\[$pair\].u_gate.u_icg"] $east_x $edge_y
   }
-  set middle [clock_buffer tile_clock_pair_$pair BUFx16f_ASAP7_75t_L $loads $middle_x $edge_y]
-  clock_buffer tile_clock_root_$pair BUFx16f_ASAP7_75t_L [list [$middle findITerm A]] \
+  set middle [clock_buffer tile_clock_pair_$pair BUFx16f_ASAP7_75t_$::env(CLOCK_VT) $loads $middle_x $edge_y]
+  clock_buffer tile_clock_root_$pair BUFx16f_ASAP7_75t_$::env(CLOCK_VT) [list [$middle findITerm A]] \
     [expr {$::root_x - 4.0 + 2.0 * ($pair + 1)}] [expr {$::root_y + 1.08}]
 }
 
@@ -227,7 +228,7 @@ foreach port [$block getBTerms] {
       set gate_output $iterm
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ${plain}_port_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$::env(CLOCK_VT)] ${plain}_port_buffer]
   set inner [odb::dbNet_create $block ${plain}_port_inner]
   $inner setSigType CLOCK
   connect_pin $gate_output $inner

@@ -34,10 +34,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_detail_place.tcl
 # The tree takes only the LVT buffers with the strong input stage, since BUFx4, BUFx8 and BUFx10 are 5 to 15 ps
 # slower at the loads of this tree. A BUFx16f at every leaf took another 3 ps and 2 ps of skew off the built tree.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/xbar_tile/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_buffer BUFx16f_ASAP7_75t_L \
-  -buf_list {$(foreach size,6f 12f 16f 24,BUFx$(size)_ASAP7_75t_L)}
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_buffer BUFx16f_ASAP7_75t_$(CLOCK_VT) \
+  -buf_list {$(foreach size,6f 12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))}
 
 # Routed repair
 # Setup keeps 5 ps in hand after routing, since sign-off read the routed tile's worst setup path 1.8 ps worse than
 # the flow did (-1.2 ps against +0.6 ps, on the row-bus input registers).
 export ROUTED_SETUP_MARGIN = 5
+
+# Settings of a speed grade
+-include $(if $(GRADE_DIR),$(PROJECT_ROOT)/$(GRADE_DIR)/$(LEVEL_TOP).mk)

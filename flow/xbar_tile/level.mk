@@ -1,8 +1,8 @@
 # Column tile
 
 LEVEL_TOP := xbar_tile
-LEVEL_FILES := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
-LEVEL_SDC := constraints/xbar_tile.func.sdc
+LEVEL_FILES := $(LEVEL_RTL)/xbar_pkg.sv $(LEVEL_RTL)/xbar_clock_gate.sv $(sort $(wildcard $(LEVEL_RTL)/tile/*.sv))
+LEVEL_SDC := $(CONSTRAINTS)/xbar_tile.func.sdc
 LEVEL_MODES := func shift
 LEVEL_CI_DATABASE := 5_route.odb
 
