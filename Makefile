@@ -18,6 +18,7 @@ all: test
 -include tools/sim.mk
 -include tools/checks.mk
 -include eco/drops/eco.mk
+-include grades/1750/grade.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,46 @@
+# Release 2.0: the 1.75 GHz speed grade
+
+G1750_BUILD := $(BUILD)/g1750
+G1750_SRC := $(G1750_BUILD)/src
+G1750_PERIOD_NS := 0.571
+g1750_patches := $(wildcard grades/1750/rtl.patch)
+g1750_constraints := $(foreach level,xbar_tile xbar,$(foreach mode,func shift,$(G1750_BUILD)/constraints/$(level).$(mode).sdc))
+
+# Build the grade's levels with release 1.x's flow, under its own build folder
+# The grade's constraints are its own period and budgets ahead of the release's files, and the top's sources are
+# release 1.1's with the grade's patch.
+g1750_make = $(MAKE) --no-print-directory BUILD=$(G1750_BUILD) CONSTRAINTS=$(G1750_BUILD)/constraints \
+  LEVEL_RTL=$(G1750_SRC)/rtl XBAR_SYNTH_EXTRA=eco/drops/synth_extra.sdc GRADE_DIR=grades/1750
+
+.PHONY: g1750-sources
+
+# Copy release 1.1's sources and apply the grade's patch
+g1750-sources: $(G1750_SRC)/design.json $(g1750_constraints)
+
+$(G1750_BUILD)/stamps/sources.sha: FORCE
+	@flow/common/stamp.sh $@ $(drops_released) designs/xbar_tile.json $(drops_patches) $(g1750_patches) \
+	  eco/drops/design_file.py grades/1750/grade.mk
+
+$(G1750_SRC)/design.json: $(G1750_BUILD)/stamps/sources.sha
+	@echo "g1750: sources of release 2.0 under $(G1750_SRC)"
+	@rm -rf $(G1750_SRC) && mkdir -p $(G1750_SRC)
+	@cp -r rtl tb models $(G1750_SRC)/
+	@for patch in $(drops_patches) $(g1750_patches); do \
+	  patch -p1 -s -d $(G1750_SRC) < $$patch || { echo "g1750: $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/drops/design_file.py designs/xbar_tile.json $(G1750_SRC) $(G1750_SRC)/xbar_tile.json $(G1750_PERIOD_NS) \
+	  constraints/xbar_tile_1750.sdc
+	python3 eco/drops/design_file.py design.json $(G1750_SRC) $@ $(G1750_PERIOD_NS) constraints/xbar_1750.sdc
+
+# Put the grade's period and budgets ahead of each constraint file
+$(G1750_BUILD)/constraints/xbar_tile.%.sdc: constraints/xbar_tile_1750.sdc constraints/xbar_tile.%.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
+$(G1750_BUILD)/constraints/xbar.%.sdc: constraints/xbar_1750.sdc constraints/xbar.%.sdc
+	@mkdir -p $(dir $@)
+	cat $^ > $@
+
+# Run any target of the flow or the checks on the grade, for example make g1750-final LEVEL=xbar_tile
+g1750-%: g1750-sources
+	$(g1750_make) $*
