@@ -329,6 +329,10 @@ foreach record [lsearch -all -inline -index 1 $::memory_clock_pins rclk] lead [m
 # Buffer the scan enable again, since the tree and its repairs moved its loads
 source $::env(PNR_HOOKS)/scan_enable_tree.tcl
 
+# Bar the cells that the level keeps from its repairs again, the tree's flavour among them
+set ::env(DONT_USE_CELLS) $::level_dont_use
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Keep the clock tree as built through every repair
 # Setup repair would otherwise resize leaf buffers of near-missing registers for skew, which moves the mean arrival
 # that the port budgets and the tiles are balanced to.
@@ -354,10 +358,8 @@ repair_timing_helper -setup
 # They give the most FF delay for their area, and low-threshold cells the least SS delay for it. Left free, the
 # repair chose BUFx6f for the ingress paths, at twice the area for each picosecond. The routed repair takes back
 # rounds that trade much setup for hold, so hold is mended here.
-set large_buffers [get_lib_cells -quiet {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-  BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
-  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}]
+set large_buffers [get_lib_cells {BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}]
 set_dont_use $large_buffers
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 unset_dont_use $large_buffers

@@ -261,6 +261,24 @@ foreach multiplexer $multiplexers {
 }
 set_cts_config -skip_nets $skipped
 
+# Let the tree builder take its buffers where the level bars their flavour from the repairs
+# The tree stage bars the list in DONT_USE_CELLS after this hook, so the patterns that match a tree buffer leave the
+# list until the hook after the tree puts them back.
+set ::level_dont_use $::env(DONT_USE_CELLS)
+set tree_dont_use {}
+foreach pattern $::level_dont_use {
+  set bars_tree 0
+  foreach buffer $::env(CTS_BUF_LIST) {
+    if {[string match $pattern $buffer]} {
+      set bars_tree 1
+    }
+  }
+  if {!$bars_tree} {
+    lappend tree_dont_use $pattern
+  }
+}
+set ::env(DONT_USE_CELLS) $tree_dont_use
+
 # Build the trees below the two ends of the top's H, and below the AHB multiplexer
 # Nets that are not named keep what was built here.
 set ahb_net [[[clock_cell u_test_clocks.u_ahb_mux.u_mux] findITerm Y] getNet]

@@ -20,6 +20,7 @@ export CORE_AREA = 1.08 1.08 79.92 79.92
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/xbar_tile/floorplan.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/xbar_tile/grid.tcl
+export TILE_M5_PITCH ?= 2.7
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/post_pdn.tcl
 
 # Placement

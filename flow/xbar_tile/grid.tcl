@@ -17,7 +17,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M6 straps at 10.8 um dropped 0.33 mV per mW of tile power, too close to the 3.5 mV limit, so M6 stays at 5.4 um.
 # With M5 also at 5.4 um the burst of the functional workload (11 mW) dropped 0.62%, mostly along the M1 and M2
 # rails between M5 straps, so M5 runs at half that pitch.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TILE_M5_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Join the layers
