@@ -61,6 +61,8 @@ export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_
 # Leaf clusters of the top's tree span at most this many microns, and the register clock pins see at most this slew (ps).
 export XBAR_CLOCK_CLUSTER_DIAMETER ?= 20
 export XBAR_CLOCK_SINK_SLEW ?= 40
+# Routing adds this much to the top's tree and not to the tiles' branch, in ps at SS and at FF.
+export XBAR_CLOCK_ROUTE_ALLOWANCE ?= 0 0
 export XBAR_SDC_FILE = $(PROJECT_ROOT)/$(LEVEL_SDC)
 
 # Routing

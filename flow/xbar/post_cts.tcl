@@ -116,7 +116,7 @@ for {set step 0} {$step < 2} {incr step} {
   set before [half_offset $half_pins]
   set early [expr {$before > 0 ? 0 : 1}]
   set root [$block findInst core_clock_root_$early]
-  set stage [clock_buffer core_clock_level_${early}_$step BUFx6f_ASAP7_75t_L [list [$root findITerm A]] \
+  set stage [clock_buffer core_clock_level_${early}_$step BUFx6f_ASAP7_75t_$::env(CLOCK_VT) [list [$root findITerm A]] \
     [expr {[lindex [$root getLocation] 0] / double($unit) + 1.0}] [expr {$::root_y + 2.7}]]
   estimate_parasitics -placement
   if {abs([half_offset $half_pins]) >= abs($before)} {
@@ -131,10 +131,12 @@ puts [format "clock arrivals: east half %+.1f ps behind the west half" [half_off
 # Deepen the top's tree at its root until its registers meet the tiles' registers
 # The tile branch carries the tile's insertion delay below its pins, which the top's tree makes up with buffers
 # between its multiplexer and the tree builder's root. Each stage is kept only while it brings the worse of the two
-# corners closer, and more than eight would mean that the tree needs another shape.
+# corners closer, and more than eight would mean that the tree needs another shape. The top's registers are aimed
+# ahead of the tiles' by the delay that routing adds to the top's tree alone, at SS and at FF.
 proc balance_error {pins} {
-  expr {max(abs([tile_register_arrival slow] - [mean_arrival $pins slow]),
-    abs([tile_register_arrival fast] - [mean_arrival $pins fast]))}
+  lassign $::env(XBAR_CLOCK_ROUTE_ALLOWANCE) slow_allowance fast_allowance
+  expr {max(abs([tile_register_arrival slow] - [mean_arrival $pins slow] - $slow_allowance),
+    abs([tile_register_arrival fast] - [mean_arrival $pins fast] - $fast_allowance))}
 }
 set root_net [[[clock_cell u_test_clocks.u_core_mux.u_mux] findITerm Y] getNet]
 set stages 0
@@ -144,7 +146,7 @@ while {1} {
     utl::error FLW 837 "The top's registers are still [format %.1f $before] ps from the tiles' after eight stages"
   }
   set loads [input_pins $root_net]
-  set stage [clock_buffer core_clock_stage_$stages BUFx6f_ASAP7_75t_L $loads \
+  set stage [clock_buffer core_clock_stage_$stages BUFx6f_ASAP7_75t_$::env(CLOCK_VT) $loads \
     [expr {$::root_x + 2.0 * $stages}] [expr {$::root_y + 2.16}]]
   estimate_parasitics -placement
   if {[balance_error $core_pins] >= $before} {

@@ -123,8 +123,8 @@ set multiplexers [list u_test_clocks.u_core_mux]
 for {set pair 0} {$pair < 4} {incr pair} {
   lappend multiplexers "u_test_clocks.gen_tile_mux\[$pair\].u_mux"
 }
-# The multiplexers, the trunk and the tiles' H take the trees' threshold flavour. The top's own H, its root stages
-# and the test clock's run stay low-threshold, so that the routed ECO can level them with faster twins.
+# The multiplexers and every buffer of the trunk and the H take the trees' threshold flavour, so that the tiles and
+# the top track from SS to FF. The test clock's run stays low-threshold, which the routed ECO can speed up.
 set offset -4.0
 foreach multiplexer $multiplexers {
   [clock_cell $multiplexer.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_$::env(CLOCK_VT)]
@@ -207,8 +207,8 @@ foreach load $core_loads {
 set ::core_clock_halves {}
 foreach half {0 1} {
   set middle_x [expr {$half == 0 ? $::root_x / 2 : 1.5 * $::root_x}]
-  set middle [clock_buffer core_clock_half_$half BUFx16f_ASAP7_75t_L [dict get $half_loads $half] $middle_x $::root_y]
-  clock_buffer core_clock_root_$half BUFx16f_ASAP7_75t_L [list [$middle findITerm A]] \
+  set middle [clock_buffer core_clock_half_$half BUFx16f_ASAP7_75t_$::env(CLOCK_VT) [dict get $half_loads $half] $middle_x $::root_y]
+  clock_buffer core_clock_root_$half BUFx16f_ASAP7_75t_$::env(CLOCK_VT) [list [$middle findITerm A]] \
     [expr {$::root_x - 3.0 + 6.0 * $half}] [expr {$::root_y + 1.62}]
   lappend ::core_clock_halves core_clock_half_${half}_net
   puts "clock structure: core_clock_half_$half drives [llength [dict get $half_loads $half]] loads"

@@ -10,7 +10,14 @@ g1750_constraints := $(foreach level,xbar_tile xbar,$(foreach mode,func shift,$(
 # The grade's constraints are its own period and budgets ahead of the release's files, and the top's sources are
 # release 1.1's with the grade's patch.
 g1750_make = $(MAKE) --no-print-directory BUILD=$(G1750_BUILD) CONSTRAINTS=$(G1750_BUILD)/constraints \
-  LEVEL_RTL=$(G1750_SRC)/rtl XBAR_SYNTH_EXTRA=eco/drops/synth_extra.sdc GRADE_DIR=grades/1750
+  LEVEL_RTL=$(G1750_SRC)/rtl XBAR_SYNTH_EXTRA=eco/drops/synth_extra.sdc GRADE_DIR=grades/1750 \
+  CLOCK_TOP_MEAN_LIMIT=$(G1750_CLOCK_TOP_MEAN_LIMIT)
+
+# Hold the top's mean clock arrival at SS to the grade's target
+# The ingress window is 24 ps shorter than at 640 ps and the SDFHx1 SLVT port registers return about 12 ps of it.
+# Each picosecond of mean arrival costs about 0.1 ps of derate and 0.14 ps of hold cells, so the other 12 ps take
+# the target from 380 to 330 ps.
+G1750_CLOCK_TOP_MEAN_LIMIT := 330
 
 .PHONY: g1750-sources
 

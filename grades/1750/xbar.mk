@@ -7,9 +7,12 @@ LAYOUT_VT := RVT LVT SLVT
 export CLOCK_VT = SL
 export XBAR_PORT_REGISTER = SDFHx1_ASAP7_75t_SL
 
-# Level the top's registers with the tiles' by the root stages that the tree stage built
-# The lower latency of the grade's tiles needs two stages at the root of the top's tree where release 1.x had five.
-LEVEL_ECO_BALANCE_GROUPS := core_clock_stage_0 core_clock_stage_1 core_clock_root_0 core_clock_half_0+core_clock_half_1
+# Level the top's registers with the tiles' on the tree stage's estimate, ahead by what routing adds
+# With every clock buffer in SLVT there is no faster twin for the routed ECO to level them by. On the estimated
+# wires the top's registers stood 2.2 ps ahead of the tiles' at SS, and routed they ran 16.2 ps behind, so routing
+# added 18.4 ps to the top's tree alone (run 62). FF is taken at two thirds of that, as the latencies scale.
+export XBAR_CLOCK_ROUTE_ALLOWANCE = 18 12
+LEVEL_ECO_BALANCE_GROUPS :=
 
 # Keep the repairs before the ECO off the fastest flavour
 # With it free, setup repair took it for about 4,000 new buffers and the top came to 32% of its cells in it, over
