@@ -28,6 +28,7 @@ step() {
 # Run a step with its output in a log of its own, for the steps that run beside the flow
 rm -rf build/ci
 mkdir -p build/ci
+background_threads=${BACKGROUND_THREADS:-4}
 logged() {
   local name=$1
   shift
@@ -53,12 +54,12 @@ collect() {
   esac
 }
 
-# Write the patched sources of release 1.1, which its function checks and its ECO read
+# Write the patched sources of release 1.1 and those of the 1.75 GHz grade, which their function checks and flows read
 step drops-sources make drops-sources
+step g1750-sources make g1750-sources
 
 # Check the function of both levels and of release 1.1 beside the flow, on threads of their own
 # They read only the sources and the design files, so they share nothing with the flow's build.
-background_threads=${BACKGROUND_THREADS:-4}
 (
   logged signoff-function-xbar_tile signoff run signoff/xbar_tile.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_tile_function
   logged signoff-function-xbar signoff run signoff/xbar.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_xbar_function
@@ -68,6 +69,26 @@ levels_pid=$!
   logged signoff-function-xbar_drops signoff run signoff/xbar_drops.toml -j "${background_threads}" --only lock,design,bench,coverage,mutants --out build/signoff/ci_drops_function
 ) &
 drops_pid=$!
+
+# Take the 1.75 GHz grade's two levels through routing and its checks beside the release's flow
+(
+  logged g1750-flow make g1750-ci-flow THREADS="${threads}"
+  logged g1750-equivalence-xbar_tile make g1750-equivalence LEVEL=xbar_tile THREADS="${threads}"
+  logged g1750-equivalence-xbar make g1750-equivalence LEVEL=xbar THREADS="${threads}"
+  logged g1750-early-xbar_tile signoff run signoff/xbar_tile_1750.toml -j "${background_threads}" \
+    --early build/g1750/xbar_tile/results/3_place.def --out build/signoff/ci_g1750_tile_early
+  logged g1750-early-xbar signoff run signoff/xbar_1750.toml -j "${background_threads}" \
+    --early build/g1750/xbar/results/3_place.def --out build/signoff/ci_g1750_early
+  logged g1750-floorplan-targets make g1750-check-floorplan
+) &
+grade_pid=$!
+(
+  logged signoff-function-xbar_tile_1750 signoff run signoff/xbar_tile_1750.toml -j "${background_threads}" \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_g1750_tile_function
+  logged signoff-function-xbar_1750 signoff run signoff/xbar_1750.toml -j "${background_threads}" \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_g1750_function
+) &
+grade_function_pid=$!
 
 # Run the flow at full size as far as it goes
 step flow make ci-flow THREADS="${threads}"
@@ -94,10 +115,14 @@ step floorplan-targets make check-floorplan
 step floorplan-check-bad-input make check-floorplan-bad
 
 # Collect the steps that ran beside the flow
-wait "${levels_pid}" "${drops_pid}"
+wait "${levels_pid}" "${drops_pid}" "${grade_pid}" "${grade_function_pid}"
 collect signoff-function-xbar_tile
 collect signoff-function-xbar
 collect signoff-function-xbar_drops
+for name in g1750-flow g1750-equivalence-xbar_tile g1750-equivalence-xbar g1750-early-xbar_tile g1750-early-xbar \
+  g1750-floorplan-targets signoff-function-xbar_tile_1750 signoff-function-xbar_1750; do
+  collect "${name}"
+done
 
 echo
 if [ ${failed} -gt 0 ]; then

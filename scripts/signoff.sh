@@ -49,6 +49,16 @@ step drops-equivalence make drops-equivalence THREADS="${threads}"
 step signoff-xbar_drops signoff run signoff/xbar_drops.toml -j "${threads}"
 step drops-own-checks make drops-own-checks THREADS="${threads}"
 
+# Release 2.0: build the 1.75 GHz grade's tile and top, sign off the tile first, then the top against release 1.1's
+# pins, and run the own checks on both
+step g1750-tile-layout make g1750-final LEVEL=xbar_tile THREADS="${threads}"
+step g1750-tile-views make g1750-views LEVEL=xbar_tile THREADS="${threads}"
+step g1750-top-layout make g1750-final LEVEL=xbar THREADS="${threads}"
+step signoff-xbar_tile_1750 signoff run signoff/xbar_tile_1750.toml -j "${threads}"
+step signoff-xbar_1750 signoff run signoff/xbar_1750.toml -j "${threads}"
+step g1750-own-checks make g1750-own-checks THREADS="${threads}"
+step g1750-floorplan-targets make g1750-check-floorplan
+
 echo
 if [ ${failed} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
