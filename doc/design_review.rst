@@ -548,3 +548,80 @@ The analysis of runs 55 and 56, after that reading, found one more fault.
        came 8.2 ps from the top's mean and flat setup rose from +3.2 to
        +6.6 ps.
      - own ``clock-figures`` check on the ECO's top (runs 51 and 55)
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is release 1.1's crossbar at a core period of 571 ps, with the
+sign-off configurations ``xbar_tile_1750`` and ``xbar_1750``. The plan's
+section on it and the grade's locked limits were given one independent
+reading, which worked cases through release 1.x's records, constraints and
+checks. Each finding below gives its failing case, the fix taken into the
+plan and the test or run that covers it. Ids start with G, since S is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - high
+     - At 571 ps the ingress window inside the pin shrinks from 224 to
+       200 ps, so the first ingress registers start about 22 ps short
+       (+2.1 ps in release 1.x). Only the derated part of the clock paths
+       scales with latency, so an SLVT tree returns about 10 ps. Row-bus
+       work and RTL stages cannot help the first register after the pin.
+     - The ingress window is the grade's first gate, with levers of its
+       own: SDFHx1 SLVT port registers, whose setup is the shortest of the
+       scan flops, the SLVT tree for a lower latency, and the swap ECO on
+       the port paths' hold cells. The first grade top (run 60, LVT tree)
+       missed setup on 552 ingress ends by up to 21 ps before its ECO and
+       7.2 ps after it. With the SLVT tree and port registers (run 64) the
+       ingress ends meet setup at SS with 6.6 ps or more and hold at FF.
+     - runs 60 to 64 (record 018); sign-off slack of ``xbar_1750`` in
+       ``func`` at SS and FF
+   * - G2
+     - medium
+     - A register stage in the top breaks the chain rule: the top's three
+       chains hold 1,451 to 1,462 flops against the tiles' 1,352, and 10%
+       allows 1,487. A spine stage on the row buses (592 flops) would take
+       them to about 1,659.
+     - Stages in the top are limited to about 75 flops, and a larger one
+       needs the chain plan re-derived first. The grade closed without an
+       RTL stage, so no grade patch exists.
+     - own ``chains`` check and scan shift simulation on ``xbar_1750``
+   * - G3
+     - medium
+     - The tile's outline is fixed at 81 um, and the floorplan check fails
+       outside 66 to 70% starting utilization, so the scan netlist must stay
+       under about 4,350 um2. Stages or an area-blind synthesis would break
+       it.
+     - No stages in the tile. Its speed comes from the SLVT tree and swaps
+       on the routed database. The grade tile's synthesis gives 3,532 um2
+       (run 60) and its floorplan 4,222 um2 with scan, 67.9%.
+     - floorplan check on ``xbar_tile_1750`` in CI; run 60
+   * - G4
+     - low
+     - The interface gives ``rst_n`` a minimum of 16 cycles, 10.24 ns at
+       640 ps, which also covers four ``hclk`` cycles. At 571 ps it is
+       9.14 ns, 3.65 ``hclk`` cycles.
+     - The interface restates the minimum from what the reset must clear
+       (*Interface*, Resets): the core's retiming and the AHB side's
+       core-ready synchronizer, which 16 cycles cover at either period.
+     - bench ``reset_min`` at 571 ps on the RTL and the netlists
+   * - G5
+     - low
+     - Two starting figures were release 1.0's: release 1.1's top reads
+       1.2% SLVT (run 50), and its mean arrival is 368.6 ps, not 364 ps.
+     - Restated from release 1.1.
+     - none needed
+
+The reading also found these sound: both locked limits files, the one
+pending list, the bench taking the grade's period from its design file, the
+drop counters' 290 um path and the SRAM read paths at 571 ps, the egress
+ports, the scaling of power and drop, and the levels check finding the
+grade's tile run by its GDS.

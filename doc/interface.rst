@@ -408,7 +408,7 @@ synchronously to their own clock.
      - minimum length
      - what it clears
    * - ``rst_n``
-     - 16 ``clk`` cycles (10.24 ns, which also covers four ``hclk`` cycles)
+     - 16 ``clk`` cycles (10.24 ns at 640 ps, 9.14 ns at 571 ps)
      - the whole core: queues, residues, credits, crosspoint buffers,
        outstanding counts, counters and every register of the map. Cells in
        the design are lost, and all sixteen links restart, so the link
@@ -421,6 +421,16 @@ synchronously to their own clock.
      - the AHB-Lite side and the handshake into the core. Registers, traffic
        and counters keep their state. A write in flight when ``hresetn``
        falls may or may not take effect.
+
+The minimum of ``rst_n`` follows from what it must clear. The core takes the
+reset from the fourth ``clk`` edge at which ``rst_n`` is sampled low, and the
+tiles one edge later, so every core register is cleared well within 16
+cycles. The AHB side learns of the core reset through a two-register
+synchronizer on ``hclk``, which is sure to sample the core reset only if it
+lasts longer than one ``hclk`` period (2.5 ns). The core holds its reset for
+the full 16 cycles, so 16 ``clk`` cycles serve at 640 ps and at 571 ps alike,
+although at 571 ps they are 3.65 ``hclk`` periods rather than four. The
+testbench's ``reset_min`` run applies exactly the minimum at both periods.
 
 Each port accepts its first transfer as follows. Count the rising edges of
 the port's clock at which its reset is sampled high, the first such edge

@@ -485,3 +485,145 @@ SRAM taken at 3 mW. The activity comes from the opening burst of that load,
 when every crosspoint is empty and all eight row buses stream at once; the
 sustained load keeps only one row bus busy at a time. The shift peak is every
 chain shifting random patterns through the four phases.
+
+Release 2.0: the 1.75 GHz speed grade
+-------------------------------------
+
+A fabric link of 112 Gb/s at 64 bits a cycle needs 1.75 GHz. Release 2.0 is
+release 1.1's crossbar, drop counters included, laid out again at a core
+period of 571 ps. It is a drop-in for release 1.1: the top keeps the
+outline, ports, pin shapes and pin order, and the tile keeps its 81 um
+outline. Everything else that the specification fixes stands, and the RTL
+is release 1.1's. The grade's files and make targets are described in
+``grades/1750/README.rst``, and its sign-off configurations are
+``signoff/xbar_tile_1750.toml`` and ``signoff/xbar_1750.toml``.
+
+Budgets
+~~~~~~~
+
+The top's port budgets are the specification's, 65% of the period on the
+ingress links and 45% on the egress links. The tile's budgets keep the
+derivation of release 1.x: the row bus and the scan ports keep their share
+of the period, and the egress budget is the top's plus 100 ps for the top's
+buffer and wire to the die edge.
+
+.. list-table:: Port budgets at 571 ps (outside the level)
+   :header-rows: 1
+
+   * - ports
+     - release 1.x
+     - release 2.0
+   * - top ``in_*``, ``rst_n``
+     - 416 ps
+     - 371 ps
+   * - top ``out_*``
+     - 290 ps
+     - 257 ps
+   * - top ``ahb_*``
+     - 1.0 ns
+     - 1.0 ns
+   * - tile ``row_*``, ``cfg_*``, ``rst_n``, ``xp_credit``, ``stat_cell_sent``
+     - 420 ps
+     - 375 ps
+   * - tile ``out_*``
+     - 390 ps
+     - 357 ps
+   * - tile ``scan_*`` in ``func``
+     - 320 ps
+     - 286 ps
+
+The grade's period and budgets are set in ``constraints/xbar_1750.sdc`` and
+``constraints/xbar_tile_1750.sdc``, which the flow and sign-off read ahead of
+the release's constraint files.
+
+Ingress window
+~~~~~~~~~~~~~~
+
+At 571 ps the window inside the ``in_*`` pins shrinks from 224 to 200 ps, so
+the first ingress registers start about 22 ps short of release 1.x's +2.1 ps
+(design review G1). Only the derated part of the clock paths scales with
+latency. The levers are taken in this order:
+
+- The first ingress and reset registers and the ingress credit registers
+  are SDFHx1 in SLVT, whose setup time at SS is the shortest of the scan
+  flops (about 17 ps against SDFHx2's 29 ps).
+- Both clock trees are built of SLVT buffers, which are about 15% faster
+  than LVT at SS, and every clock buffer of the top is SLVT, so that the
+  tiles and the top track from SS to FF.
+- The routed ECO swaps hold cells on the port paths for faster twins where
+  FF leaves the slack.
+
+The first grade top (run 60, LVT trees) missed setup on 552 ingress ends by
+up to 21 ps before its ECO. Its worst path spent 62 ps between the mean
+arrival's late clock (417 ps) and the port register's early clock (356 ps),
+41 ps on the port wire and buffer, 42 ps on two hold buffers, 22 ps of setup
+time and 20 ps of uncertainty. With the SLVT trees and port registers the
+mean arrival came to about 330 ps at SS, and the ingress ends met setup
+with 6.6 ps or more before any other class was closed (run 64).
+
+Clock targets
+~~~~~~~~~~~~~
+
+.. list-table:: Clock targets of release 2.0
+   :header-rows: 1
+
+   * - figure
+     - release 1.x
+     - release 2.0
+   * - mean arrival over the top's registers at SS
+     - at most 380 ps
+     - at most 330 ps
+   * - tile registers from that mean, at SS and at FF
+     - within 10 ps
+     - within 10 ps
+   * - port registers from the mean, in both modes at both corners
+     - within 10 ps
+     - within 10 ps
+   * - shift latency at FF
+     - within 40 ps of the functional latency
+     - within 40 ps of the functional latency
+
+The mean arrival is derived as release 1.0's was. At 380 ps it left about
+100 ps at SS for the ingress hold cells. The grade's window is 24 ps
+shorter, and SDFHx1 SLVT returns about 12 ps of it. Each picosecond of mean
+arrival costs about 0.1 ps of derate and 0.14 ps of hold cells, so the other
+12 ps take the target to 330 ps. The balance, port and shift targets do not
+depend on the period.
+
+The top's tree is deepened at its root until its registers meet the tiles'
+on the tree stage's estimated wires, as in release 1.x. Since no faster twin
+is left for the routed ECO to level the two by, the top is aimed ahead of
+the tiles by the delay that routing adds to its tree alone: 18 ps at SS and
+12 ps at FF, from run 62.
+
+What changed from release 1.x
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - run
+   * - SLVT clock trees at both levels, and every clock buffer of the top
+     - lower latency, and the top's registers tracking the tiles' from SS
+       to FF; with LVT root stages the top ran 37 ps behind the tiles at SS
+       and 4 ps at FF
+     - 62, 64, 66
+   * - SDFHx1 SLVT first ingress, reset and credit registers
+     - the shortest setup time, and a short clock-to-output for the credits
+     - 63
+   * - repairs before the top's ECO kept off SLVT
+     - left free, setup repair put 4,000 new buffers in SLVT and the top came
+       to 32% SLVT, over the limit of 25%; kept off, 3.8%
+     - 64
+   * - threshold-swap ECO on the routed tile
+     - the tile's last picoseconds of setup, with no stages and a fixed outline
+     - 61
+   * - tile M5 straps at 2.16 um instead of 2.7 um
+     - with the SLVT tree the tile dropped 0.52% at the functional peak
+       against 0.5%; with the closer straps 0.38%
+     - 65
+   * - no RTL change
+     - the grade closed without a stage, so no grade patch exists
+     -
