@@ -18,3 +18,8 @@ LEVEL_ECO_BALANCE_GROUPS :=
 # With it free, setup repair took it for about 4,000 new buffers and the top came to 32% of its cells in it, over
 # the limit of 25%. The routed ECO swaps in the fastest twin only on the paths that need it.
 LEVEL_DONT_USE += *_ASAP7_75t_SL
+
+# Bring the shift latency within 40 ps of the functional one at FF
+# The test clock's run and gate reach SLVT by their swaps and left it at 41.6 ps in run 66, so the functional trunk
+# may take two slower twins, SLVT to LVT to RVT, each about 2.4 ps at FF for the top and the tiles alike.
+LEVEL_ECO_FUNCTION_GROUPS := clock_trunk clock_trunk
