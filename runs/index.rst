@@ -8,7 +8,8 @@ the flow's own timing at the stage reached, with ideal clocks before the
 clock tree. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is standard-cell area without fill or taps. For
 runs 41 to 50, the ECO of release 1.1, slack and hold are on OpenROAD's
-extraction of the routed ECO, after the swap passes where they ran.
+extraction of the routed ECO, after the swap passes where they ran. The same holds for runs 60
+to 69, the 1.75 GHz grade, where two figures stand for the tile and the top.
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +662,113 @@ extraction of the routed ECO, after the swap passes where they ran.
      - as runs 36 and 50
      - n/a
      - ``017_clean_signoff_release_1_1``
+   * - 60
+     - ``xbar_tile_1750``, ``xbar_1750``
+     - first grade build at 571 ps, LVT trees; top ECO stopped on hold at FF
+     - -0.7 / -7.2
+     - -0.7 / n/a
+     - -5.7 / -1.6
+     - 0
+     - 0
+     - 21,977 / 29,497
+     - 4,898 / 3,877
+     - ``018_speed_grade_1750``
+   * - 61
+     - ``xbar_tile_1750``
+     - SLVT tree and swap ECO; sign-off slack passes, drop 0.52% fails, two testbench runs fail
+     - +5.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 20,534
+     - 4,775
+     - ``018_speed_grade_1750``
+   * - 62
+     - ``xbar_1750``
+     - SLVT trees and SDFHx1 SLVT port registers; ECO -22.7 ps on ``in_credit``
+     - -22.7
+     - n/a
+     - -0.1
+     - 0
+     - 0
+     - 28,747
+     - 3,764
+     - ``018_speed_grade_1750``
+   * - 63
+     - ``xbar_1750``
+     - SLVT credit registers; 32% SLVT cells
+     - -1.4
+     - n/a
+     - +1.4
+     - 0
+     - 0
+     - 29,226
+     - 3,833
+     - ``018_speed_grade_1750``
+   * - 64
+     - ``xbar_1750``
+     - repairs off SLVT, 3.8% SLVT; sign-off slack passes, own clock figures fail
+     - +2.2
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 29,150
+     - 3,883
+     - ``018_speed_grade_1750``
+   * - 65
+     - ``xbar_tile_1750``
+     - M5 straps at 2.16 um, drop 0.38%
+     - +5.3
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 21,165
+     - 4,825
+     - ``018_speed_grade_1750``
+   * - 66
+     - ``xbar_1750``
+     - every clock buffer SLVT, root stages aimed ahead by the routing allowance; tiles +11 to +18 ps at FF
+     - +3.0
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 29,525
+     - 3,810
+     - ``018_speed_grade_1750``
+   * - 67
+     - ``xbar_tile_1750``, ``xbar_1750``
+     - LVT tile tree; ECO stopped at -4.8 ps setup, -1.7 ps hold; not taken
+     - -4.8
+     - n/a
+     - -1.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``018_speed_grade_1750``
+   * - 68
+     - ``xbar_1750``
+     - run 66 with two slower twins for the trunk: shift latency 39.2 ps
+     - +3.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 29,525
+     - 3,810
+     - ``018_speed_grade_1750``
+   * - 69
+     - ``xbar_1750``
+     - buffer at each tile pin; tiles up to 23.6 ps behind at FF; not taken
+     - +3.1
+     - 0
+     - -0.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``018_speed_grade_1750``

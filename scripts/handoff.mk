@@ -11,7 +11,7 @@ HOLD_EXTRA_SDC ?=
 
 .PHONY: handoff handoff-level hold-reports hold-reports-level hold-reports-bad pin-table
 
-# Collect each level's views into its hand-off folder, then release 1.1's top beside release 1.0's
+# Collect each level's views into its hand-off folder, then release 1.1's top and release 2.0's levels beside them
 handoff:
 	@for level in $(HANDOFF_LEVELS); do \
 	  echo "handoff: $$level"; \
@@ -19,6 +19,7 @@ handoff:
 	done
 	@echo "handoff: $(HANDOFF_LEVELS) in $(HANDOFF_DIR)"
 	@$(MAKE) --no-print-directory drops-handoff
+	@$(MAKE) --no-print-directory g1750-handoff
 
 handoff_dir := $(HANDOFF_DIR)/$(LEVEL)
 handoff_files := $(LEVEL_TOP).odb $(LEVEL_TOP).def $(LEVEL_TOP).gds $(LEVEL_TOP).lef $(LEVEL_TOP).v \

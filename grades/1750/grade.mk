@@ -51,3 +51,31 @@ $(G1750_BUILD)/constraints/xbar.%.sdc: constraints/xbar_1750.sdc constraints/xba
 # Run any target of the flow or the checks on the grade, for example make g1750-final LEVEL=xbar_tile
 g1750-%: g1750-sources
 	$(g1750_make) $*
+
+# Hand off the grade's two levels beside releases 1.0 and 1.1, each with its views, manifest, hold reports of both
+# modes and drop maps of the functional peak and of shift
+# The functional maps read the grade's sign-off runs, and the shift maps the grade's own checks.
+G1750_HANDOFF = $(abspath $(BUILD))/handoff
+
+.PHONY: g1750-handoff
+g1750-handoff: g1750-sources
+	@status=0; \
+	for level in xbar_tile xbar; do \
+	  dir=$(G1750_HANDOFF)/$${level}_1750; \
+	  $(g1750_make) LEVEL=$$level handoff_dir=$$dir NUM_CORES=$(HANDOFF_THREADS) handoff-level || exit 1; \
+	  $(g1750_make) LEVEL=$$level NUM_CORES=$(HANDOFF_THREADS) HOLD_DIR=$$dir/hold hold-reports-level || status=1; \
+	  share=$$(if [ $$level = xbar ]; then echo $(SHIFT_IR_LIMIT_xbar); else echo $(SHIFT_IR_LIMIT_xbar_tile); fi); \
+	  width=$$(if [ $$level = xbar ]; then echo $(IR_MAP_WIDTH_xbar); else echo $(IR_MAP_WIDTH_xbar_tile); fi); \
+	  mkdir -p $$dir/maps; \
+	  run=$(BUILD)/signoff/$${level}_1750; \
+	  python3 scripts/ir_map.py --vdd $$run/ir/VDD.voltage.csv --vss $$run/ir/VSS.voltage.csv \
+	    --def $(G1750_BUILD)/$$level/results/final.def --volts $(IR_MAP_VOLTS) --share-pct $$share --power $$run/report.json \
+	    --width $$width --name "$${level}_1750 func" --output $$dir/maps/ir_$${level}_1750_func.png || exit 1; \
+	  own=$(G1750_BUILD)/checks/ir/$$level; \
+	  python3 scripts/ir_map.py --vdd $$own/VDD.voltage.csv --vss $$own/VSS.voltage.csv \
+	    --def $(G1750_BUILD)/$$level/results/final.def --volts $(IR_MAP_VOLTS) --share-pct $$share --power $$own/ir.log \
+	    --width $$width --name "$${level}_1750 shift" --output $$dir/maps/ir_$${level}_1750_shift.png || exit 1; \
+	  echo "g1750-handoff: $${level}_1750 in $$dir"; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "g1750-handoff: FAIL, a hold report above failed"; fi; \
+	exit $$status
