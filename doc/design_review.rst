@@ -625,3 +625,90 @@ pending list, the bench taking the grade's period from its design file, the
 drop counters' 290 um path and the SRAM read paths at 571 ps, the egress
 ports, the scaling of power and drop, and the levels check finding the
 grade's tile run by its GDS.
+
+The way the grade was closed changed the plan in several places: the tile's
+budgets, the 330 ps clock target, SLVT clock trees with a routing allowance
+for the top's root stages, repairs kept off SLVT before the top's ECO, the
+tile's M5 pitch, and the testbench runs left pending. These changes were
+given one independent reading after runs 60 to 69 had made them, not
+before. Its findings follow, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - H1
+     - high
+     - The run record named run 66 as the signed-off layout, while run 68,
+       which slowed the functional trunk, is the one that ships, and the
+       clean-checkout run was named before it had a row.
+     - The sign-off runs of both levels were made on run 68's layout (the
+       figures in ``runs/signoff.csv``; sign-off counts tap cells in the
+       area, which the run table leaves out). The record names run 68.
+     - ``signoff run`` of both grade levels with ``--record`` (run 68); run
+       70
+   * - H2
+     - medium
+     - The routing allowance of 18 and 12 ps came from run 62's tree, and
+       the FF value was assumed. Run 66 measured 13 and 6 ps on the tree in
+       use, and that setting was not run with the SLVT tile tree.
+     - Not run. Worked through run 68's figures, no allowance can level both
+       corners: the tiles sit -0.5 to +7.6 ps from the top's mean at SS and
+       +11.5 to +17.9 ps at FF, so delaying the top by s ps at SS (about
+       0.63 s at FF) needs s at most 9.5 and at least 12.5. Open in
+       ``signoff/pending``.
+     - own ``clock-figures`` on ``xbar_1750``
+   * - H3
+     - medium
+     - The flat miss on ``in_credit`` was put down to the credit registers
+       following the flat mean by 22 ps, which the clock figures (port
+       registers within 6.7 ps of the top's mean) do not explain alone.
+     - The flat check times the budget against one reference register,
+       which the constraints choose as the one nearest the mean at both
+       corners. With the tiles 14 ps behind the top at FF, that register
+       sits about 10 ps ahead of the mean at SS, and the credit registers
+       follow it by 22 ps. Open, with the clock offset at FF.
+     - own ``flat-timing`` on ``xbar_1750``
+   * - H4
+     - medium
+     - With ``ahb`` and ``egress_credit`` pending, no run at 571 ps puts a
+       drop on a read's last serving edge, the credit case runs only on a
+       scratch copy of the testbench on the RTL, and coverage and mutants
+       are release 1.1's at 640 ps, where the clock ratio differs.
+     - Open. A testbench of the project's own beside the locked one, with
+       the neighbour reset before the clear and a finer lag sweep, run on
+       the RTL and both grade netlists with coverage and mutants at 571 ps,
+       would stand in; it does not exist yet.
+     - none yet
+   * - H5
+     - low
+     - Each slower twin of the functional trunk adds about 7.8 ps at SS as
+       well as 2.4 ps at FF, and the two phase crossings of ``out_credit[6]``
+       and ``out_credit[7]`` in the hand-off's hold report are 6 and 2 ps
+       short of 1,250 ps.
+     - Sign-off slack at SS stayed +3.9 ps with both twins (run 68). The
+       crossings are open in ``signoff/pending``.
+     - sign-off slack of ``xbar_1750``; ``make g1750-handoff``
+   * - H6
+     - low
+     - Nothing keeps the port and credit registers on SDFHx1 SLVT once the
+       repairs that follow may not use SLVT: in run 68, 86 of the 633 are
+       SDFHx1 LVT or RVT, or upsized.
+     - Open; the paths meet timing at sign-off as they stand. Holding the
+       registers from the repairs needs the tree builder to still connect
+       their clock pins.
+     - sign-off slack of ``xbar_1750``
+   * - H7
+     - low
+     - The tile's 420 ps row-bus budget was a wire figure, not a share of
+       the period; 371 ps is 0.15 ps under 65%; the setup gain of SDFHx1 SLVT
+       is about 10 ps against release 1.x's SDFHx1 LVT and 17 ps against
+       SDFHx2; the grade's README and run record had stale lines.
+     - The plan says so, and the documents were corrected. The 371 ps is
+       the locked limit's.
+     - none needed

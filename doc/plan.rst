@@ -501,11 +501,14 @@ is release 1.1's. The grade's files and make targets are described in
 Budgets
 ~~~~~~~
 
-The top's port budgets are the specification's, 65% of the period on the
-ingress links and 45% on the egress links. The tile's budgets keep the
-derivation of release 1.x: the row bus and the scan ports keep their share
-of the period, and the egress budget is the top's plus 100 ps for the top's
-buffer and wire to the die edge.
+The top's port budgets are the specification's, about 65% of the period on
+the ingress links and 45% on the egress links. The tile's egress budget is
+the top's plus 100 ps for the top's buffer and wire to the die edge, as in
+release 1.x. The row-bus budget was a wire figure in release 1.x (the top's
+launch register and about 220 um of repeated wire); the grade keeps its
+share of the period, 375 ps, which takes 45 ps from the top's side of the
+row bus. The top is timed against the tile's own timing model, so that
+split is checked at the top's sign-off. The scan ports keep half the period.
 
 .. list-table:: Port budgets at 571 ps (outside the level)
    :header-rows: 1
@@ -546,7 +549,8 @@ latency. The levers are taken in this order:
 
 - The first ingress and reset registers and the ingress credit registers
   are SDFHx1 in SLVT, whose setup time at SS is the shortest of the scan
-  flops (about 17 ps against SDFHx2's 29 ps).
+  flops (12 ps on the worst ingress path, against 22 ps for SDFHx1 in LVT
+  and about 29 ps for SDFHx2).
 - Both clock trees are built of SLVT buffers, which are about 15% faster
   than LVT at SS, and every clock buffer of the top is SLVT, so that the
   tiles and the top track from SS to FF.
@@ -585,7 +589,9 @@ Clock targets
 
 The mean arrival is derived as release 1.0's was. At 380 ps it left about
 100 ps at SS for the ingress hold cells. The grade's window is 24 ps
-shorter, and SDFHx1 SLVT returns about 12 ps of it. Each picosecond of mean
+shorter, and SDFHx1 SLVT returns about 12 ps of it against the SDFHx2 that
+release 1.x's repairs gave some port registers (about 10 ps against SDFHx1
+LVT). Each picosecond of mean
 arrival costs about 0.1 ps of derate and 0.14 ps of hold cells, so the other
 12 ps take the target to 330 ps. The balance, port and shift targets do not
 depend on the period.
@@ -594,7 +600,11 @@ The top's tree is deepened at its root until its registers meet the tiles'
 on the tree stage's estimated wires, as in release 1.x. Since no faster twin
 is left for the routed ECO to level the two by, the top is aimed ahead of
 the tiles by the delay that routing adds to its tree alone: 18 ps at SS and
-12 ps at FF, from run 62.
+12 ps at FF, from run 62. The tiles' branch runs on long M6 and M7 wires,
+whose delay does not scale from SS to FF, so with the top's branch mostly
+buffers the tiles come 3 ps behind the top's mean at SS and 14 ps at FF
+(run 68). That misses the 10 ps target at FF, and no stage count meets it
+at both corners (design review H2).
 
 What changed from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

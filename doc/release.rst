@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.75 GHz speed grade: release 1.1's crossbar, drop
+counters included, laid out again at a core period of 571 ps as
+``xbar_tile_1750`` and ``xbar_1750`` (*Implementation plan*, Release 2.0).
+It is a drop-in for release 1.1, with the same top outline, ports, pin
+shapes and pin order, and the same tile outline. The RTL and testbench are
+release 1.1's. Releases 1.0 and 1.1 keep rebuilding with the final DEFs of
+runs 36 and 50, which CI on a clean clone confirmed.
+
+The grade is **not signed off**. ``signoff run`` gives ``SIGNOFF OPEN`` at
+both levels (run 68, recorded with ``--record``), with every check passing
+except those that run the testbench: two of its twelve runs fail at 571 ps
+on the locked testbench's own stimulus, and coverage and mutants cannot run
+without them. The top's ``levels`` check is open because the tile's run is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``xbar_tile_1750``
+     - ``xbar_1750``
+   * - sign-off verdict
+     - OPEN, 23 passed; open: bench, coverage, mutants, gatesim
+     - OPEN, 25 passed; open: bench, coverage, mutants, gatesim, levels
+   * - setup slack at SS
+     - +5.8 ps
+     - +3.9 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +2.6 and +2.6 ps
+     - +1.4 and +4.1 ps
+   * - static drop at the functional peak
+     - 0.38% (limit 0.5%)
+     - 1.51% (limit 1.9%)
+   * - power over the power window
+     - 13.47 mW
+     - 245.5 mW, tiles included
+   * - SLVT share of cells (own check)
+     - 4.8%
+     - 2.8%
+   * - hold buffers, share of cell area (own check)
+     - 4.55%
+     - 3.82%
+   * - mean clock arrival at SS (own check, limit 330 ps)
+     - n/a
+     - 318.5 ps
+   * - tile registers from that mean, SS / FF (own check, limit 10 ps)
+     - n/a
+     - -0.5 to +7.6 / +11.5 to +17.9 ps, fails at FF
+   * - shift latency over the functional one at FF (own check, limit 40 ps)
+     - n/a
+     - 39.2 ps
+   * - flat timing, setup at SS / hold at FF (own check)
+     - n/a
+     - -23.8 / +4.1 ps, fails on ``in_credit``
+   * - scan shift simulation, four-state reset, chains, equivalence (own checks)
+     - pass
+     - pass, 59 chains of 1,352 to 1,459 flops
+   * - unicast and broadcast cycles per cell
+     - 8.0, 8.0
+     - 8.0, 8.0
+
+What changed
+~~~~~~~~~~~~
+
+- The constraints take the period and port budgets as variables, which the
+  grade sets in ``constraints/xbar_1750.sdc`` and
+  ``constraints/xbar_tile_1750.sdc``; release 1.x's values are the defaults.
+- ``make g1750-*`` builds the grade under ``build/g1750`` with the settings
+  in ``grades/1750``: SLVT clock trees at both levels, SDFHx1 SLVT first
+  ingress, reset and credit registers, repairs before the top's ECO kept off
+  SLVT, the swap ECO on the tile, and the tile's M5 straps at 2.16 um.
+- ``make handoff`` writes the grade's two levels to
+  ``build/handoff/xbar_tile_1750`` and ``build/handoff/xbar_1750``, beside
+  releases 1.0 and 1.1.
+
+Open items
+~~~~~~~~~~
+
+- The testbench's ``egress_credit`` and ``ahb`` runs fail at 571 ps on the
+  RTL and the netlists. Both failures were traced to the locked testbench's
+  stimulus, and the RTL meets the interface in both (run record *Release
+  2.0, the 1.75 GHz speed grade*). Coverage and mutants need every run to
+  pass. All stand in ``signoff/pending``.
+- At FF the tiles' registers run 11.5 to 17.9 ps behind the top's mean
+  arrival, against the limit of 10 ps, and flat setup at SS misses by
+  23.8 ps on the ``in_credit`` outputs. Three attempts (runs 66, 67 and 69)
+  did not level both corners.
+- The hand-off's hold report finds two phase crossings in shift at FF,
+  ``out_credit[6]`` and ``out_credit[7]`` into tiles 6 and 7, 6 and 2 ps
+  short of the 1,250 ps between phases.
+- A clean-checkout ``make signoff`` with the grade was started on commit
+  ``fea0cca`` (run 70); see the run table for its result.
+
 Release 1.1
 -----------
 

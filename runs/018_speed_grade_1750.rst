@@ -162,8 +162,20 @@ layout's mean, which their registers follow 22 ps late at SS.
 Sign-off
 --------
 
-``signoff run signoff/xbar_tile_1750.toml`` and ``signoff/xbar_1750.toml``
-on run 66: see the run table and the release notes for the verdicts.
+On run 68's layout, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_tile_1750 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN xbar_1750 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels;
+     not applicable: antenna, rebuilt, faults, record
+
+Setup slack at SS is +5.8 ps in the tile and +3.9 ps in the top, hold at FF
++2.6 ps and +1.4 ps (+4.1 ps in shift), and the static drop at the
+functional peak 0.38% and 1.51%. The top's ``frozen`` check passed: ports,
+pins, pin order and outline are release 1.1's. ``levels`` is open because
+the tile's run is.
 
 Testbench at 571 ps
 -------------------
@@ -193,5 +205,7 @@ need every run to pass, stand in ``signoff/pending``.
 Not run
 -------
 
-- A clean-checkout ``make signoff`` with the grade.
-- ``make handoff`` for the grade (no hand-off rules for it yet).
+- The finer testbench that would stand in for the two pending runs
+  (design review H4).
+- The SLVT tile tree with run 66's measured routing allowance (design
+  review H2), which the arithmetic there shows cannot meet both corners.

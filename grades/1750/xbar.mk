@@ -21,5 +21,6 @@ LEVEL_DONT_USE += *_ASAP7_75t_SL
 
 # Bring the shift latency within 40 ps of the functional one at FF
 # The test clock's run and gate reach SLVT by their swaps and left it at 41.6 ps in run 66, so the functional trunk
-# may take two slower twins, SLVT to LVT to RVT, each about 2.4 ps at FF for the top and the tiles alike.
+# may take two slower twins, SLVT to LVT to RVT, each about 2.4 ps at FF and 7.8 ps at SS for the top and the tiles
+# alike. Setup at SS kept +3.9 ps at sign-off with both (run 68).
 LEVEL_ECO_FUNCTION_GROUPS := clock_trunk clock_trunk
