@@ -64,6 +64,9 @@ without them. The top's ``levels`` check is open because the tile's run is.
      - 8.0, 8.0
      - 8.0, 8.0
 
+.. image:: images/xbar_1750_routed.png
+   :alt: Release 2.0 top, coloured by input
+
 What changed
 ~~~~~~~~~~~~
 

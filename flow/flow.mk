@@ -176,7 +176,7 @@ $(reports)/$(LEVEL)_routed.png: $(results)/final.def scripts/layout_image.tcl fl
 
 $(reports)/$(LEVEL)_place.png: $(results)/3_place.odb scripts/layout_image.tcl flow/$(LEVEL)/level.mk
 	@echo "picture: $(LEVEL) placed"
-	IMAGE_LEFS='$(PLATFORM_LEFS) $(LEVEL_LEFS)' IMAGE_DEF=$(results)/3_place.def IMAGE_FILE=$@ \
+	IMAGE_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' IMAGE_DEF=$(results)/3_place.def IMAGE_FILE=$@ \
 	IMAGE_GROUPS='$(LEVEL_IMAGE_GROUPS)' IMAGE_RESOLUTION=$(or $(LEVEL_IMAGE_RESOLUTION),0.2) \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -gui scripts/layout_image.tcl < /dev/null > $(reports)/layout_image.log 2>&1 \
 	  || { tail -20 $(reports)/layout_image.log; exit 1; }

@@ -15,6 +15,36 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 
 ## Status
 
+Releases 1.0 and 1.1 are signed off, as described below. Release 2.0, the
+1.75 GHz speed grade (`xbar_tile_1750`, `xbar_1750`, 571 ps), is laid out
+and **not yet signed off**: `signoff run` gives `SIGNOFF OPEN` at both
+levels (run 68), with every check passing except those that run the
+testbench, where two of the locked testbench's twelve runs fail at 571 ps
+on its own stimulus while the RTL meets the interface. Three own checks of
+the top miss as well. The open items are in `signoff/pending`, the
+[release notes](doc/release.rst) and the table below.
+
+| target | limit | release 1.x | release 2.0 | release 2.0 run |
+|---|---|---|---|---|
+| core period | 640 / 571 ps | 640 ps | 571 ps | |
+| sign-off, tile / top | `SIGNOFF PASS` | PASS / PASS (run 59) | OPEN, 23 passed / OPEN, 25 passed: testbench items only, and the top's levels check | 68 |
+| setup slack at SS, tile / top | 0 | +20.3 / +2.4 ps (runs 36, 50) | +5.8 / +3.9 ps | 68 |
+| hold slack at FF, tile / top, `func` / `shift` | 0 | +3.3 / +2.8 and +6.9 ps (runs 36, 50) | +2.6 / +1.4 and +4.1 ps | 68 |
+| testbench runs at the grade's period | 12 of 12 | 12 of 12 | 10 of 12 (`egress_credit` and `ahb` fail on the testbench's stimulus) | 68 |
+| coverage and mutants | 90%; 85% and 70% | met (run 50) | not measured: they need every testbench run | 68 |
+| static drop at the functional peak, tile / top | 0.5% / 1.9% | 0.31% / 1.54% | 0.38% / 1.51% | 68 |
+| power, tile / top with tiles | | 11.94 / 223.9 mW | 13.47 / 245.5 mW | 68 |
+| mean clock arrival at the top, SS | 380 / 330 ps | 368.6 ps | 318.5 ps | 68 |
+| tile registers from that mean, SS / FF | within 10 ps | -9.8 ps worst (run 50) | -0.5 to +7.6 / +11.5 to +17.9 ps, **fails at FF** | 68 |
+| shift latency over the functional one, FF | within 40 ps | 38.1 ps | 39.2 ps | 68 |
+| flat timing, setup at SS / hold at FF | 0 | +3.2 / +1.1 ps | **-23.8** / +4.1 ps, on `in_credit` | 68 |
+| SLVT share of cells, tile / top | at most 25% | 0% / 1.2% | 4.8% / 2.8% | 68 |
+| hold buffers, share of cell area, tile / top | under 7% | 3.02% / 5.53% | 4.55% / 3.82% | 68 |
+| scan chains within 10% | 10% | 1,352 to 1,462 | 1,352 to 1,459 | 68 |
+| hand-off hold report, phase crossings in shift | 1,250 ps | met | **1,244.1 ps** on `out_credit[6]` | 68 |
+| unicast / broadcast cycles per cell | at most 8.0 | 8.0 / 8.0 | 8.0 / 8.0 | 68 |
+| die, tile / top | 81 x 81 / 372 x 256 um | same | same, release 1.1's pins held by `[frozen]` | 68 |
+
 Release 1.1 adds per-input drop counters (`IN_DROPS`, see the
 [interface](doc/interface.rst), Drop counters) as a functional ECO on release
 1.0's routed top, and its top is **signed off**: `signoff run
@@ -100,7 +130,8 @@ and the team's synthesis, layout, simulation and equivalence tools, which
 | `make ir-maps` | pictures and figures of the static drop of both levels in every mode ([Hand-off to chip integration](doc/handoff.rst), section IR drop) |
 | `make own-checks` | the project's own checks of what sign-off leaves out ([doc/checks.rst](doc/checks.rst)) |
 | `make drops-bench`, `make drops-place-check`, `make drops-final`, `make drops-equivalence`, `make drops-own-checks`, `make drops-image` | release 1.1: the testbench on the patched sources, the patch applied to the released top and checked, the ECO through routing, repair, swaps and final views, its proof against the patched RTL, the own checks on its top and its picture ([eco/drops](eco/drops/README.rst)) |
-| `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), the own checks, then release 1.1's ECO, its proof, its sign-off (`signoff/xbar_drops.toml`) and its own checks |
+| `make g1750-final LEVEL=xbar_tile`, `make g1750-views LEVEL=xbar_tile`, `make g1750-final LEVEL=xbar` | release 2.0, the 1.75 GHz grade, to GDS under `build/g1750`; any target takes the `g1750-` prefix ([grades/1750](grades/1750/README.rst)) |
+| `make signoff` | both levels from a clean build, the sign-off command at each level, the power and drop of both levels under sustained unicast (`signoff/xbar_tile_unicast.toml`, `signoff/xbar_unicast.toml`), the own checks, then release 1.1's ECO, its proof, its sign-off (`signoff/xbar_drops.toml`) and its own checks, then release 2.0's two levels, their sign-off (`signoff/xbar_tile_1750.toml`, `signoff/xbar_1750.toml`) and own checks |
 
 Only `SIGNOFF PASS` from `signoff run` at both levels signs the design off.
 The checks that `signoff` does not make (scan shift simulation, four-state
@@ -114,7 +145,7 @@ balance, clock figures and IR drop in shift) are the project's own scripts.
 - [Design review](doc/design_review.rst): faults found in the plan and the tests that cover them.
 - [Integration notes](doc/integration.rst).
 - [Hand-off to chip integration](doc/handoff.rst).
-- [Release notes](doc/release.rst): releases 1.1 and 1.0.
+- [Release notes](doc/release.rst): releases 2.0 (not signed off), 1.1 and 1.0.
 - [Flow](doc/flow.rst).
 - [Protocol models](doc/model.rst).
 - [Own checks](doc/checks.rst).
