@@ -680,11 +680,14 @@ before. Its findings follow, with what was done about each.
        drop on a read's last serving edge, the credit case runs only on a
        scratch copy of the testbench on the RTL, and coverage and mutants
        are release 1.1's at 640 ps, where the clock ratio differs.
-     - Open. A testbench of the project's own beside the locked one, with
-       the neighbour reset before the clear and a finer lag sweep, run on
-       the RTL and both grade netlists with coverage and mutants at 571 ps,
-       would stand in; it does not exist yet.
-     - none yet
+     - A stand-in testbench, the locked one with a patch of the project's
+       own (``tests/cases/tb_1750_stand_in.patch``), resets the neighbour
+       before the clear and tries each lag offset at four phases of ``clk``
+       against ``hclk``. Its twelve runs pass on the grade's RTL at 571 and
+       at 640 ps, and the sweep hits both ends of the serving window four
+       times at 571 ps. Open: it has not been run on the netlists, nor with
+       coverage and mutants.
+     - ``make g1750-stand-in-bench`` in CI
    * - H5
      - low
      - Each slower twin of the functional trunk adds about 7.8 ps at SS as

@@ -88,7 +88,10 @@ Open items
   RTL and the netlists. Both failures were traced to the locked testbench's
   stimulus, and the RTL meets the interface in both (run record *Release
   2.0, the 1.75 GHz speed grade*). Coverage and mutants need every run to
-  pass. All stand in ``signoff/pending``.
+  pass. All stand in ``signoff/pending``. A stand-in testbench with those
+  two stimulus faults mended passes all twelve runs on the RTL at 571 ps
+  (``make g1750-stand-in-bench``); it has not run on the netlists, nor with
+  coverage and mutants.
 - At FF the tiles' registers run 11.5 to 17.9 ps behind the top's mean
   arrival, against the limit of 10 ps, and flat setup at SS misses by
   23.8 ps on the ``in_credit`` outputs. Three attempts (runs 66, 67 and 69)

@@ -200,12 +200,25 @@ interface in both:
   matched the model.
 
 The testbench is locked, so both runs, and the coverage and mutant runs that
-need every run to pass, stand in ``signoff/pending``.
+need every run to pass, stand in ``signoff/pending``. A stand-in testbench,
+the locked one with a patch of the project's own
+(``tests/cases/tb_1750_stand_in.patch``, 15 lines added and 4 removed),
+resets the neighbour before the clear and tries each lag offset at four
+phases of ``clk`` against ``hclk``. ``make g1750-stand-in-bench`` runs its
+twelve runs on the grade's RTL:
+
+.. code-block:: text
+
+   12 passed, 0 failed                          (571 ps)
+   12 passed, 0 failed                          (640 ps)
+   ahb: drop counted at the edge before the first serving edge in 4 reads, at the last in 4, between in 84
+
+It was not run on the netlists, nor with coverage and mutants.
 
 Not run
 -------
 
-- The finer testbench that would stand in for the two pending runs
-  (design review H4).
+- The stand-in testbench on the grade's netlists, with coverage and
+  mutants (design review H4).
 - The SLVT tile tree with run 66's measured routing allowance (design
   review H2), which the arithmetic there shows cannot meet both corners.

@@ -87,6 +87,7 @@ grade_pid=$!
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_g1750_tile_function
   logged signoff-function-xbar_1750 signoff run signoff/xbar_1750.toml -j "${background_threads}" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_g1750_function
+  logged g1750-stand-in-bench make g1750-stand-in-bench
 ) &
 grade_function_pid=$!
 
@@ -120,7 +121,7 @@ collect signoff-function-xbar_tile
 collect signoff-function-xbar
 collect signoff-function-xbar_drops
 for name in g1750-flow g1750-equivalence-xbar_tile g1750-equivalence-xbar g1750-early-xbar_tile g1750-early-xbar \
-  g1750-floorplan-targets signoff-function-xbar_tile_1750 signoff-function-xbar_1750; do
+  g1750-floorplan-targets signoff-function-xbar_tile_1750 signoff-function-xbar_1750 g1750-stand-in-bench; do
   collect "${name}"
 done
 

@@ -79,3 +79,25 @@ g1750-handoff: g1750-sources
 	done; \
 	if [ $$status -ne 0 ]; then echo "g1750-handoff: FAIL, a hold report above failed"; fi; \
 	exit $$status
+
+# Testbench beside the locked one
+G1750_STAND_IN := $(G1750_BUILD)/stand_in
+G1750_STAND_IN_PATCH := tests/cases/tb_1750_stand_in.patch
+
+.PHONY: g1750-stand-in-bench
+
+# Run the twelve runs on a stand-in testbench, at the grade's period unless BENCH_PERIOD is given
+# The locked testbench fails egress_credit and ahb at 571 ps on its own stimulus, not on the RTL, so the stand-in
+# fixes those two stimulus faults and nothing else.
+g1750-stand-in-bench: BENCH_PERIOD = $(G1750_PERIOD_NS)
+g1750-stand-in-bench: $(G1750_STAND_IN)/src/design.json
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(G1750_STAND_IN)/tb/verilator BENCH_PERIOD=$(BENCH_PERIOD) \
+	  BENCH_DESIGN='$(addprefix $(G1750_STAND_IN)/src/,$(BENCH_DESIGN))' \
+	  BENCH_SOURCES='$(addprefix $(G1750_STAND_IN)/src/,$(BENCH_SOURCES))'
+
+# Copy the grade's sources and apply the stand-in's patch
+$(G1750_STAND_IN)/src/design.json: $(G1750_SRC)/design.json $(G1750_STAND_IN_PATCH)
+	@rm -rf $(G1750_STAND_IN)/src && mkdir -p $(G1750_STAND_IN)
+	@cp -r $(G1750_SRC) $(G1750_STAND_IN)/src
+	@patch -p1 -s -d $(G1750_STAND_IN)/src < $(G1750_STAND_IN_PATCH) || { rm -rf $(G1750_STAND_IN)/src; \
+	  echo "g1750-stand-in-bench: $(G1750_STAND_IN_PATCH) does not apply"; exit 1; }
