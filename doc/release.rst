@@ -99,8 +99,11 @@ Open items
 - The hand-off's hold report finds two phase crossings in shift at FF,
   ``out_credit[6]`` and ``out_credit[7]`` into tiles 6 and 7, 6 and 2 ps
   short of the 1,250 ps between phases.
-- A clean-checkout ``make signoff`` with the grade was started on commit
-  ``fea0cca`` (run 70); see the run table for its result.
+- A clean-checkout ``make signoff`` of commit ``fea0cca`` (run 70, 148
+  minutes on 8 threads) rebuilt and signed off releases 1.0 and 1.1 with the
+  layouts of runs 36 and 50, and rebuilt the grade with run 68's layouts,
+  giving ``SIGNOFF OPEN`` at both grade levels. Its one failed step is the
+  grade's own checks, on the two items above.
 
 Release 1.1
 -----------

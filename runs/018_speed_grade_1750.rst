@@ -1,4 +1,4 @@
-Release 2.0, the 1.75 GHz speed grade: first layouts and closure (runs 60 to 69)
+Release 2.0, the 1.75 GHz speed grade: first layouts and closure (runs 60 to 70)
 ===============================================================================
 
 Runs 60 to 69 build release 1.1's crossbar at 571 ps with ``make g1750-*``
@@ -214,6 +214,39 @@ twelve runs on the grade's RTL:
    ahb: drop counted at the edge before the first serving edge in 4 reads, at the last in 4, between in 84
 
 It was not run on the netlists, nor with coverage and mutants.
+
+Clean-checkout sign-off (run 70)
+--------------------------------
+
+Run 70 is ``make signoff`` on a fresh clone of commit ``fea0cca``, with an
+empty home folder and build folder and the lock folder beside the clone, on
+8 threads. It started at 06:04 UTC on 25 December and took 148 min 16 s.
+19 of its 20 steps passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile: 28 passed
+   SIGNOFF PASS xbar: 30 passed
+   SIGNOFF PASS xbar_drops: 31 passed
+   SIGNOFF OPEN xbar_tile_1750 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN xbar_1750 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+   own-checks: FAIL: flat-timing clock-figures      (g1750-own-checks, the step that failed)
+   19 passed, 1 failed
+
+Releases 1.0 and 1.1 were rebuilt with the final DEFs of runs 36 and 50 and
+signed off, with their own checks passing. The grade's final DEFs have run
+68's checksums (``dfc25903...`` for the top), and the ``record`` check of
+both grade levels compared every figure with run 68's and passed, which is
+why they count one check more than in run 68. The grade's own checks failed
+on the two items that ``signoff/pending`` lists.
+
+CI
+--
+
+CI on a clean clone of commit ``6551610``, with a sign-off run beside it,
+passed 25 of 25 steps in 20 min 49 s. It rebuilt the final DEFs of runs 36
+(``6f6b9a6b...``) and 50 (``d2d3d5e0...``), and the grade's top with run
+68's (``dfc25903...``).
 
 Not run
 -------

@@ -772,3 +772,16 @@ to 69, the 1.75 GHz grade, where two figures stand for the tile and the top.
      - n/a
      - n/a
      - ``018_speed_grade_1750``
+   * - 70
+     - all five levels
+     - clean ``make signoff`` of ``fea0cca``, 148 min: releases 1.0 and 1.1
+       signed off as runs 36 and 50, the grade OPEN at both levels with run
+       68's layouts; the grade's own checks fail (flat timing, clock figures)
+     - as runs 36, 50 and 68
+     - n/a
+     - as runs 36, 50 and 68
+     - 0
+     - 0
+     - as runs 36, 50 and 68
+     - n/a
+     - ``018_speed_grade_1750``

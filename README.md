@@ -21,7 +21,10 @@ and **not yet signed off**: `signoff run` gives `SIGNOFF OPEN` at both
 levels (run 68), with every check passing except those that run the
 testbench, where two of the locked testbench's twelve runs fail at 571 ps
 on its own stimulus while the RTL meets the interface. Three own checks of
-the top miss as well. The open items are in `signoff/pending`, the
+the top miss as well. A clean checkout's `make signoff` (run 70, commit
+`fea0cca`, 148 minutes) rebuilt all three releases with the same layouts,
+signed off releases 1.0 and 1.1 again, and failed only on the grade's own
+checks. The open items are in `signoff/pending`, the
 [release notes](doc/release.rst) and the table below.
 
 | target | limit | release 1.x | release 2.0 | release 2.0 run |
