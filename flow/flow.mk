@@ -124,7 +124,7 @@ extract = EXTRACT_LEFS='$(PLATFORM_LEFS) $(PLATFORM_ECO_LEFS) $(LEVEL_LEFS)' EXT
 # Mend the last timing misses by an ECO on the routed database, at the levels that ask for one
 eco_dir := $(level_build)/eco
 eco_inputs := $(extract_scripts) $(grade_settings) $(if $(LEVEL_ECO),flow/common/eco_swap.sh flow/common/eco_swap.tcl flow/common/eco_apply.tcl \
-              $(wildcard flow/$(LEVEL)/eco.mk) $(foreach mode,$(LEVEL_MODES),$(CONSTRAINTS)/$(LEVEL).$(mode).sdc))
+              $(wildcard flow/$(LEVEL)/eco.mk) $(foreach mode,$(LEVEL_MODES),$(CONSTRAINTS)/$(LEVEL).$(mode).sdc) $(LEVEL_ECO_EXTRA_SDC))
 
 $(stamps)/eco.sha: $(results)/6_final.odb FORCE
 	@flow/common/stamp.sh $@ $(results)/6_final.odb $(eco_inputs)
@@ -143,7 +143,7 @@ $(results)/final.def: $(stamps)/eco.sha
 	ECO_SETUP_TARGET=$(LEVEL_ECO_SETUP_TARGET) ECO_SETUP_FLOOR=$(LEVEL_ECO_HOLD_TARGET) ECO_SETUP_COST_RATIO=$(LEVEL_ECO_FF_PER_SS) \
 	ECO_BALANCE_GROUPS='$(LEVEL_ECO_BALANCE_GROUPS)' ECO_SHIFT_GROUPS='$(LEVEL_ECO_SHIFT_GROUPS)' \
 	ECO_FUNCTION_GROUPS='$(LEVEL_ECO_FUNCTION_GROUPS)' \
-	ECO_SHIFT_LATENCY_TARGET=$(LEVEL_ECO_SHIFT_LATENCY_TARGET) \
+	ECO_SHIFT_LATENCY_TARGET=$(LEVEL_ECO_SHIFT_LATENCY_TARGET) ECO_EXTRA_SDC='$(LEVEL_ECO_EXTRA_SDC)' \
 	flow/common/eco_swap.sh
 	ECO_DIR=$(eco_dir) ECO_DATABASE=$(results)/6_final.odb ECO_SWAPS=$(eco_dir)/swaps.tsv ECO_LEFS='$(PLATFORM_ECO_LEFS)' \
 	  $(PNR_COMMAND) flow/common/eco_apply.tcl > $(eco_dir)/apply.log 2>&1 || { tail -20 $(eco_dir)/apply.log; exit 1; }

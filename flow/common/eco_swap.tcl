@@ -27,6 +27,10 @@ foreach lef $::env(ECO_LEFS) {
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+# A level may add checks that the ECO meets beyond its sign-off constraints
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+  read_sdc $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
 
