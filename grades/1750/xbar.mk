@@ -28,8 +28,8 @@ LEVEL_ECO_FUNCTION_GROUPS := clock_trunk clock_trunk
 # Hold the phase crossings by the specification's quarter shift period in the ECO
 # The egress credits enter against phase 0 and reach tiles 6 and 7 on phase 3, whose gate was a regular-threshold
 # cell where phase 0's took its low-threshold twins for the shift latency, so the two crossings held by 1244.1 and
-# 1247.9 ps in the hand-off's report (run 68). The four phase gates are swapped as one, so that every phase reaches its
-# registers as phase 0 does, and the ECO times the crossings with the quarter period taken off their hold.
+# 1247.9 ps in the hand-off's report (run 68). The four phase gates are swapped as one, so that they keep one
+# threshold flavour, and the ECO times the crossings with the quarter period taken off their hold.
 g1750_phase_gates := u_test_clocks.gen_phase[0].u_gate.u_icg+u_test_clocks.gen_phase[1].u_gate.u_icg+$\
   u_test_clocks.gen_phase[2].u_gate.u_icg+u_test_clocks.gen_phase[3].u_gate.u_icg
 LEVEL_ECO_SHIFT_GROUPS := $(g1750_phase_gates) test_clock_root test_clock_trunk $(g1750_phase_gates)
