@@ -660,7 +660,9 @@ before. Its findings follow, with what was done about each.
      - Not run. Worked through run 68's figures, no allowance can level both
        corners: the tiles sit -0.5 to +7.6 ps from the top's mean at SS and
        +11.5 to +17.9 ps at FF, so delaying the top by s ps at SS (about
-       0.63 s at FF) needs s at most 9.5 and at least 12.5. Open in
+       0.63 s at FF) needs s at most 9.5 and at least 12.5. A fourth
+       attempt took wire delay out of the tiles' branch by non-default
+       rules (runs 71 to 76, I1 and I2) and missed as well. Open in
        ``signoff/pending``.
      - own ``clock-figures`` on ``xbar_1750``
    * - H3
@@ -695,7 +697,9 @@ before. Its findings follow, with what was done about each.
        and ``out_credit[7]`` in the hand-off's hold report are 6 and 2 ps
        short of 1,250 ps.
      - Sign-off slack at SS stayed +3.9 ps with both twins (run 68). The
-       crossings are open in ``signoff/pending``.
+       ECO now swaps the four phase gates as one and times the crossings
+       with the quarter period as hold uncertainty, and the two crossings
+       hold by 1,252.0 ps and more (run 77, record 019).
      - sign-off slack of ``xbar_1750``; ``make g1750-handoff``
    * - H6
      - low
@@ -714,4 +718,74 @@ before. Its findings follow, with what was done about each.
        SDFHx2; the grade's README and run record had stale lines.
      - The plan says so, and the documents were corrected. The 371 ps is
        the locked limit's.
+     - none needed
+
+Runs 71 to 77 tried non-default rules on the tiles' clock branch and added
+the phase crossings to the top's ECO (record 019). The crossing change was
+given one independent reading before the layout that ships was signed off.
+Its findings, and two from the runs themselves, follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - I1
+     - medium
+     - The extraction rules hold one width per layer, so a wire of a wider
+       non-default rule is extracted at the narrow wire's resistance, while
+       the tree stage's estimate prices it by its width. With the tiles'
+       H on 0.16 um wires the estimate moved the tiles 21 ps earlier and
+       extraction 6 to 8 ps, and sign-off would have judged wires whose
+       resistance it misstates.
+     - No wide clock wires. Only the spacing of a non-default rule is
+       used, which extraction sees.
+     - run 71
+   * - I2
+     - medium
+     - With wider spacing on the tiles' H the router takes the bottom
+       pairs round staircases of short jogs, up to 24 um longer than the
+       top pairs, so the tiles spread over 11 to 18 ps at FF, more than the
+       7 ps that the spacing gains. The clock figures stay open.
+     - Not fixed. Run 77 keeps run 68's clock structure. Straight
+       pre-routed H nets, or a top root with the tiles' mix of wire and
+       cells, are the next steps.
+     - own ``clock-figures`` on ``xbar_1750``; runs 73 to 76
+   * - I3
+     - low
+     - The crossing constraints said that the functional mode defines no
+       shift clocks, and that their 1,258 ps of uncertainty comes on top of
+       the clocks' 8 ps. The functional constraints define the phases,
+       which reach no register there, and the value replaces the 8 ps.
+     - Comments corrected. The ECO's functional hold found the same ends
+       with the file read.
+     - run 77, the ECO's functional hold at FF (+1.6 ps)
+   * - I4
+     - low
+     - The four phase gates are swapped as one group, so a group that has
+       no faster twin left for one gate stops the ECO with an error.
+     - None needed: the stop is loud, and the four gates start in one
+       flavour.
+     - run 77
+   * - I5
+     - low
+     - The ECO scripts are inputs of every level that runs an ECO, so
+       their change reruns releases 1.0 and 1.1's ECOs and the tile's,
+       and a rerun writes a GDS that differs in its header date. Sign-off's
+       ``levels`` check then wants a fresh run of the tile before the top.
+     - The tile's sign-off was run again on the rewritten GDS before the
+       top's. CI compares releases 1.0 and 1.1's final DEFs with runs 36
+       and 50.
+     - ``signoff run`` of ``xbar_tile_1750`` and ``xbar_1750`` (run 77);
+       CI
+   * - I6
+     - low
+     - The run record gave run 68's crossing figures without the report
+       lines behind them, and the shift latency only as the own check
+       measures it (39.4 ps), not as the ECO's estimate (41.8 ps).
+     - The record quotes both.
      - none needed

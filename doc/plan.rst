@@ -604,7 +604,18 @@ the tiles by the delay that routing adds to its tree alone: 18 ps at SS and
 whose delay does not scale from SS to FF, so with the top's branch mostly
 buffers the tiles come 3 ps behind the top's mean at SS and 14 ps at FF
 (run 68). That misses the 10 ps target at FF, and no stage count meets it
-at both corners (design review H2).
+at both corners (design review H2). Spacing the tiles' H nets from their
+neighbours by a non-default rule brought the two top pairs within the
+target at both corners, but the router's detours on the two bottom pairs
+spread the tiles over 11 ps and more at FF (runs 73 to 76, design review
+I2), so run 77 keeps run 68's clock structure.
+
+In shift the phases follow each other 1,250 ps apart, and a path from one
+phase into a later one must hold by more than that. The top's ECO times
+these crossings with 1,258 ps of hold uncertainty between each phase and
+every later one (``constraints/xbar_1750.crossings.sdc``), so that its hold
+pass pads a short one, and it swaps the four phase gates as one so that they
+keep one flavour.
 
 What changed from release 1.x
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,6 +645,11 @@ What changed from release 1.x
      - with the SLVT tree the tile dropped 0.52% at the functional peak
        against 0.5%; with the closer straps 0.38%
      - 65
+   * - the ECO times the phase crossings and swaps the four phase gates
+       as one
+     - the egress credits into tiles 6 and 7 held by 1,244.1 ps into phase
+       3, against the 1,250 ps between phases; after, 1,252.0 ps
+     - 68, 77
    * - no RTL change
      - the grade closed without a stage, so no grade patch exists
      -

@@ -13,7 +13,7 @@ release 1.1's. Releases 1.0 and 1.1 keep rebuilding with the final DEFs of
 runs 36 and 50, which CI on a clean clone confirmed.
 
 The grade is **not signed off**. ``signoff run`` gives ``SIGNOFF OPEN`` at
-both levels (run 68, recorded with ``--record``), with every check passing
+both levels (runs 68 and 77, recorded with ``--record``), with every check passing
 except those that run the testbench: two of its twelve runs fail at 571 ps
 on the locked testbench's own stimulus, and coverage and mutants cannot run
 without them. The top's ``levels`` check is open because the tile's run is.
@@ -53,7 +53,10 @@ without them. The top's ``levels`` check is open because the tile's run is.
      - -0.5 to +7.6 / +11.5 to +17.9 ps, fails at FF
    * - shift latency over the functional one at FF (own check, limit 40 ps)
      - n/a
-     - 39.2 ps
+     - 39.4 ps
+   * - phase crossings in shift at FF (hand-off hold report, above 1,250 ps)
+     - none at this level
+     - 1,252.0 ps
    * - flat timing, setup at SS / hold at FF (own check)
      - n/a
      - -23.8 / +4.1 ps, fails on ``in_credit``
@@ -77,6 +80,12 @@ What changed
   in ``grades/1750``: SLVT clock trees at both levels, SDFHx1 SLVT first
   ingress, reset and credit registers, repairs before the top's ECO kept off
   SLVT, the swap ECO on the tile, and the tile's M5 straps at 2.16 um.
+- The top's ECO swaps the four phase gates as one and times the phase
+  crossings in shift with the quarter shift period as hold uncertainty
+  (``constraints/xbar_1750.crossings.sdc``), so that every crossing holds
+  by more than 1,250 ps (run 77, which otherwise has run 68's layout).
+- ``make g1750-stand-in-signoff`` runs sign-off's function checks with the
+  stand-in testbench (``grades/1750``).
 - ``make handoff`` writes the grade's two levels to
   ``build/handoff/xbar_tile_1750`` and ``build/handoff/xbar_1750``, beside
   releases 1.0 and 1.1.
@@ -94,11 +103,12 @@ Open items
   coverage and mutants.
 - At FF the tiles' registers run 11.5 to 17.9 ps behind the top's mean
   arrival, against the limit of 10 ps, and flat setup at SS misses by
-  23.8 ps on the ``in_credit`` outputs. Three attempts (runs 66, 67 and 69)
-  did not level both corners.
-- The hand-off's hold report finds two phase crossings in shift at FF,
-  ``out_credit[6]`` and ``out_credit[7]`` into tiles 6 and 7, 6 and 2 ps
-  short of the 1,250 ps between phases.
+  23.8 ps on the ``in_credit`` outputs. Four attempts (runs 66, 67, 69 and
+  71 to 76) did not level both corners. The last spaced the tiles' H nets
+  from their neighbours, which brought the two top pairs within 10 ps at
+  both corners, but the router's detours on the two bottom pairs left them
+  up to 19 ps behind at FF (run record *Release 2.0: the tiles' clock
+  branch on non-default wires, and the phase crossings*).
 - A clean-checkout ``make signoff`` of commit ``fea0cca`` (run 70, 148
   minutes on 8 threads) rebuilt and signed off releases 1.0 and 1.1 with the
   layouts of runs 36 and 50, and rebuilt the grade with run 68's layouts,

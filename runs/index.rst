@@ -9,7 +9,8 @@ clock tree. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is standard-cell area without fill or taps. For
 runs 41 to 50, the ECO of release 1.1, slack and hold are on OpenROAD's
 extraction of the routed ECO, after the swap passes where they ran. The same holds for runs 60
-to 69, the 1.75 GHz grade, where two figures stand for the tile and the top.
+to 77, the 1.75 GHz grade, where two figures stand for the tile and the top,
+and hold is the functional one at FF.
 
 .. list-table::
    :header-rows: 1
@@ -785,3 +786,80 @@ to 69, the 1.75 GHz grade, where two figures stand for the tile and the top.
      - as runs 36, 50 and 68
      - n/a
      - ``018_speed_grade_1750``
+   * - 71
+     - ``xbar_1750``
+     - tiles' H on 0.16 um wires; extraction sees 7 ps of the 21 that the estimate gave, two root stages; tiles +22 to +26 ps at FF; not taken
+     - +3.8
+     - 0
+     - -0.6
+     - 0
+     - n/a
+     - 29,097
+     - 3,799
+     - ``019_grade_clock_h_and_crossings``
+   * - 72
+     - ``xbar_1750``
+     - root nets alone on 0.16 um wires (6 threads); three root stages, tiles spread 13.2 ps at SS; not taken
+     - +3.2
+     - 0
+     - -4.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``019_grade_clock_h_and_crossings``
+   * - 73
+     - ``xbar_1750``
+     - tiles' H spaced 0.096 um; pairs 0 and 1 within 10 ps at both corners, bottom pairs detoured to +19.3 ps at FF; not taken
+     - +3.4
+     - 0
+     - +0.9
+     - 0
+     - n/a
+     - 29,520
+     - 3,812
+     - ``019_grade_clock_h_and_crossings``
+   * - 74
+     - ``xbar_1750``
+     - run 73 with four root stages given (6 threads); the same routes and clock figures; not taken
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``019_grade_clock_h_and_crossings``
+   * - 75
+     - ``xbar_1750``
+     - root nets alone spaced, with the crossing ECO; tiles spread 17.8 ps at FF; not taken
+     - +3.4
+     - 0
+     - +0.6
+     - 0
+     - n/a
+     - 29,494
+     - 3,808
+     - ``019_grade_clock_h_and_crossings``
+   * - 76
+     - ``xbar_1750``
+     - tiles' H spaced 0.064 um, with the crossing ECO (6 threads); tiles +9.1 to +20.5 ps at FF; not taken
+     - +3.6
+     - 0
+     - +1.2
+     - 0
+     - n/a
+     - 29,513
+     - 3,812
+     - ``019_grade_clock_h_and_crossings``
+   * - 77
+     - ``xbar_1750``
+     - run 68's clock structure, the ECO timing the phase crossings and swapping the four phase gates as one; crossings 1,252.0 ps
+     - +3.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 29,525
+     - 3,810
+     - ``019_grade_clock_h_and_crossings``

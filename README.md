@@ -18,35 +18,38 @@ and placed eight times, and the top `xbar` with the ingress, the eight
 Releases 1.0 and 1.1 are signed off, as described below. Release 2.0, the
 1.75 GHz speed grade (`xbar_tile_1750`, `xbar_1750`, 571 ps), is laid out
 and **not yet signed off**: `signoff run` gives `SIGNOFF OPEN` at both
-levels (run 68), with every check passing except those that run the
+levels (run 77), with every check passing except those that run the
 testbench, where two of the locked testbench's twelve runs fail at 571 ps
-on its own stimulus while the RTL meets the interface. Three own checks of
-the top miss as well. A clean checkout's `make signoff` (run 70, commit
-`fea0cca`, 148 minutes) rebuilt all three releases with the same layouts,
-signed off releases 1.0 and 1.1 again, and failed only on the grade's own
-checks. The open items are in `signoff/pending`, the
+on its own stimulus while the RTL meets the interface. Two own checks of
+the top miss as well, both from the tiles' clock arriving 11.5 to 17.9 ps
+after the top's mean at FF, which four attempts have not closed
+([record 019](runs/019_grade_clock_h_and_crossings.rst)). Run 77 closed the
+hand-off's phase crossings in shift. A clean checkout's `make signoff`
+(run 70, commit `fea0cca`, 148 minutes) rebuilt all three releases with run
+68's layouts, signed off releases 1.0 and 1.1 again, and failed only on the
+grade's own checks. The open items are in `signoff/pending`, the
 [release notes](doc/release.rst) and the table below.
 
 | target | limit | release 1.x | release 2.0 | release 2.0 run |
 |---|---|---|---|---|
 | core period | 640 / 571 ps | 640 ps | 571 ps | |
-| sign-off, tile / top | `SIGNOFF PASS` | PASS / PASS (run 59) | OPEN, 23 passed / OPEN, 25 passed: testbench items only, and the top's levels check | 68 |
-| setup slack at SS, tile / top | 0 | +20.3 / +2.4 ps (runs 36, 50) | +5.8 / +3.9 ps | 68 |
-| hold slack at FF, tile / top, `func` / `shift` | 0 | +3.3 / +2.8 and +6.9 ps (runs 36, 50) | +2.6 / +1.4 and +4.1 ps | 68 |
-| testbench runs at the grade's period | 12 of 12 | 12 of 12 | 10 of 12 (`egress_credit` and `ahb` fail on the testbench's stimulus); 12 of 12 on the RTL with the stand-in testbench (`make g1750-stand-in-bench`) | 68 |
-| coverage and mutants | 90%; 85% and 70% | met (run 50) | not measured: they need every testbench run | 68 |
-| static drop at the functional peak, tile / top | 0.5% / 1.9% | 0.31% / 1.54% | 0.38% / 1.51% | 68 |
-| power, tile / top with tiles | | 11.94 / 223.9 mW | 13.47 / 245.5 mW | 68 |
-| mean clock arrival at the top, SS | 380 / 330 ps | 368.6 ps | 318.5 ps | 68 |
-| tile registers from that mean, SS / FF | within 10 ps | -9.8 ps worst (run 50) | -0.5 to +7.6 / +11.5 to +17.9 ps, **fails at FF** | 68 |
-| shift latency over the functional one, FF | within 40 ps | 38.1 ps | 39.2 ps | 68 |
-| flat timing, setup at SS / hold at FF | 0 | +3.2 / +1.1 ps | **-23.8** / +4.1 ps, on `in_credit` | 68 |
-| SLVT share of cells, tile / top | at most 25% | 0% / 1.2% | 4.8% / 2.8% | 68 |
-| hold buffers, share of cell area, tile / top | under 7% | 3.02% / 5.53% | 4.55% / 3.82% | 68 |
-| scan chains within 10% | 10% | 1,352 to 1,462 | 1,352 to 1,459 | 68 |
-| hand-off hold report, phase crossings in shift | 1,250 ps | met | **1,244.1 ps** on `out_credit[6]` | 68 |
-| unicast / broadcast cycles per cell | at most 8.0 | 8.0 / 8.0 | 8.0 / 8.0 | 68 |
-| die, tile / top | 81 x 81 / 372 x 256 um | same | same, release 1.1's pins held by `[frozen]` | 68 |
+| sign-off, tile / top | `SIGNOFF PASS` | PASS / PASS (run 59) | OPEN, 23 passed / OPEN, 25 passed: testbench items only, and the top's levels check | 77 |
+| setup slack at SS, tile / top | 0 | +20.3 / +2.4 ps (runs 36, 50) | +5.8 / +3.9 ps | 77 |
+| hold slack at FF, tile / top, `func` / `shift` | 0 | +3.3 / +2.8 and +6.9 ps (runs 36, 50) | +2.6 / +1.4 and +4.1 ps | 77 |
+| testbench runs at the grade's period | 12 of 12 | 12 of 12 | 10 of 12 (`egress_credit` and `ahb` fail on the testbench's stimulus); 12 of 12 on the RTL with the stand-in testbench (`make g1750-stand-in-bench`) | 77 |
+| coverage and mutants | 90%; 85% and 70% | met (run 50) | not measured: they need every testbench run | 77 |
+| static drop at the functional peak, tile / top | 0.5% / 1.9% | 0.31% / 1.54% | 0.38% / 1.51% | 77 |
+| power, tile / top with tiles | | 11.94 / 223.9 mW | 13.47 / 245.5 mW | 77 |
+| mean clock arrival at the top, SS | 380 / 330 ps | 368.6 ps | 318.5 ps | 77 |
+| tile registers from that mean, SS / FF | within 10 ps | -9.8 ps worst (run 50) | -0.5 to +7.6 / +11.5 to +17.9 ps, **fails at FF** | 77 |
+| shift latency over the functional one, FF | within 40 ps | 38.1 ps | 39.4 ps | 77 |
+| flat timing, setup at SS / hold at FF | 0 | +3.2 / +1.1 ps | **-23.8** / +4.1 ps, on `in_credit` | 77 |
+| SLVT share of cells, tile / top | at most 25% | 0% / 1.2% | 4.8% / 2.8% | 77 |
+| hold buffers, share of cell area, tile / top | under 7% | 3.02% / 5.53% | 4.55% / 3.82% | 77 |
+| scan chains within 10% | 10% | 1,352 to 1,462 | 1,352 to 1,459 | 77 |
+| hand-off hold report, phase crossings in shift | 1,250 ps | met | 1,252.0 ps on `out_credit[6]` | 77 |
+| unicast / broadcast cycles per cell | at most 8.0 | 8.0 / 8.0 | 8.0 / 8.0 | 77 |
+| die, tile / top | 81 x 81 / 372 x 256 um | same | same, release 1.1's pins held by `[frozen]` | 77 |
 
 Release 1.1 adds per-input drop counters (`IN_DROPS`, see the
 [interface](doc/interface.rst), Drop counters) as a functional ECO on release
