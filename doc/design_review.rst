@@ -687,9 +687,11 @@ before. Its findings follow, with what was done about each.
        before the clear and tries each lag offset at four phases of ``clk``
        against ``hclk``. Its twelve runs pass on the grade's RTL at 571 and
        at 640 ps, and the sweep hits both ends of the serving window four
-       times at 571 ps. Open: it has not been run on the netlists, nor with
-       coverage and mutants.
-     - ``make g1750-stand-in-bench`` in CI
+       times at 571 ps. Sign-off's bench, coverage, mutant and gate-level
+       checks, run with the stand-in on both grade levels, pass every item
+       but the locked testbench's pending rows (run 77, record 019).
+     - ``make g1750-stand-in-bench`` in CI; ``make
+       g1750-stand-in-signoff``
    * - H5
      - low
      - Each slower twin of the functional trunk adds about 7.8 ps at SS as

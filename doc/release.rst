@@ -99,8 +99,11 @@ Open items
   2.0, the 1.75 GHz speed grade*). Coverage and mutants need every run to
   pass. All stand in ``signoff/pending``. A stand-in testbench with those
   two stimulus faults mended passes all twelve runs on the RTL at 571 ps
-  (``make g1750-stand-in-bench``); it has not run on the netlists, nor with
-  coverage and mutants.
+  (``make g1750-stand-in-bench``). Run through sign-off's bench, coverage,
+  mutant and gate-level checks on both levels (``make
+  g1750-stand-in-signoff``), it passes all twelve runs on the RTL and both
+  netlists, with 99.5% line and 98.8% branch coverage and 90% and 100% of
+  mutants caught at the top (run 77). That is no sign-off.
 - At FF the tiles' registers run 11.5 to 17.9 ps behind the top's mean
   arrival, against the limit of 10 ps, and flat setup at SS misses by
   23.8 ps on the ``in_credit`` outputs. Four attempts (runs 66, 67, 69 and

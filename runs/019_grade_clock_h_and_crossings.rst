@@ -123,3 +123,61 @@ constraints.
    hold: shift_clk0 into shift_clk2: 1088 paths, worst 2498.0 ps, holds
    hold: shift_clk0 into shift_clk3: 1088 paths, worst 1252.0 ps, holds
    hold: PASS xbar shift FF
+
+Sign-off of run 77
+------------------
+
+The tile's ECO scripts changed with the crossing change, so the tile's ECO
+ran again and wrote the same final DEF (``0bff7987...``) with a new GDS,
+whose header date differs. Sign-off's ``levels`` check then failed the top
+(``no run of its own has judged this GDS``) until the tile's own run was
+repeated on it. Both runs, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN xbar_tile_1750 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN xbar_1750 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+
+The top's final DEF is ``d0c9efd9...``. Its figures in ``runs/signoff.csv``
+are run 68's: setup +3.9 ps at SS, hold +1.4 ps at FF (+4.1 ps in shift),
+245.5 mW. Sign-off's own timing has ``out_credit[6]`` into tile 6 at
+1261.5 ps in shift at FF, against 1253.6 ps in run 68. The hand-off's hold
+reports pass in both modes at SS and FF at both levels.
+
+Stand-in testbench
+------------------
+
+``make g1750-stand-in-signoff`` ran sign-off's bench, coverage, mutant and
+gate-level checks on run 77's two levels with the stand-in testbench
+(``tests/cases/tb_1750_stand_in.patch``) in place of the locked one. Every
+item of the four checks passed at both levels, apart from the six pending
+rows of the locked testbench's failures, which sign-off fails because
+nothing fails under them with the stand-in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``xbar_tile_1750``
+     - ``xbar_1750``
+   * - testbench runs at 571 ps on the RTL
+     - 12 of 12
+     - 12 of 12
+   * - runs on the synthesized and final netlists, four starts each
+     - 24 of 24
+     - 24 of 24
+   * - line and branch coverage (90%)
+     - 100% and 97.9%
+     - 99.5% and 98.8%
+   * - mutants caught, all and control (85%, 70%)
+     - 93.3% (28 of 30) and 90% (18 of 20)
+     - 90% (27 of 30) and 100% (20 of 20)
+
+This shows the grade's RTL and netlists meeting the testbench's checks and
+its coverage and mutant bars at 571 ps with the two stimulus faults mended.
+It is no sign-off: the locked testbench's two runs, and the coverage and
+mutant runs of the grade's configurations, stay pending.
+
+The own checks of run 77 fail on the same two items as run 68's: clock
+figures (tiles +11.5 to +17.9 ps at FF) and flat timing (-23.8 ps at SS on
+``in_credit``). Every other own check passes.

@@ -101,3 +101,36 @@ $(G1750_STAND_IN)/src/design.json: $(G1750_SRC)/design.json $(G1750_STAND_IN_PAT
 	@cp -r $(G1750_SRC) $(G1750_STAND_IN)/src
 	@patch -p1 -s -d $(G1750_STAND_IN)/src < $(G1750_STAND_IN_PATCH) || { rm -rf $(G1750_STAND_IN)/src; \
 	  echo "g1750-stand-in-bench: $(G1750_STAND_IN_PATCH) does not apply"; exit 1; }
+
+.PHONY: g1750-stand-in-signoff
+
+# Run sign-off's function checks of both grade levels with the stand-in testbench in place of the locked one
+# The copies of the two configurations differ from the grade's only in their design file, whose bench reads the
+# stand-in's testbench, and each run writes under the stand-in's folder. These runs are no sign-off: the grade's
+# own configurations keep the locked testbench, and its two failing runs stay pending. Sign-off reports each
+# pending row of these checks that nothing fails under as a failure of its own, so the verdict is read item by
+# item, and the target stops only where a run gave no verdict.
+G1750_STAND_IN_CHECKS := bench,coverage,mutants,gatesim
+
+g1750-stand-in-signoff: $(G1750_STAND_IN)/src/design.json
+	@for level in xbar_tile xbar; do \
+	  design=$$(if [ $$level = xbar ]; then echo design.json; else echo xbar_tile.json; fi); \
+	  python3 -c "import json, sys; d = json.load(open(sys.argv[1])); \
+	    d['bench']['files'] = [f.replace(sys.argv[2], sys.argv[3]) for f in d['bench']['files']]; \
+	    assert sys.argv[3] in d['bench']['files'], 'no testbench to replace'; \
+	    json.dump(d, open(sys.argv[4], 'w'), indent=1)" \
+	    $(G1750_SRC)/$$design $(G1750_SRC)/tb/xbar_tb.sv $(G1750_STAND_IN)/src/tb/xbar_tb.sv \
+	    $(G1750_STAND_IN)/$$design || exit 1; \
+	  sed 's#^design = .*#design = "$(G1750_STAND_IN)/'$$design'"#' signoff/$${level}_1750.toml \
+	    > $(G1750_STAND_IN)/$${level}_1750.toml; \
+	  grep -q '^design = "$(G1750_STAND_IN)/' $(G1750_STAND_IN)/$${level}_1750.toml || \
+	    { echo "g1750-stand-in-signoff: no design line in signoff/$${level}_1750.toml"; exit 1; }; \
+	done
+	@status=0; for level in xbar_tile xbar; do \
+	  echo "g1750-stand-in-signoff: $${level}_1750, $(G1750_STAND_IN_CHECKS)"; \
+	  log=$(G1750_STAND_IN)/signoff_$${level}_1750.log; \
+	  signoff run $(G1750_STAND_IN)/$${level}_1750.toml --only $(G1750_STAND_IN_CHECKS) \
+	    --out $(G1750_STAND_IN)/signoff/$${level}_1750 > $$log 2>&1; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A) |^ +fail |^SIGNOFF ' $$log; \
+	  grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN|FAIL) ' $$log || { echo "g1750-stand-in-signoff: no verdict in $$log"; status=1; }; \
+	done; exit $$status

@@ -36,8 +36,8 @@ grade's own checks. The open items are in `signoff/pending`, the
 | sign-off, tile / top | `SIGNOFF PASS` | PASS / PASS (run 59) | OPEN, 23 passed / OPEN, 25 passed: testbench items only, and the top's levels check | 77 |
 | setup slack at SS, tile / top | 0 | +20.3 / +2.4 ps (runs 36, 50) | +5.8 / +3.9 ps | 77 |
 | hold slack at FF, tile / top, `func` / `shift` | 0 | +3.3 / +2.8 and +6.9 ps (runs 36, 50) | +2.6 / +1.4 and +4.1 ps | 77 |
-| testbench runs at the grade's period | 12 of 12 | 12 of 12 | 10 of 12 (`egress_credit` and `ahb` fail on the testbench's stimulus); 12 of 12 on the RTL with the stand-in testbench (`make g1750-stand-in-bench`) | 77 |
-| coverage and mutants | 90%; 85% and 70% | met (run 50) | not measured: they need every testbench run | 77 |
+| testbench runs at the grade's period | 12 of 12 | 12 of 12 | 10 of 12 (`egress_credit` and `ahb` fail on the testbench's stimulus); 12 of 12 on the RTL and both netlists with the stand-in testbench (`make g1750-stand-in-signoff`, no sign-off) | 77 |
+| coverage and mutants | 90%; 85% and 70% | met (run 50) | not measured with the locked testbench; with the stand-in, top 99.5% lines, 98.8% branches, mutants 90% and 100% | 77 |
 | static drop at the functional peak, tile / top | 0.5% / 1.9% | 0.31% / 1.54% | 0.38% / 1.51% | 77 |
 | power, tile / top with tiles | | 11.94 / 223.9 mW | 13.47 / 245.5 mW | 77 |
 | mean clock arrival at the top, SS | 380 / 330 ps | 368.6 ps | 318.5 ps | 77 |
