@@ -181,3 +181,21 @@ mutant runs of the grade's configurations, stay pending.
 The own checks of run 77 fail on the same two items as run 68's: clock
 figures (tiles +11.5 to +17.9 ps at FF) and flat timing (-23.8 ps at SS on
 ``in_credit``). Every other own check passes.
+
+CI
+--
+
+CI on a clean clone of commit ``5cedd92``, with the lock folder beside it
+and an empty home folder, passed 25 of 25 steps in 24 min 25 s, while a
+stand-in sign-off ran on the same machine. The ECO scripts had changed, so
+every level's ECO ran again, and the final DEFs came out as before:
+``6f6b9a6b...`` (run 36), ``d2d3d5e0...`` (run 50), and the grade's
+``0bff7987...`` (tile) and ``d0c9efd9...`` (run 77's top).
+
+Not run
+-------
+
+- Straight pre-routed H nets for the tiles' branch, and a top root with the
+  tiles' mix of wire and cells (design review I2).
+- The ECO with the crossing constraints on releases 1.0 and 1.1, whose
+  hand-off reports hold the crossings by 1,252.8 ps and more as laid out.
