@@ -753,10 +753,10 @@ Its findings, and two from the runs themselves, follow.
        pairs round staircases of short jogs, up to 24 um longer than the
        top pairs, so the tiles spread over 11 to 18 ps at FF, more than the
        7 ps that the spacing gains. The clock figures stay open.
-     - Not fixed. Run 77 keeps run 68's clock structure. Straight
-       pre-routed H nets, or a top root with the tiles' mix of wire and
-       cells, are the next steps.
-     - own ``clock-figures`` on ``xbar_1750``; runs 73 to 76
+     - Not fixed. Run 77 keeps run 68's clock structure. More wire in the
+       top's own H (runs 79 and 80) moved the tiles' routes too and left
+       the spread as wide. Straight pre-routed H nets are the next step.
+     - own ``clock-figures`` on ``xbar_1750``; runs 73 to 76, 79 and 80
    * - I3
      - low
      - The crossing constraints said that the functional mode defines no

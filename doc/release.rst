@@ -106,11 +106,11 @@ Open items
   mutants caught at the top (run 77). That is no sign-off.
 - At FF the tiles' registers run 11.5 to 17.9 ps behind the top's mean
   arrival, against the limit of 10 ps, and flat setup at SS misses by
-  23.8 ps on the ``in_credit`` outputs. Four attempts (runs 66, 67, 69 and
-  71 to 76) did not level both corners. The last spaced the tiles' H nets
-  from their neighbours, which brought the two top pairs within 10 ps at
-  both corners, but the router's detours on the two bottom pairs left them
-  up to 19 ps behind at FF (run record *Release 2.0: the tiles' clock
+  23.8 ps on the ``in_credit`` outputs. Five attempts (runs 66, 67, 69,
+  71 to 76, and 79 and 80) did not level both corners. One spaced the
+  tiles' H nets from their neighbours, which brought the two top pairs
+  within 10 ps at both corners, but the router's detours on the two bottom
+  pairs left them up to 19 ps behind at FF (run record *Release 2.0: the tiles' clock
   branch on non-default wires, and the phase crossings*).
 - A clean-checkout ``make signoff`` of commit ``fea0cca`` (run 70, 148
   minutes on 8 threads) rebuilt and signed off releases 1.0 and 1.1 with the

@@ -1,7 +1,7 @@
-Release 2.0: the tiles' clock branch on non-default wires, and the phase crossings (runs 71 to 77)
-====================================================================================================
+Release 2.0: the tiles' clock branch on non-default wires, and the phase crossings (runs 71 to 80)
+==================================================================================================
 
-Runs 71 to 76 try to bring the tiles' registers within 10 ps of the top's
+Runs 71 to 76, 79 and 80 try to bring the tiles' registers within 10 ps of the top's
 mean clock arrival at FF (own check ``clock-figures``, design review H2) by
 taking wire delay out of the tiles' H branches. Run 77 is the grade's new
 top: run 68's clock structure with the phase crossings held in the ECO. All
@@ -75,14 +75,38 @@ Runs
        at 41.8 ps); the crossings into phase 3 hold by 1252.0 ps and more;
        setup +3.0 ps, hold +1.6 and +1.9 ps on the ECO's timing
 
+Two more runs tried the other side, putting more wire into the top's own
+H so that its branch holds the tiles' mix of wire and cells. Both ran on 4
+threads, after run 77, with its crossing ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - 79
+     - the top's root-to-half nets on M4 and M5 instead of M6 and M7, and
+       the routing allowance set to the 12.5 and 5.7 ps that run 77
+       measured
+     - the tree stage's estimate does not see the layer, so with the new
+       allowance it took five root stages; the ECO ended 0.2 ps short of
+       hold at FF and wrote no final layout; not taken
+   * - 80
+     - the same layers with the allowance of run 77 (four stages)
+     - the top's mean came 3.9 ps later at both corners, less than the
+       10 ps that the layers' resistance gives on paper, and the tiles'
+       routes moved with the top's: -9.1 to +3.7 / +4.0 to +14.2 ps, three
+       tiles over the limit at FF, and the ECO left -0.3 ps of hold; not
+       taken
+
 Run 77 is the grade's layout. The spaced rule moved the tiles' branch the
 right way, by about 7 ps at FF on the pairs that routed straight, but the
 spread that the router's detours add to the bottom pairs is larger than
 that gain, in every variant tried. The tiles' branch would need routes that
 the router does not choose, such as straight pre-routed wires for the eight
-H nets, or the top's root would need about 25 ps more wire and two stages
-fewer, so that both branches hold the same mix of wire and cells; neither
-was tried.
+H nets, which was not tried. More wire in the top's H (runs 79 and 80)
+moves the tiles' own routes as well, and left the spread above the window.
 
 Phase crossings
 ---------------
@@ -195,7 +219,6 @@ every level's ECO ran again, and the final DEFs came out as before:
 Not run
 -------
 
-- Straight pre-routed H nets for the tiles' branch, and a top root with the
-  tiles' mix of wire and cells (design review I2).
+- Straight pre-routed H nets for the tiles' branch (design review I2).
 - The ECO with the crossing constraints on releases 1.0 and 1.1, whose
   hand-off reports hold the crossings by 1,252.8 ps and more as laid out.

@@ -863,3 +863,25 @@ and hold is the functional one at FF.
      - 29,525
      - 3,810
      - ``019_grade_clock_h_and_crossings``
+   * - 79
+     - ``xbar_1750``
+     - top's root-to-half nets on M4 and M5, allowance 12.5 and 5.7 ps (4 threads); five root stages, the ECO 0.2 ps short of hold, no final layout; not taken
+     - +3.0
+     - 0
+     - -0.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - ``019_grade_clock_h_and_crossings``
+   * - 80
+     - ``xbar_1750``
+     - the same layers with four root stages (4 threads); top 3.9 ps later at both corners, tiles +4.0 to +14.2 ps at FF; not taken
+     - +3.1
+     - 0
+     - -0.3
+     - 0
+     - n/a
+     - 29,543
+     - 3,815
+     - ``019_grade_clock_h_and_crossings``

@@ -22,7 +22,7 @@ levels (run 77), with every check passing except those that run the
 testbench, where two of the locked testbench's twelve runs fail at 571 ps
 on its own stimulus while the RTL meets the interface. Two own checks of
 the top miss as well, both from the tiles' clock arriving 11.5 to 17.9 ps
-after the top's mean at FF, which four attempts have not closed
+after the top's mean at FF, which five attempts have not closed
 ([record 019](runs/019_grade_clock_h_and_crossings.rst)). Run 77 closed the
 hand-off's phase crossings in shift. A clean checkout's `make signoff`
 (run 70, commit `fea0cca`, 148 minutes) rebuilt all three releases with run
