@@ -1,14 +1,17 @@
 Release 2.0: the tiles' clock branch on non-default wires, and the phase crossings (runs 71 to 80)
 ==================================================================================================
 
-Runs 71 to 76, 79 and 80 try to bring the tiles' registers within 10 ps of the top's
-mean clock arrival at FF (own check ``clock-figures``, design review H2) by
-taking wire delay out of the tiles' H branches. Run 77 is the grade's new
-top: run 68's clock structure with the phase crossings held in the ECO. All
-runs rebuild the top of ``make g1750-final LEVEL=xbar`` from its floorplan;
-runs 71, 73, 75 and 77 ran on 8 threads, runs 72, 74 and 76 on 6, each in a
-build folder of its own. The clock figures are the own check's, on
-OpenROAD's extraction of the final layout.
+Runs 71 to 76, 79 and 80 try to bring the tiles' registers within 10 ps of
+the top's mean clock arrival at FF (own check ``clock-figures``, design
+review H2), first by taking wire delay out of the tiles' H branches, then by
+putting more into the top's own H. Run 77 is the grade's new top: run 68's
+clock structure with the phase crossings held in the ECO. All runs rebuild
+the top of ``make g1750-final LEVEL=xbar`` from its floorplan, each in a
+build folder of its own: runs 71, 73, 75 and 77 on 8 threads, runs 72, 74
+and 76 on 6, runs 79 and 80 on 4. The settings of runs 71 to 76, 79 and 80
+were made in the clock tree hooks for these runs only and are not kept. The
+clock figures are the own check's, on OpenROAD's extraction of the final
+layout.
 
 Cause
 -----
