@@ -112,9 +112,9 @@ Open items
   within 10 ps at both corners, but the router's detours on the two bottom
   pairs left them up to 19 ps behind at FF (run record *Release 2.0: the tiles' clock
   branch on non-default wires, and the phase crossings*).
-- A clean-checkout ``make signoff`` of commit ``fea0cca`` (run 70, 148
+- A clean-checkout ``make signoff`` of commit ``120c384`` (run 78, 175
   minutes on 8 threads) rebuilt and signed off releases 1.0 and 1.1 with the
-  layouts of runs 36 and 50, and rebuilt the grade with run 68's layouts,
+  layouts of runs 36 and 50, and rebuilt the grade with run 77's layouts,
   giving ``SIGNOFF OPEN`` at both grade levels. Its one failed step is the
   grade's own checks, on the two items above.
 

@@ -219,6 +219,29 @@ every level's ECO ran again, and the final DEFs came out as before:
 ``6f6b9a6b...`` (run 36), ``d2d3d5e0...`` (run 50), and the grade's
 ``0bff7987...`` (tile) and ``d0c9efd9...`` (run 77's top).
 
+Clean-checkout sign-off (run 78)
+--------------------------------
+
+Run 78 is ``make signoff`` on a fresh clone of commit ``120c384``, with an
+empty home folder and build folder and the lock folder beside the clone, on
+8 threads. It started at 11:10 UTC on 25 December and took 174 min 36 s,
+the first hour beside runs 79 and 80 on the same machine. 19 of its 20
+steps passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_tile: 28 passed
+   SIGNOFF PASS xbar: 30 passed
+   SIGNOFF PASS xbar_drops: 31 passed
+   SIGNOFF OPEN xbar_tile_1750 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim
+   SIGNOFF OPEN xbar_1750 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, levels
+   own-checks: FAIL: flat-timing clock-figures      (g1750-own-checks, the step that failed)
+   19 passed, 1 failed
+
+The final DEFs were ``6f6b9a6b...`` (run 36), ``d2d3d5e0...`` (run 50),
+``0bff7987...`` and ``d0c9efd9...`` (run 77). The ``record`` check of both
+grade levels matched run 77's figures.
+
 Not run
 -------
 

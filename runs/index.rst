@@ -9,7 +9,7 @@ clock tree. Hold, overflow and DRC are given once the run reaches the stage
 that measures them. Area is standard-cell area without fill or taps. For
 runs 41 to 50, the ECO of release 1.1, slack and hold are on OpenROAD's
 extraction of the routed ECO, after the swap passes where they ran. The same holds for runs 60
-to 77, the 1.75 GHz grade, where two figures stand for the tile and the top,
+to 80, the 1.75 GHz grade, where two figures stand for the tile and the top,
 and hold is the functional one at FF.
 
 .. list-table::
@@ -862,6 +862,17 @@ and hold is the functional one at FF.
      - 0
      - 29,525
      - 3,810
+     - ``019_grade_clock_h_and_crossings``
+   * - 78
+     - all five levels
+     - clean ``make signoff`` of ``120c384``, 175 min: releases 1.0 and 1.1 signed off as runs 36 and 50, the grade OPEN at both levels with run 77's layouts; the grade's own checks fail (flat timing, clock figures)
+     - as runs 36, 50 and 77
+     - n/a
+     - as runs 36, 50 and 77
+     - 0
+     - 0
+     - as runs 36, 50 and 77
+     - n/a
      - ``019_grade_clock_h_and_crossings``
    * - 79
      - ``xbar_1750``

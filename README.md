@@ -25,9 +25,9 @@ the top miss as well, both from the tiles' clock arriving 11.5 to 17.9 ps
 after the top's mean at FF, which five attempts have not closed
 ([record 019](runs/019_grade_clock_h_and_crossings.rst)). Run 77 closed the
 hand-off's phase crossings in shift. A clean checkout's `make signoff`
-(run 70, commit `fea0cca`, 148 minutes) rebuilt all three releases with run
-68's layouts, signed off releases 1.0 and 1.1 again, and failed only on the
-grade's own checks. The open items are in `signoff/pending`, the
+(run 78, commit `120c384`, 175 minutes) rebuilt all three releases with the
+layouts of runs 36, 50 and 77, signed off releases 1.0 and 1.1 again, and
+failed only on the grade's own checks. The open items are in `signoff/pending`, the
 [release notes](doc/release.rst) and the table below.
 
 | target | limit | release 1.x | release 2.0 | release 2.0 run |
