@@ -156,7 +156,8 @@ with ``sop``:
      - dropped at that beat
      - returned at once
    * - a new ``sop`` while a cell is open
-     - the open cell is dropped, and the new beat starts a cell
+     - the open cell is dropped, and the new beat starts a cell, for which
+       the dropped cell's slot counts as free
      - returned at once for the dropped cell
    * - no free queue slot at beat 0 (the neighbor overran its credits)
      - dropped
@@ -165,11 +166,15 @@ with ``sop``:
      - ignored
      - none, since no cell was started
 
-Every ``sop`` therefore returns exactly one credit. "At once" means within 4
-cycles of the beat that decided the drop. A queued cell leaves the queue when
-the last beat of its last issue has been read out, and its credit is returned
-within 4 cycles of that. When drops and a departure fall in the same cycles,
-the credits are returned one per cycle with none lost.
+Every ``sop`` therefore returns exactly one credit. "At once" means that the
+neighbor samples the credit by the fourth ``clk`` edge after the edge that
+sampled the deciding beat, later only by credits queued ahead of it. A queued
+cell leaves the queue when the last beat of its last issue has been read out,
+and its credit is returned within 4 cycles of that. When every copy is sent,
+the neighbor samples the credit at most 3 ``clk`` edges after the edge that
+samples ``out_sop`` of the cell's last copy, later only by credits queued
+ahead of it. When drops and a departure fall in the same cycles, the credits
+are returned one per cycle with none lost.
 
 Input enable changes apply from beat 0 of a cell. A write to ``IN_ENABLE``
 applies to every cell whose beat 0 arrives after the AHB write has completed;
@@ -193,8 +198,9 @@ therefore reach its outputs at different times, but never twice.
   never leaves on an output outside its bitmap, and never on an output that
   was disabled from its arrival until the end of the test.
 - A cell arrives at its beat 0. A write to ``OUT_ENABLE`` reaches the
-  output within 3 cycles after its AHB response, so an output can still
-  start a cell in those cycles.
+  output within 3 ``clk`` cycles after the ``hclk`` edge that completes it,
+  so a cell whose ``out_sop`` is sampled at the fourth ``clk`` edge after
+  that edge or later obeys the new value.
 - An output disabled in ``OUT_ENABLE`` is removed from the residue of every
   head cell at each issue decision, so no input waits for it. A cell already
   issued to that output but not yet started on its egress link is discarded
@@ -221,9 +227,13 @@ with no idle cycle. A started cell never stalls.
 Output *j* keeps an outstanding count of cells that it has started and whose
 credit has not come back on ``out_credit[j]``. It starts a cell only while
 this count is below ``OUT_CREDIT_LIMIT[j]``. The check at a start uses the
-count before that cycle's credit. The limit is read at each cell start, so a
-write acts at the next start; a limit lowered below the count stops the
-output until enough credits return. A limit of 0 stops the output.
+count before that cycle's credit. At the ports, a credit sampled at ``clk``
+edge *c* falls in the cycle of the start of a cell whose ``out_sop`` is
+sampled at edge *c*\ +5, and is first used by a cell whose ``out_sop`` is
+sampled at edge *c*\ +6. The limit is read at each cell start. Writes to
+``OUT_CREDIT_LIMIT`` and ``OUT_CREDIT_CLEAR`` act within the same 3 cycles
+as one to ``OUT_ENABLE`` (Switching). A limit lowered below the count stops
+the output until enough credits return. A limit of 0 stops the output.
 
 .. list-table:: Outstanding count of an output
    :header-rows: 1
@@ -352,7 +362,10 @@ not used, and each beat of a burst is served as a single access.
 Where a write and the hardware meet on one register in the same core cycle:
 a counter cleared in the cycle in which it counts reads 0 afterwards; the
 outstanding count follows the table above. A counter is read as it stands in
-the core cycle that serves the read. Accesses are served one at a time, in
+the core cycle that serves the read. ``IN_CELLS`` counts a cell at ``clk``
+edge *n*\ +3, where edge *n* samples its last beat, and ``OUT_CELLS`` counts a
+start at edge *s*\ +1, where edge *s* samples its ``out_sop``. A read served
+at a later edge sees the count. Accesses are served one at a time, in
 order.
 
 Drop counters
@@ -368,9 +381,8 @@ to 0x0BC are unmapped and give ERROR, and bits 23..16 of ``COUNTER_CLEAR``
 are ignored.
 
 - Up to two cells can drop at one input in one cycle: a ``sop`` that is
-  refused (disabled input, zero bitmap, ``eop`` on beat 0 or no free slot)
-  while a cell is open drops both the open cell and the new one. Each
-  counts.
+  refused (disabled input, zero bitmap or ``eop`` on beat 0) while a cell
+  is open drops both the open cell and the new one. Each counts.
 - The count stops at 0xFFFF however many drops arrive in a cycle: two drops
   at 0xFFFE give 0xFFFF, and drops at 0xFFFF leave it there. Only a clear
   or ``rst_n`` brings it back.
@@ -423,8 +435,8 @@ synchronously to their own clock.
        falls may or may not take effect.
 
 The minimum of ``rst_n`` follows from what it must clear. The core takes the
-reset from the fourth ``clk`` edge at which ``rst_n`` is sampled low, and the
-tiles one edge later, so every core register is cleared well within 16
+reset at the third ``clk`` edge at which ``rst_n`` is sampled low, and the
+tiles at the fourth, so every core register is cleared well within 16
 cycles. The AHB side learns of the core reset through a two-register
 synchronizer on ``hclk``, which is sure to sample the core reset only if it
 lasts longer than one ``hclk`` period (2.5 ns). The core holds its reset for
@@ -457,10 +469,11 @@ being edge 1.
        rises is served
      - an earlier one gets ERROR or is served; an ERROR has no effect
 
-The core reset is retimed inside the design, so it acts from the fourth
-rising ``clk`` edge at which ``rst_n`` is sampled low. From then on
-``in_credit``, ``out_valid``, ``out_sop`` and ``out_eop`` are low until
-traffic after the reset causes them.
+The core reset is retimed inside the design, so the top's registers take it
+at the third rising ``clk`` edge at which ``rst_n`` is sampled low and the
+tiles' at the fourth. ``in_credit`` is low after the third such edge, and
+``out_valid``, ``out_sop`` and ``out_eop`` after the fourth, until traffic
+after the reset causes them.
 
 Test
 ----

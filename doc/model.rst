@@ -216,10 +216,9 @@ model found this sequence at limit 1: a cell starts, the neighbor frees it and
 sends a credit, ``OUT_CREDIT_CLEAR`` sets the count to 0, a second cell
 starts, the stale credit arrives and lowers the count to 0, and a third cell
 starts while the neighbor still holds the second. The checked model therefore
-clears only when no credit is in flight. *Interface*, section *Egress links*,
-should state that software writes ``OUT_CREDIT_CLEAR`` only after the
-restarted neighbor can no longer return a credit from before its restart, and
-with the output disabled.
+clears only when no credit is in flight, and *Interface*, section *Egress
+links*, gives the same rule: software writes ``OUT_CREDIT_CLEAR`` only after
+the last credit that the neighbor sent before its restart has arrived.
 
 *Tetouan-Xbar architecture*, section *Ports*, says that the outstanding count
 clears when the output is enabled, whereas *Interface*, section *Egress
@@ -228,8 +227,9 @@ interface. A clear at enable would lead to the same overrun whenever the
 neighbor still holds cells.
 
 A discarded cell is read out at the beat rate, so it occupies its egress for a
-cell time with ``out_valid`` low. The interface does not say so, and the
-throughput figures hold only while every output is enabled.
+cell time with ``out_valid`` low. *Interface*, section *Switching*, states
+this: a discard takes the egress link for 8 cycles with ``out_valid`` low.
+The throughput figures hold only while every output is enabled.
 
 Cases for the testbench
 -----------------------
@@ -245,8 +245,8 @@ Each case below follows a counterexample of the models.
    * - stale egress credit
      - limit 1 on output *j*, one cell, write ``OUT_CREDIT_CLEAR`` while the
        neighbor's credit pulse is pending, then two more cells
-     - the neighbor never holds more than the limit (fails under the present
-       text, see above)
+     - the neighbor comes to hold two cells against its limit of 1, since
+       the clear breaks the rule above; the case shows why the rule is there
    * - credit returned twice
      - one flow of 6 cells with the egress neighbor returning no credits
        until all are issued

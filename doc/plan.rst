@@ -341,12 +341,15 @@ which sits at the middle of the tile's spine edge. Every tile pin is thus
 182.5 um of wire from the root.
 
 The top's registers get an H or fishbone of their own along the spine from
-the top's multiplexer. Both trees are built of the same buffer kinds, and the
-top's branch is deeper by the tile's insertion delay, so that the tiles and
-the top track each other from SS to FF. No chain of more than a few buffers
-levels one branch with another. The shift phases and ``hclk`` reach the root
-on routes of their own. Their latency matters less, since the phases are
-1.25 ns apart.
+the top's multiplexer. The top's tree takes BUFx4 to BUFx24, and as released
+has BUFx10 and BUFx12f leaves. The tile's takes only BUFx6f, BUFx12f, BUFx16f
+and BUFx24, with BUFx16f leaves, since BUFx4, BUFx8 and BUFx10 were slower at
+its loads. The top keeps the wider set, with which release 1.x met its clock
+targets; a narrower set has not been tried there. The top's branch is deeper
+by the tile's insertion delay, so that the tiles and the top track each other
+from SS to FF. No chain of more than a few buffers levels one branch with
+another. The shift phases and ``hclk`` reach the root on routes of their own.
+Their latency matters less, since the phases are 1.25 ns apart.
 
 .. list-table:: Clock targets
    :header-rows: 1

@@ -56,7 +56,8 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/xbar/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Setup is repaired on the tree with 20 ps in hand, since routing took up to 45 ps from the row buses to the far tiles.
 export SETUP_SLACK_MARGIN = 20
-# The top's tree is built of the same buffers as the tile's, so that both track from SS to FF.
+# The top's tree takes BUFx4 to BUFx24, a wider set than the tile's BUFx6f, BUFx12f, BUFx16f and BUFx24, since
+# release 1.x met its clock targets with it; a narrower set has not been tried here.
 export CTS_BUF_LIST = $(foreach size,4 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_$(CLOCK_VT))
 # Leaf clusters of the top's tree span at most this many microns, and the register clock pins see at most this slew (ps).
 export XBAR_CLOCK_CLUSTER_DIAMETER ?= 20
